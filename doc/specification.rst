@@ -666,9 +666,11 @@ Core L area                                       4,029,757 um2
 Utilization over the core L                       61.7%
 ================================================  ===================
 
-The width-to-height ratio is 1.5001. The trial outline, 2,750 x 1,833 um,
-was derived before any placement from the synthesized area with estimates
-for scan and repair, and placed at 58.5%.
+The width-to-height ratio is 1.5001, and the bounding box is 4,775,269 um2.
+The specification's limits hold the die area between 4,775,200 and
+4,775,300 um2, so a layout on any other outline fails sign-off. The trial
+outline, 2,750 x 1,833 um, was derived before any placement from the
+synthesized area with estimates for scan and repair, and placed at 58.5%.
 
 12.2 Regions
 ------------
