@@ -695,7 +695,6 @@ Output       0.00 to 0.12  0.40 to 0.52  49.7%    output stream beside the west 
 The engine's four banks form two pairs that face each other across a
 channel, with the outer pair against the north edge. The DOUT capture
 registers sit in that channel, whose east mouth opens onto the SISO. The
-banks of a pair abut, since their pins are on the long bottom edge only. The
 parity memory stands 40 um below the inner pair against the west edge, with
 its pins facing the SISO to the south, since the frozen outline leaves 1,596
 um beside the north edge against the 1,630 um that the outer pair, a halo
@@ -704,6 +703,30 @@ the macro's bottom edge, so the macros are placed in R0 or MX with their pins
 towards their logic. Halos are at least 40 um, or the macro is flush with the
 core edge. The ping-pong pair stands 80 um clear of the south edge.
 
+The two banks of a pair stand 2.03 um apart. The kit's datasheet of the
+two-port memory states no rule for placing two of them side by side, and
+their layouts carry NWell, Metal3 and the digital boundary layer up to the
+side edges, which sign-off cannot see, since it checks the macros as black
+boxes. The gap is sized from the following figures of the macro's LEF and
+layout.
+
+================================================  ===========
+Item                                              Value
+================================================  ===========
+NWell, Metal3 and DigiBnd from the side edge      0.00 um
+Metal1 from the side edge                         0.205 um
+Metal2 obstruction from the side edge             0.31 um
+Signal pins (Metal2, long edge) from the side     2.19 um
+Supply pins (Metal4) from the side edge           6.145 um
+Widest spacing among these layers (NW.b1)         1.80 um
+Site and vertical track pitch                     0.48 um
+Gap, 1.80 um rounded up to the site grid          2.03 um
+================================================  ===========
+
+The signal pins are reached from the long edge, so the gap carries no
+signal. Its Metal5 straps join those of the two banks, as section 12.3
+describes, and the router reports no macros too near to each other.
+
 12.3 Pins and grid
 ------------------
 
@@ -711,8 +734,9 @@ The samples ``smp_*`` enter on the notch's south-facing edge. ``chip_*`` and
 ``dec_*`` leave on the west edge at mid-height. The ring, scan, test, clock
 and reset pins are on the south edge, below the loader. Signals use Metal1 to
 Metal5. The power grid is the Metal1 rails, vertical TopMetal1 straps and
-horizontal Metal5 straps, which cross the SRAMs' Metal4 supply pins. The
-block's supply pins are its TopMetal1 straps. TopMetal2 belongs to the chip.
+horizontal Metal5 straps, which cross the SRAMs' Metal4 supply pins. Each
+Metal5 strap of a bank runs on across the gap to its twin on the other bank
+of the pair. The block's supply pins are its TopMetal1 straps. TopMetal2 belongs to the chip.
 
 12.4 Clock trees
 ----------------

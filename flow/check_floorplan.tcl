@@ -53,6 +53,10 @@ lassign [to_dbu $notch_box] notch_x0 notch_y0 notch_x1 notch_y1
 set notch [list $notch_x0 $notch_y0 $notch_x1 $notch_y1]
 set halo  [expr {round($macro_halo * $dbu)}]
 
+# Banks side by side stand the bank gap apart, rounded up to a site
+set pair_gap_min [expr {round($bank_gap * $dbu)}]
+set pair_gap_max [expr {round(($bank_gap + 0.48) * $dbu)}]
+
 set macros {}
 set cells  {}
 foreach inst [$block getInsts] {
@@ -267,7 +271,8 @@ foreach inst $macros {
         }
         lassign $other_box ox0 oy0 ox1 oy1
         set gap [expr {max($ox0 - $x1, $x0 - $ox1, $oy0 - $y1, $y0 - $oy1)}]
-        if {$gap != 0 && $gap < $halo && [string compare $name [plain_name $other]] < 0} {
+        set side_by_side [expr {$oy0 == $y0 && $oy1 == $y1 && $gap >= $pair_gap_min && $gap < $pair_gap_max}]
+        if {$gap < $halo && !$side_by_side && [string compare $name [plain_name $other]] < 0} {
             fail "macros $name and [plain_name $other] stand [expr {$gap / double($dbu)}] um apart"
         }
     }

@@ -51,7 +51,8 @@ lassign $notch_box notch_x0 notch_y0 notch_x1 notch_y1
 lassign [find_macros $bank_master {^g_engine\[0\]\.u_engine\.u_bank_[0-3]\.} 4] bank_0 bank_1 bank_2 bank_3
 set parity [find_macros $wide_master {^g_engine\[0\]\.u_engine\.u_parity\.} 1]
 
-set column_1 [expr {$core_x0 + $bank_w}]
+set site_width [expr {[[[lindex [[ord::get_db_block] getRows] 0] getSite] getWidth] / double($dbu)}]
+set column_1 [expr {$core_x0 + ceil(($bank_w + $bank_gap) / $site_width) * $site_width}]
 set outer_y  [expr {$core_y1 - $bank_h}]
 set inner_y  [expr {$outer_y - $bank_channel - $bank_h}]
 set parity_y [expr {$inner_y - $macro_halo - $wide_h}]

@@ -74,9 +74,12 @@ def main():
     if found:
         failures.append(f"{found.group(1)} unconstrained endpoints")
 
+    # Constraints that match nothing, and macros that abut
     for log in STAGE_LOGS:
         for line in read(flow_dir / log).splitlines():
             if re.match(r"\[WARNING STA-\d+\].*(not found|does nothing)", line):
+                failures.append(f"{log}: {line}")
+            if re.match(r"\[WARNING DRT-9957\]", line):
                 failures.append(f"{log}: {line}")
 
     for failure in failures:

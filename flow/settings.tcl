@@ -112,10 +112,14 @@ set regions {
 # Macros
 # ------------------------------------------------------------------
 
-# The banks of a pair abut, since their pins are on the long edge
-# only. The parity SRAM stands against the notch's west edge.
+# The banks of a pair stand apart by the widest spacing rule among
+# the layers that their layouts carry up to the side edges: NWell of
+# another net (NW.b1, 1.80 um), against Metal3 at 0.21 um. The east
+# bank then goes up to the next site, which keeps its Metal2 pins on
+# the same track phase as the west bank's.
 set macro_halo      40.0
 set bank_channel    120.0
+set bank_gap        1.80
 set buffer_lift     80.0
 set buffer_channel  120.0
 
@@ -201,3 +205,4 @@ set slew_margin     10
 set antenna_cell    sg13g2_antennanp
 set antenna_margin  30
 set fill_cells      {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
