@@ -20,8 +20,8 @@ RTL_FILES     ?= $(shell python3 -c "import json; print(' '.join(json.load(open(
 FLOW_SETTINGS  = flow/settings.tcl
 FLOW_SDC       = $(wildcard constraints/*.sdc)
 
-.PHONY: synth floorplan place cts grt route final gds picture check_floorplan check_final \
-	report_clocks route_check redo-cts redo-grt redo-route redo-final
+.PHONY: synth floorplan place cts grt route eco final gds picture check_floorplan check_final \
+	report_clocks route_check redo-cts redo-grt redo-route redo-eco redo-final
 
 synth: $(FLOW_DIR)/1_synth.v
 floorplan: $(FLOW_DIR)/2_floorplan.odb
@@ -29,6 +29,7 @@ place: $(FLOW_DIR)/3_place.odb
 cts: $(FLOW_DIR)/4_cts.odb
 grt: $(FLOW_DIR)/5_1_grt.odb
 route: $(FLOW_DIR)/5_route.odb
+eco: $(FLOW_DIR)/5_2_eco.odb
 final: $(FLOW_DIR)/6_final.odb
 gds: $(FLOW_DIR)/final.gds
 picture: $(FLOW_DIR)/layout.png
@@ -53,8 +54,12 @@ $(FLOW_DIR)/5_1_grt.odb: $(FLOW_DIR)/4_cts.odb flow/global_route.tcl flow/corner
 $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/5_1_grt.odb flow/detail_route.tcl flow/corners.tcl $(FLOW_SETTINGS)
 	$(call layout,flow/detail_route.tcl,$(FLOW_DIR)/5_route.log)
 
-$(FLOW_DIR)/6_final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v &: $(FLOW_DIR)/5_route.odb flow/final.tcl \
-		flow/corners.tcl $(FLOW_SETTINGS) $(FLOW_SDC)
+$(FLOW_DIR)/5_2_eco.odb: $(FLOW_DIR)/5_route.odb flow/eco.tcl flow/corners.tcl flow/modes.tcl $(FLOW_SETTINGS) \
+		$(FLOW_SDC)
+	$(call layout,flow/eco.tcl,$(FLOW_DIR)/5_2_eco.log)
+
+$(FLOW_DIR)/6_final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v &: $(FLOW_DIR)/5_2_eco.odb flow/final.tcl \
+		flow/report_apriori.tcl flow/corners.tcl $(FLOW_SETTINGS) $(FLOW_SDC)
 	$(call layout,flow/final.tcl,$(FLOW_DIR)/6_final.log)
 
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def flow/gds.py $(FLOW_SETTINGS)
@@ -67,6 +72,8 @@ redo-grt:
 	$(call layout,flow/global_route.tcl,$(FLOW_DIR)/5_1_grt.log)
 redo-route:
 	$(call layout,flow/detail_route.tcl,$(FLOW_DIR)/5_route.log)
+redo-eco:
+	$(call layout,flow/eco.tcl,$(FLOW_DIR)/5_2_eco.log)
 redo-final:
 	$(call layout,flow/final.tcl,$(FLOW_DIR)/6_final.log)
 

@@ -6,7 +6,7 @@ source flow/settings.tcl
 set_thread_count $threads
 source flow/corners.tcl
 
-read_db $flow_dir/5_route.odb
+read_db $flow_dir/5_2_eco.odb
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -90,6 +90,9 @@ report_clock_skew -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_dir/6_final_limits.rpt
 report_checks -path_delay max -fields {slew cap fanout} -digits 3 > $flow_dir/6_final_setup.rpt
 report_checks -path_delay min -digits 3 > $flow_dir/6_final_hold.rpt
+
+set apriori_report $flow_dir/6_final_apriori.rpt
+source flow/report_apriori.tcl
 
 # ------------------------------------------------------------------
 # Summary for the route check

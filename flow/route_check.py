@@ -9,7 +9,7 @@ import sys
 from pathlib import Path
 
 DESIGN = "evenlode_rxb"
-STAGE_LOGS = ("4_cts.log", "5_1_grt.log", "5_route.log", "6_final.log")
+STAGE_LOGS = ("4_cts.log", "5_1_grt.log", "5_route.log", "5_2_eco.log", "6_final.log")
 COUNTS = ("unrouted_nets", "open_supply_pins", "illegal_macros")
 MODES = ("func", "shift", "capture")
 CORNERS = {"slow": "slow_1p08V_125C", "fast": "fast_1p32V_m40C"}

@@ -206,3 +206,11 @@ set antenna_cell    sg13g2_antennanp
 set antenna_margin  30
 set fill_cells      {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
+# ------------------------------------------------------------------
+# Post-route repair
+# ------------------------------------------------------------------
+
+# On the layout of the first full sign-off, the routed layout's own
+# extraction read setup 0.043 ns above sign-off's (+0.176 against
+# +0.133 ns), so setup is repaired to 0.05 ns on extracted parasitics.
+set eco_setup_margin    0.05
