@@ -157,10 +157,3 @@ reason = "status word held in the core while the request is high, captured on th
 what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from ring_clk flops to clk flops, open while ring_clk is low"
-
-# ------------------------------------------------------------------
-# Decks
-# ------------------------------------------------------------------
-
-[decks]
-extra_rules = false
