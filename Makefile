@@ -150,7 +150,7 @@ ring_reset: $(RING_RESET_RTL) $(RING_RESET_BENCH)
 # Loop report, current density and scan shift
 # ------------------------------------------------------------------
 
-.PHONY: loops current scan_shift
+.PHONY: loops loops_bad current scan_shift
 
 # These checks read what the layout and sign-off have left and never
 # start a stage themselves.
@@ -164,6 +164,13 @@ ring_reset: $(RING_RESET_RTL) $(RING_RESET_BENCH)
 # environment.
 loops:
 	$(call timing_check,flow/report_loops.tcl,$(FLOW_DIR)/loops.log)
+
+# The same report with a multicycle path planted on one loop register
+# must fail.
+loops_bad:
+	LOOPS_SDC=tests/cases/loop_exception.sdc LOOPS_REPORT=$(FLOW_DIR)/loops_bad.rpt \
+		$(TIMING_CMD) flow/report_loops.tcl > $(FLOW_DIR)/loops_bad.log 2>&1; test $$? -eq 1
+	grep '^FAIL' $(FLOW_DIR)/loops_bad.log
 
 # ------------------------------------------------------------------
 # Current density
@@ -199,7 +206,7 @@ HANDOFF_SDC     = $(HANDOFF_DIR)/sdc/func.sdc $(HANDOFF_DIR)/sdc/shift.sdc $(HAN
 .PHONY: handoff
 
 handoff: $(HANDOFF_DIR)/evenlode_rxb.gds $(HANDOFF_DIR)/evenlode_rxb.lef $(HANDOFF_DIR)/evenlode_rxb.v \
-	$(HANDOFF_SDC) $(HANDOFF_DIR)/evenlode_rxb_pins.txt \
+	$(HANDOFF_SDC) $(HANDOFF_DIR)/evenlode_rxb_pins.txt $(HANDOFF_DIR)/evenlode_rxb_loops.rpt \
 	$(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/spef/%.spef) \
 	$(HANDOFF_MODELS:%=$(HANDOFF_DIR)/lib/evenlode_rxb_%.lib)
 
@@ -216,10 +223,11 @@ $(HANDOFF_DIR)/evenlode_rxb_pins.txt: $(FLOW_DIR)/final.def flow/pin_list.py
 	python3 flow/pin_list.py $< $@
 
 $(HANDOFF_DIR)/evenlode_rxb.lef $(HANDOFF_SDC) &: $(FLOW_DIR)/6_final.odb flow/handoff.tcl flow/corners.tcl \
-		$(FLOW_SETTINGS) $(FLOW_SDC)
+		flow/abstract_lef.py $(FLOW_SETTINGS) $(FLOW_SDC)
 	mkdir -p $(HANDOFF_DIR)/sdc $(HANDOFF_WORK)
-	rm -f $(HANDOFF_DIR)/evenlode_rxb.lef $(HANDOFF_SDC)
+	rm -f $(HANDOFF_DIR)/evenlode_rxb.lef $(HANDOFF_SDC) $(HANDOFF_WORK)/abstract.lef
 	$(call handoff_view,abstract,all,$(HANDOFF_WORK)/abstract.log)
+	python3 flow/abstract_lef.py $(HANDOFF_WORK)/abstract.lef $(HANDOFF_DIR)/evenlode_rxb.lef
 	for file in $(HANDOFF_DIR)/evenlode_rxb.lef $(HANDOFF_SDC); do test -s $$file || { echo "handoff: $$file not written"; exit 1; }; done
 
 # Sign-off's parasitics where that run left them
@@ -239,6 +247,72 @@ $(HANDOFF_DIR)/lib/evenlode_rxb_%.lib: $(HANDOFF_DIR)/spef/%.spef $(HANDOFF_WORK
 	rm -f $@
 	$(call handoff_view,model,$*,$(HANDOFF_WORK)/model_$*.log)
 	test -s $@ || { echo "handoff: $@ not written"; exit 1; }
+
+# State-metric loops on the slow-corner parasitics of the hand-off
+$(HANDOFF_DIR)/evenlode_rxb_loops.rpt: $(FLOW_DIR)/final.def $(HANDOFF_DIR)/spef/slow_1p08V_125C.spef \
+		flow/report_loops.tcl $(FLOW_SETTINGS) $(FLOW_SDC)
+	mkdir -p $(@D) $(HANDOFF_WORK)
+	rm -f $@
+	LOOPS_DEF=$(FLOW_DIR)/final.def LOOPS_SPEF=$(HANDOFF_DIR)/spef/slow_1p08V_125C.spef LOOPS_REPORT=$@ \
+		$(call timing_check,flow/report_loops.tcl,$(HANDOFF_WORK)/loops.log)
+
+# ------------------------------------------------------------------
+# Hand-off view checks
+# ------------------------------------------------------------------
+
+VIEWS_DIR   = $(HANDOFF_WORK)/views
+COMPARE_DIR = build/handoff_work/compare
+HANDOFF_LEF = $(HANDOFF_DIR)/evenlode_rxb.lef
+CHECK_LEF   = python3 flow/check_views.py --def $(FLOW_DIR)/final.def --netlist $(FLOW_DIR)/final.v \
+              --pins $(HANDOFF_DIR)/evenlode_rxb_pins.txt
+
+.PHONY: check_views check_lef check_models check_views_bad
+
+# The LEF abstract against the layout, then the Liberty models against
+# the flat timing; make -k shows both where the first fails.
+check_views: check_lef check_models
+
+check_lef: $(HANDOFF_LEF) $(HANDOFF_DIR)/evenlode_rxb_pins.txt $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v \
+		flow/check_views.py $(FLOW_SETTINGS)
+	$(CHECK_LEF) --lef $(HANDOFF_LEF)
+
+check_models: $(HANDOFF_MODELS:%=$(HANDOFF_DIR)/lib/evenlode_rxb_%.lib) $(HANDOFF_SDC) \
+		$(HANDOFF_MODELS:%=$(HANDOFF_DIR)/spef/%.spef) $(FLOW_DIR)/final.v flow/compare_models.tcl
+	mkdir -p $(COMPARE_DIR)
+	$(call model_check,flat,slow_1p08V_125C,$(COMPARE_DIR)/flat_slow.log)
+	$(call model_check,model,slow_1p08V_125C,$(COMPARE_DIR)/model_slow.log)
+	$(call model_check,flat,fast_1p32V_m40C,$(COMPARE_DIR)/flat_fast.log)
+	$(call model_check,model,fast_1p32V_m40C,$(COMPARE_DIR)/model_fast.log)
+	$(call model_check,verdict,all,$(COMPARE_DIR)/verdict.log)
+
+# Each check on a spoilt copy of its input: it must fail, with the
+# fault named.
+check_views_bad: $(HANDOFF_LEF) $(HANDOFF_DIR)/lib/evenlode_rxb_slow_1p08V_125C.lib
+	mkdir -p $(VIEWS_DIR)/compare
+	awk '/^  PIN chip_out$$/ {pin = 1} pin && $$1 == "RECT" {$$3 += 10; $$5 += 10} /^  END chip_out$$/ {pin = 0} {print}' \
+		$(HANDOFF_LEF) > $(VIEWS_DIR)/pin_moved.lef
+	sed '/^  OBS$$/a\    LAYER Metal4 ;\n      RECT 2000 1400 2010 1410 ;' $(HANDOFF_LEF) > $(VIEWS_DIR)/notch_obstruction.lef
+	sed '/^  PIN dec_valid$$/,/^  END dec_valid$$/d' $(HANDOFF_LEF) > $(VIEWS_DIR)/pin_missing.lef
+	sed '/^    LAYER Metal1 ;$$/,/^    LAYER Metal2 ;$$/{/RECT/d}' $(HANDOFF_LEF) > $(VIEWS_DIR)/metal1_open.lef
+	$(CHECK_LEF) --lef $(VIEWS_DIR)/pin_moved.lef > $(VIEWS_DIR)/pin_moved.log; test $$? -eq 1
+	grep -F 'FAIL: pin chip_out: LEF' $(VIEWS_DIR)/pin_moved.log
+	$(CHECK_LEF) --lef $(VIEWS_DIR)/notch_obstruction.lef > $(VIEWS_DIR)/notch_obstruction.log; test $$? -eq 1
+	grep -F 'OBS Metal4 (2000.000 1400.000 2010.000 1410.000)' $(VIEWS_DIR)/notch_obstruction.log
+	$(CHECK_LEF) --lef $(VIEWS_DIR)/pin_missing.lef > $(VIEWS_DIR)/pin_missing.log; test $$? -eq 1
+	grep -F 'FAIL: port dec_valid is missing from the LEF' $(VIEWS_DIR)/pin_missing.log
+	$(CHECK_LEF) --lef $(VIEWS_DIR)/metal1_open.lef > $(VIEWS_DIR)/metal1_open.log; test $$? -eq 1
+	grep -F 'not under the Metal1 obstruction' $(VIEWS_DIR)/metal1_open.log | tail -n 1
+	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+		start = text.index("timing_type : setup_rising", text.index("pin(\"dec_ready\")")); end = text.index("pin(", start); \
+		shift = lambda match: "%.5f" % (float(match.group()) + 0.1); \
+		sys.stdout.write(text[:start] + re.sub(r"-?\d+\.\d+", shift, text[start:end]) + text[end:])' \
+		$(HANDOFF_DIR)/lib/evenlode_rxb_slow_1p08V_125C.lib > $(VIEWS_DIR)/evenlode_rxb_slow_1p08V_125C.lib
+	COMPARE_DIR=$(VIEWS_DIR)/compare $(call model_check,flat,slow_1p08V_125C,$(VIEWS_DIR)/flat_slow.log)
+	COMPARE_DIR=$(VIEWS_DIR)/compare COMPARE_LIB=$(VIEWS_DIR)/evenlode_rxb_slow_1p08V_125C.lib \
+		$(call model_check,model,slow_1p08V_125C,$(VIEWS_DIR)/model_slow.log)
+	(COMPARE_DIR=$(VIEWS_DIR)/compare COMPARE_CORNERS=slow_1p08V_125C \
+		$(call model_check,verdict,all,$(VIEWS_DIR)/verdict.log)) > /dev/null; test $$? -eq 1
+	grep -F 'FAIL: slow_1p08V_125C dec_*' $(VIEWS_DIR)/verdict.log
 
 # ------------------------------------------------------------------
 # Sign-off command

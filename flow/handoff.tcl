@@ -23,7 +23,9 @@ if {$step eq "abstract"} {
     source flow/corners.tcl
     read_db $flow_dir/6_final.odb
 
-    write_abstract_lef $handoff_dir/$design.lef
+    # Every layer in use is blocked over the die here; abstract_lef.py
+    # then clips the obstructions to the L and opens the pins.
+    write_abstract_lef -bloat_occupied_layers $work_dir/abstract.lef
 
     set ::clock_tree_built 1
     foreach mode {func shift capture} {

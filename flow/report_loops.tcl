@@ -51,6 +51,14 @@ foreach lib $sram_libs_slow {
 
 read_def $def_file
 
+# Every path exception is recorded as the SDC is read, so that each
+# can be held against the loop registers below.
+set sdc_exceptions {}
+foreach command {set_false_path set_multicycle_path set_max_delay set_min_delay} {
+    rename $command {}
+    proc $command {args} "lappend ::sdc_exceptions \[list $command \$args\]; ::sta::$command {*}\$args"
+}
+
 # A clock net with wires means the tree is built and routed, so the
 # clocks are propagated and the port budgets count from the tree.
 set clock_net [[ord::get_db_block] findNet clk]
@@ -131,6 +139,81 @@ foreach cell [all_registers -cells] {
         dict lappend registers "$engine $unit" $cell
         dict set bits "$engine $unit" $bit 1
     }
+}
+
+# ------------------------------------------------------------------
+# Exceptions that admit a loop path
+# ------------------------------------------------------------------
+
+# An exception reaches a loop path when its -from and its -to each
+# admit one: left out, or naming a loop register, one of its pins or
+# the clock of the loop registers. A -through is not traced, so such
+# an exception counts as reaching whatever it passes through.
+set loop_cells {}
+set loop_clocks {}
+dict for {key cells} $registers {
+    foreach cell $cells {
+        dict set loop_cells [get_full_name $cell] 1
+        foreach clock_pin [get_pins -of_objects $cell -filter "is_clock"] {
+            foreach clock [get_property $clock_pin clocks] {
+                dict set loop_clocks [get_name $clock] 1
+            }
+        }
+    }
+}
+
+proc admits_loop {objects} {
+    foreach object $objects {
+        switch [sta::object_type $object] {
+            Clock {
+                set hit [dict exists $::loop_clocks [get_name $object]]
+            }
+            Instance {
+                set hit [dict exists $::loop_cells [get_full_name $object]]
+            }
+            Pin {
+                set hit [dict exists $::loop_cells [get_full_name [$object instance]]]
+            }
+            default {
+                set hit 0
+            }
+        }
+        if {$hit} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc object_names {objects} {
+    lmap object $objects {
+        expr {[sta::object_type $object] in {Clock Port} ? [get_name $object] : [get_full_name $object]}
+    }
+}
+
+set exception_lines {}
+set loop_exceptions 0
+foreach exception $sdc_exceptions {
+    lassign $exception command arguments
+    set sides [dict create from {} to {} through {}]
+    set text $command
+    for {set index 0} {$index < [llength $arguments]} {incr index} {
+        set word [lindex $arguments $index]
+        if {[regexp {^-(rise_|fall_)?(from|to|through)$} $word -> edge side]} {
+            set objects [lindex $arguments [incr index]]
+            dict lappend sides $side {*}$objects
+            append text " $word {[join [object_names $objects]]}"
+        } else {
+            append text " $word"
+        }
+    }
+    set reaches [expr {([dict get $sides from] eq "" || [admits_loop [dict get $sides from]])
+                       && ([dict get $sides to] eq "" || [admits_loop [dict get $sides to]])}]
+    if {$reaches} {
+        incr loop_exceptions
+        fail "exception reaches the loop registers: $text"
+    }
+    lappend exception_lines [format "%-10s %s" [expr {$reaches ? "REACHES" : "clear"}] $text]
 }
 
 # ------------------------------------------------------------------
@@ -257,6 +340,8 @@ set summary_lines [list \
     "Constraints  $sdc_file" \
     "Clocks       $clock_mode" \
     "Parasitics   $parasitics" \
+    "Loop clocks  [join [dict keys $loop_clocks]]" \
+    "Exceptions   [llength $sdc_exceptions] in the SDC, $loop_exceptions reaching a loop path" \
     "" \
     [format "%-26s %10s %14s %9s %11s" Unit Endpoints "Worst slack" Negative Exceptions]]
 foreach engine $engines {
@@ -281,6 +366,9 @@ puts "Endpoints and worst paths: $report_file"
 set report [open $report_file w]
 puts $report [join $summary_lines \n]
 puts $report ""
+puts $report "Path exceptions of the SDC"
+puts $report [join $exception_lines \n]
+puts $report ""
 puts $report [join $endpoint_lines \n]
 puts $report ""
 close $report
@@ -295,4 +383,4 @@ if {$failures} {
     exit 1
 }
 puts "PASS: report_loops, [expr {[llength $engines] * [llength $units] * $metric_bits}] loop endpoints,\
-      single-cycle, no negative slack"
+      single-cycle, no negative slack, none of [llength $sdc_exceptions] exceptions reaching a loop path"
