@@ -193,6 +193,21 @@ scan_shift:
 	$(call gate_sim,scan_shift_tb,$(KIT_MODELS) $(SCAN_NETLIST) tests/scan_shift/scan_shift_tb.sv,+chains=$(SCAN_CHAINS),$(SCAN_LOG))
 
 # ------------------------------------------------------------------
+# Proof of the surviving loader mutant
+# ------------------------------------------------------------------
+
+# The frame loader against a copy with the mutant, from reset with
+# every input of the loader free. The second run is a mutant that the
+# decoded order shows, which the proof must refuse.
+.PHONY: mutant_proof mutant_proof_bad
+
+mutant_proof:
+	bash tools/mutant_proof.sh build/mutant_proof/fill_buffer tests/mutant_proof/fill_buffer.sed
+
+mutant_proof_bad:
+	bash tools/mutant_proof.sh build/mutant_proof/disp_engine tests/mutant_proof/disp_engine.sed; test $$? -eq 1
+
+# ------------------------------------------------------------------
 # Partition hand-off
 # ------------------------------------------------------------------
 
