@@ -173,6 +173,20 @@ loops_bad:
 	grep '^FAIL' $(FLOW_DIR)/loops_bad.log
 
 # ------------------------------------------------------------------
+# Drop fed at the chip's TopMetal2 crossings
+# ------------------------------------------------------------------
+
+# The pitch of the chip's TopMetal2 straps of each net, as the
+# integration notes give it
+IR_PITCH ?= 200
+
+.PHONY: ir_crossings
+
+ir_crossings: $(FLOW_DIR)/6_final.odb flow/ir_crossings.tcl
+	IR_PITCH=$(IR_PITCH) $(call layout,flow/ir_crossings.tcl,$(FLOW_DIR)/ir_crossings.log)
+	cat $(FLOW_DIR)/ir_crossings/summary.txt
+
+# ------------------------------------------------------------------
 # Current density
 # ------------------------------------------------------------------
 
