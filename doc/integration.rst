@@ -9,16 +9,17 @@ evenlode-rxb integration notes
 1 Block
 =======
 
-``evenlode_rxb`` is delivered as one hardened level with its GDS, LEF, slow
-and fast Liberty models, the netlist, the SPEF of each corner, the SDC of
-each mode and the pin list. The Liberty models are written one corner at a
-time, without driving cells on the ports. They leave out the exceptions that
-end on a pin, that is the bounded crossings between ``clk`` and ``ring_clk``
-and their hold false paths, so they can be tighter than the block there. Its outline is an L:
-a 3:2 bounding box with a notch of 40% of the width by 35% of the height at
-the northeast corner, which is kept for the receive ADC and its reference.
-The outline, 2,676.48 x 1,784.16 um with a notch of 1,070.40 x 623.70 um,
-was fixed at RTL freeze (specification, section 12.1).
+``evenlode_rxb`` is delivered as one hardened level with the views listed in
+section 8. Its outline is an L: a 3:2 bounding box with a notch of 40% of the
+width by 35% of the height at the northeast corner, which is kept for the
+receive ADC and its reference. The outline, 2,676.48 x 1,784.16 um with a
+notch of 1,070.40 x 623.70 um, was fixed at RTL freeze (specification,
+section 12.1).
+
+The LEF abstract blocks Metal1 to TopMetal1 over the L, with a window around
+each pin shape that opens to the die edge, and leaves the notch and
+TopMetal2 free. ``make check_views`` holds it to the layout, the netlist and
+the pin list.
 
 2 Resets
 ========
@@ -44,8 +45,21 @@ the core follows them.
 
 ``clk`` and ``ring_clk`` are asynchronous. The port budgets are counted from
 the mean clock arrival at the block's registers, so the integrator balances
-the chip's clock to that arrival, which the Liberty model gives. In shift
-both clocks come from one tester clock at 40 ns, in phase.
+the chip's clock to that arrival. The following table gives the insertion
+delays from the clock ports of the signed-off layout, with extracted wires
+(``make report_clocks CLOCK_DB=build/flow/6_final.odb``).
+
+==========  ======  =========  =========  =========  =========
+Clock       Corner  Minimum    Mean       Maximum    Skew
+==========  ======  =========  =========  =========  =========
+clk         slow    2.519 ns   2.615 ns   2.734 ns   0.215 ns
+clk         fast    1.079 ns   1.118 ns   1.170 ns   0.091 ns
+ring_clk    slow    2.754 ns   2.788 ns   2.814 ns   0.060 ns
+ring_clk    fast    1.170 ns   1.185 ns   1.192 ns   0.022 ns
+==========  ======  =========  =========  =========  =========
+
+The Liberty models carry this latency in their clock arcs. In shift both
+clocks come from one tester clock at 40 ns, in phase.
 
 4 Notch
 =======
@@ -58,9 +72,100 @@ south-facing edge, facing the ADC.
 5 Supply
 ========
 
-The block's supply pins are its TopMetal1 straps, VDD and VSS. The chip's
-TopMetal2 grid crosses them and must feed every strap. The block's own
-static drop is held to its share of the 3% per rail of the specification,
-on the assumption that the chip grid delivers the supply at every TopMetal1
-strap crossing. TopMetal2 over the block is the chip's. The drop of the two
-levels adds, so the chip grid must keep its own drop to the remainder.
+The block's supply pins are its TopMetal1 straps, VDD and VSS, 2.2 um wide at
+a pitch of 75.6 um for each net. The chip's TopMetal2 straps must cross them
+at a pitch of 200 um or less for each net, with vias at every crossing.
+TopMetal2 over the block is the chip's.
+
+The static drop limit of 3% per rail is shared as follows. The two drops add,
+so each level keeps to its own share.
+
+==========================================  ========  ==========
+Level                                       Share     At 1.08 V
+==========================================  ========  ==========
+Block, from the TopMetal1 crossings down    1.5%      16.2 mV
+Chip grid, from the pads to the crossings   1.5%      16.2 mV
+==========================================  ========  ==========
+
+The block's own drop was computed by the flow's grid analysis with sources
+only at the crossings of TopMetal2 straps at a 200 um pitch for each net
+(``make ir_crossings``, run record of the release). At the timer's default
+activity, 193 mW and about twice the workload's power, the worst drop is
+0.87% on VDD and 1.15% on VSS, against 0.80% and 1.10% with every TopMetal1
+pin fed. The sign-off's own analysis at the workload's power is in the
+README.
+
+6 Test
+======
+
+The tester uses the three modes of the specification, section 2.3. In shift
+``test_mode`` and ``scan_en`` are high and both clocks are driven in phase
+at 40 ns or slower. The 16 chains run from ``scan_in[n]`` to ``scan_out[n]``,
+911 or 912 flops each, and ``build/flow/scan_chains.txt`` lists their flops
+in shift order. Three chains pass from ``ring_clk`` flops to ``clk`` flops
+through a lockup latch. In capture ``test_mode`` is high and ``scan_en`` low,
+the reset synchronizers are bypassed, and ``rst_n`` and ``ring_rst_n`` must
+be held high by the tester unless a pattern uses them. The SRAM DOUT capture
+registers read unknown content in capture and are unknown sources for
+pattern generation. In func both pins are held low.
+
+The SRAMs' BIST ports are not used. Every ``*_BIST_*`` input, including
+``A_BIST_EN`` and ``B_BIST_EN``, is tied low in the SRAM wrappers, and
+``A_DLY`` and ``B_DLY`` are tied high, as the kit's datasheets recommend.
+The memories are not tested by scan, which only reaches their capture
+registers.
+
+7 Timing models
+===============
+
+The Liberty models are written one corner at a time, without driving cells on
+the ports, from the func SDC and the sign-off's parasitics. ``make
+check_views`` times each model with the ports' paths and compares it with the
+flat timing of the netlist and SPEF of the same corner. The following table
+gives the largest difference of slack, model minus block, for each group of
+ports (positive where the model is optimistic).
+
+============  =======  ==========  ==========  ==========  ==========
+Ports         Checks   Slow setup  Slow hold   Fast setup  Fast hold
+============  =======  ==========  ==========  ==========  ==========
+smp_*         50       +1.1 ps     -1.3 ps     +0.9 ps     -1.0 ps
+chip_*        4        -3.4 ps     -4.1 ps     -1.7 ps     +1.0 ps
+dec_*         70       -2.4 ps     +1.8 ps     -1.6 ps     +1.0 ps
+ring_in_*     18       +0.5 ps     -0.7 ps     +0.2 ps     -0.3 ps
+ring_out_*    18       -1.8 ps     +1.1 ps     -0.8 ps     +0.4 ps
+scan_*        58       -5.8 ps     +1.8 ps     -1.6 ps     +1.0 ps
+============  =======  ==========  ==========  ==========  ==========
+
+The models leave out two exceptions of the SDC, and are optimistic on the
+paths under them. The bounded reset inputs (``set_max_delay
+-ignore_clock_latency`` from ``rst_n`` and ``ring_rst_n``) and the bounded
+crossing from ``clk`` to ``ring_clk`` (on ``scan_in[11]``, ``scan_in[12]``
+and ``scan_in[14]``) cannot be written as arcs without the clock latency, so
+the models read those checks about 2.6 ns (slow) and 1.1 ns (fast) looser
+than the block. The chip must time the reset inputs as the block's SDC
+does. The hold false paths on the same inputs are carried. The bound from
+``ring_clk`` to ``clk`` and its hold false path reach no port. The models
+hold for func only.
+
+8 Hand-off files
+================
+
+``make handoff`` writes the following files into ``build/handoff`` from the
+signed-off layout, after ``make signoff``.
+
+==============================================  ==========================================
+File                                            Content
+==============================================  ==========================================
+``evenlode_rxb.gds``                            layout, with the SRAMs as the kit's cells
+``evenlode_rxb.lef``                            abstract, pins and obstructions over the L
+``lib/evenlode_rxb_slow_1p08V_125C.lib``        timing model, slow corner
+``lib/evenlode_rxb_fast_1p32V_m40C.lib``        timing model, fast corner
+``evenlode_rxb.v``                              final netlist, without fill cells
+``spef/*.spef``                                 parasitics at slow, typical and fast
+``sdc/*.sdc``                                   constraints of func, shift and capture
+``evenlode_rxb_pins.txt``                       pin list: name, side, layer and position
+``evenlode_rxb_loops.rpt``                      state-metric loop report, slow corner
+==============================================  ==========================================
+
+``make check_views`` then checks the LEF and the models as sections 1 and 7
+describe.

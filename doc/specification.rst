@@ -802,6 +802,18 @@ The chain order is written for the scan shift simulation in
 ``build/flow/scan_chains.txt``, one line for each chain with its length and
 ports, followed by its flops and latch in shift order from ``scan_in``.
 
+12.7 Post-route repair
+----------------------
+
+The routed layout is extracted and timed in func, shift and capture at the
+slow and fast corners, and repaired once more before the final checks.
+Setup is repaired to 0.05 ns, because the layout's own extraction read setup
+0.043 ns above the sign-off's on the layout of the first full sign-off. Hold
+keeps the flow's margin of 0.05 ns, with 0.1 ns more at the SRAM clock pins.
+Slew, capacitance and fanout are repaired to their limits. Only new and
+resized cells move, and only the nets on their pins are routed again. A
+repair that changes nothing passes the routed database on unchanged.
+
 13 Verification
 ===============
 
@@ -840,3 +852,14 @@ A four-state simulation of the RTL checks that no output is unknown from the
 release of both resets on. Mutants are drawn by the sign-off command and
 caught by these runs, and the runs reach every line and branch of the RTL but
 three branches that no input reaches with one engine.
+
+One mutant of the default draw survives every run: ``buffer_free[0]`` stuck at
+0 where a frame start picks the buffer to fill, which sets ``fill_buffer`` to
+1 at every frame start. ``fill_buffer`` is read only when both ping-pong
+buffers are full, to tell which one is older, and at every such moment the
+mutant gives the same answer, because the buffer still being filled is never
+yet full. Frames start and end alternately, so a second frame cannot start
+while the first is filling, and no port can show the mutant. ``make
+mutant_proof`` proves the frame loader with the mutant equal to the original
+from reset, with every input of the loader free. The same run refuses a
+mutant that inverts the dispatched engine (``make mutant_proof_bad``).
