@@ -363,8 +363,11 @@ early: $(FLOW_DIR)/3_place.def
 eqcheck_final: $(FLOW_DIR)/final.v
 	$(MAKE) eqcheck NETLIST=$(FLOW_DIR)/final.v NETLIST_STAGES=$(FLOW_DIR)/stages EQCHECK_RUN=$(EQCHECK_DIR)/final
 
+# SIGNOFF_ARGS=--record writes the run's figures into runs/signoff.csv
+SIGNOFF_ARGS ?=
+
 signoff: $(FLOW_DIR)/final.gds
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full $(SIGNOFF_ARGS)
 
 # ------------------------------------------------------------------
 # Continuous integration
