@@ -34,35 +34,57 @@ final: $(FLOW_DIR)/6_final.odb
 gds: $(FLOW_DIR)/final.gds
 picture: $(FLOW_DIR)/layout.png
 
-$(FLOW_DIR)/1_synth.v: $(RTL_FILES) tools/synth.tcl $(FLOW_SETTINGS) $(FLOW_SDC)
+# Each stage depends on a digest of its scripts, settings and sources,
+# which is written again only when their content changes, so that a
+# file saved again unchanged rebuilds nothing.
+INPUTS_DIR = $(FLOW_DIR)/inputs
+
+$(INPUTS_DIR)/%.sha: FORCE
+	@mkdir -p $(@D)
+	@cat $(filter-out FORCE,$^) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PHONY: FORCE
+FORCE:
+
+$(INPUTS_DIR)/synth.sha: $(RTL_FILES) tools/synth.tcl $(FLOW_SETTINGS) $(FLOW_SDC)
+$(INPUTS_DIR)/floorplan.sha: flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/scan_swap.tcl flow/pdn.tcl \
+	$(FLOW_SETTINGS)
+$(INPUTS_DIR)/place.sha: flow/place.tcl flow/scan_stitch.tcl flow/report_regions.tcl $(FLOW_SETTINGS) $(FLOW_SDC)
+$(INPUTS_DIR)/cts.sha: flow/cts.tcl flow/corners.tcl flow/modes.tcl $(FLOW_SETTINGS) $(FLOW_SDC)
+$(INPUTS_DIR)/grt.sha: flow/global_route.tcl flow/corners.tcl flow/modes.tcl $(FLOW_SETTINGS) $(FLOW_SDC)
+$(INPUTS_DIR)/route.sha: flow/detail_route.tcl flow/corners.tcl flow/modes.tcl $(FLOW_SETTINGS) $(FLOW_SDC)
+$(INPUTS_DIR)/eco.sha: flow/eco.tcl flow/corners.tcl flow/modes.tcl $(FLOW_SETTINGS) $(FLOW_SDC)
+$(INPUTS_DIR)/final.sha: flow/final.tcl flow/report_apriori.tcl flow/corners.tcl flow/modes.tcl $(FLOW_SETTINGS) \
+	$(FLOW_SDC)
+$(INPUTS_DIR)/gds.sha: flow/gds.py $(FLOW_SETTINGS)
+
+$(FLOW_DIR)/1_synth.v: $(INPUTS_DIR)/synth.sha
 	$(call synthesize,$(FLOW_DIR),$(RTL_FILES))
 
-$(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/1_synth.v flow/floorplan.tcl flow/macros.tcl flow/pins.tcl \
-		flow/scan_swap.tcl flow/pdn.tcl $(FLOW_SETTINGS)
+$(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/1_synth.v $(INPUTS_DIR)/floorplan.sha
 	$(call layout,flow/floorplan.tcl,$(FLOW_DIR)/2_floorplan.log)
 
 $(FLOW_DIR)/3_place.odb $(FLOW_DIR)/3_place.def $(FLOW_DIR)/scan_chains.txt &: $(FLOW_DIR)/2_floorplan.odb \
-		flow/place.tcl flow/scan_stitch.tcl flow/report_regions.tcl $(FLOW_SETTINGS) $(FLOW_SDC)
+		$(INPUTS_DIR)/place.sha
 	$(call layout,flow/place.tcl,$(FLOW_DIR)/3_place.log)
 
-$(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/3_place.odb flow/cts.tcl flow/corners.tcl $(FLOW_SETTINGS) $(FLOW_SDC)
+$(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/3_place.odb $(INPUTS_DIR)/cts.sha
 	$(call layout,flow/cts.tcl,$(FLOW_DIR)/4_cts.log)
 
-$(FLOW_DIR)/5_1_grt.odb: $(FLOW_DIR)/4_cts.odb flow/global_route.tcl flow/corners.tcl $(FLOW_SETTINGS) $(FLOW_SDC)
+$(FLOW_DIR)/5_1_grt.odb: $(FLOW_DIR)/4_cts.odb $(INPUTS_DIR)/grt.sha
 	$(call layout,flow/global_route.tcl,$(FLOW_DIR)/5_1_grt.log)
 
-$(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/5_1_grt.odb flow/detail_route.tcl flow/corners.tcl $(FLOW_SETTINGS)
+$(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/5_1_grt.odb $(INPUTS_DIR)/route.sha
 	$(call layout,flow/detail_route.tcl,$(FLOW_DIR)/5_route.log)
 
-$(FLOW_DIR)/5_2_eco.odb: $(FLOW_DIR)/5_route.odb flow/eco.tcl flow/corners.tcl flow/modes.tcl $(FLOW_SETTINGS) \
-		$(FLOW_SDC)
+$(FLOW_DIR)/5_2_eco.odb: $(FLOW_DIR)/5_route.odb $(INPUTS_DIR)/eco.sha
 	$(call layout,flow/eco.tcl,$(FLOW_DIR)/5_2_eco.log)
 
-$(FLOW_DIR)/6_final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v &: $(FLOW_DIR)/5_2_eco.odb flow/final.tcl \
-		flow/report_apriori.tcl flow/corners.tcl $(FLOW_SETTINGS) $(FLOW_SDC)
+$(FLOW_DIR)/6_final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v &: $(FLOW_DIR)/5_2_eco.odb $(INPUTS_DIR)/final.sha
 	$(call layout,flow/final.tcl,$(FLOW_DIR)/6_final.log)
 
-$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def flow/gds.py $(FLOW_SETTINGS)
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def $(INPUTS_DIR)/gds.sha
 	klayout -zz -r flow/gds.py > $(FLOW_DIR)/gds.log 2>&1 || { tail -n 20 $(FLOW_DIR)/gds.log; exit 1; }
 
 # Each stage again from the database that the last run left
