@@ -396,4 +396,4 @@ signoff: $(FLOW_DIR)/final.gds
 # ------------------------------------------------------------------
 
 ci: function model-check place check_floorplan early route_check check_final eqcheck_final scan_shift \
-	reset_x ring_reset loops
+	reset_x ring_reset loops mutant_proof
