@@ -373,9 +373,22 @@ puts $report [join $endpoint_lines \n]
 puts $report ""
 close $report
 
+# Worst path of each unit, then the five worst loop paths of all
 foreach path $worst_paths {
     lassign $path start_pin end_pin
     report_checks -from $start_pin -to $end_pin -path_delay max -format full -digits 3 >> $report_file
+}
+
+set all_cells {}
+dict for {key cells} $registers {
+    lappend all_cells {*}$cells
+}
+if {[llength $all_cells]} {
+    set stream [open $report_file a]
+    puts $stream "\nFive worst loop paths\n"
+    close $stream
+    report_checks -from $all_cells -to [get_pins -of_objects $all_cells -filter "name == D"] -path_delay max \
+        -group_path_count 5 -endpoint_path_count 1 -format full -digits 3 >> $report_file
 }
 
 if {$failures} {
