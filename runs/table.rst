@@ -37,4 +37,10 @@ Date        Commit   Stage reached    WNS (ns)    TNS (ns)  Hold (ns)   Overflow
 2026-12-20  27507f3  GDS, all modes   +0.176      0.000     +0.222      17 edges   0      1,732,144   sign-off timing,
                      repaired         (+0.133               (+0.048 SO  (free                         full sign-off
                                       SO)                   fast)       tracks)
+2026-12-20  03a9846  GDS, rebuilt     +0.176      0.000     +0.222      17 edges   0      1,732,144   closure
+                     as reference                           (+0.053     (free
+                                                            fast)       tracks)
+2026-12-20  6e6c184  GDS, bank gap,   +0.253      0.000     +0.244      15 edges   0      1,729,900   closure
+                     post-route       (+0.149               (+0.092 SO  (free
+                     repair           SO)                   fast)       tracks)
 ==========  =======  ===============  ==========  ========  ==========  =========  =====  ==========  ================
