@@ -123,17 +123,18 @@ the ports, from the func SDC and the sign-off's parasitics. ``make
 check_views`` times each model with the ports' paths and compares it with the
 flat timing of the netlist and SPEF of the same corner. The following table
 gives the largest difference of slack, model minus block, for each group of
-ports (positive where the model is optimistic).
+ports (positive where the model is optimistic), from the release run (run
+record of release 1.0).
 
 ============  =======  ==========  ==========  ==========  ==========
 Ports         Checks   Slow setup  Slow hold   Fast setup  Fast hold
 ============  =======  ==========  ==========  ==========  ==========
-smp_*         50       +1.1 ps     -1.3 ps     +0.9 ps     -1.0 ps
-chip_*        4        -3.4 ps     -4.1 ps     -1.7 ps     +1.0 ps
-dec_*         70       -2.4 ps     +1.8 ps     -1.6 ps     +1.0 ps
-ring_in_*     18       +0.5 ps     -0.7 ps     +0.2 ps     -0.3 ps
-ring_out_*    18       -1.8 ps     +1.1 ps     -0.8 ps     +0.4 ps
-scan_*        58       -5.8 ps     +1.8 ps     -1.6 ps     +1.0 ps
+smp_*         50       +1.9 ps     -2.3 ps     +1.4 ps     -1.6 ps
+chip_*        4        -4.1 ps     -3.9 ps     -2.5 ps     +1.5 ps
+dec_*         70       -3.7 ps     +2.7 ps     -2.3 ps     +1.5 ps
+ring_in_*     18       +0.6 ps     -0.7 ps     +0.2 ps     -0.3 ps
+ring_out_*    18       -1.9 ps     +1.1 ps     -1.1 ps     +0.4 ps
+scan_*        58       -7.3 ps     +2.7 ps     -2.3 ps     -1.6 ps
 ============  =======  ==========  ==========  ==========  ==========
 
 The models leave out two exceptions of the SDC, and are optimistic on the
@@ -141,7 +142,7 @@ paths under them. The bounded reset inputs (``set_max_delay
 -ignore_clock_latency`` from ``rst_n`` and ``ring_rst_n``) and the bounded
 crossing from ``clk`` to ``ring_clk`` (on ``scan_in[11]``, ``scan_in[12]``
 and ``scan_in[14]``) cannot be written as arcs without the clock latency, so
-the models read those checks about 2.6 ns (slow) and 1.1 ns (fast) looser
+the models read those checks about 2.65 ns (slow) and 1.1 ns (fast) looser
 than the block. The chip must time the reset inputs as the block's SDC
 does. The hold false paths on the same inputs are carried. The bound from
 ``ring_clk`` to ``clk`` and its hold false path reach no port. The models
@@ -151,21 +152,22 @@ hold for func only.
 ================
 
 ``make handoff`` writes the following files into ``build/handoff`` from the
-signed-off layout, after ``make signoff``.
+signed-off layout, after ``make signoff``. Where a file is made by an
+earlier target and copied, the table names that target.
 
-==============================================  ==========================================
-File                                            Content
-==============================================  ==========================================
-``evenlode_rxb.gds``                            layout, with the SRAMs as the kit's cells
-``evenlode_rxb.lef``                            abstract, pins and obstructions over the L
-``lib/evenlode_rxb_slow_1p08V_125C.lib``        timing model, slow corner
-``lib/evenlode_rxb_fast_1p32V_m40C.lib``        timing model, fast corner
-``evenlode_rxb.v``                              final netlist, without fill cells
-``spef/*.spef``                                 parasitics at slow, typical and fast
-``sdc/*.sdc``                                   constraints of func, shift and capture
-``evenlode_rxb_pins.txt``                       pin list: name, side, layer and position
-``evenlode_rxb_loops.rpt``                      state-metric loop report, slow corner
-==============================================  ==========================================
+==============================================  ===================  =====================================
+File                                            Made by              Content
+==============================================  ===================  =====================================
+``evenlode_rxb.gds``                            ``make gds``         layout, SRAMs as the kit's cells
+``evenlode_rxb.lef``                            ``make handoff``     abstract, obstructions over the L
+``lib/evenlode_rxb_slow_1p08V_125C.lib``        ``make handoff``     timing model, slow corner
+``lib/evenlode_rxb_fast_1p32V_m40C.lib``        ``make handoff``     timing model, fast corner
+``evenlode_rxb.v``                              ``make final``       final netlist, without fill cells
+``spef/*.spef``                                 ``make signoff``     parasitics at slow, typical and fast
+``sdc/*.sdc``                                   ``make handoff``     constraints of func, shift and capture
+``evenlode_rxb_pins.txt``                       ``make handoff``     pin list: name, side, layer, position
+``evenlode_rxb_loops.rpt``                      ``make handoff``     state-metric loop report, slow corner
+==============================================  ===================  =====================================
 
 ``make check_views`` then checks the LEF and the models as sections 1 and 7
 describe.

@@ -43,4 +43,7 @@ Date        Commit   Stage reached    WNS (ns)    TNS (ns)  Hold (ns)   Overflow
 2026-12-20  6e6c184  GDS, bank gap,   +0.253      0.000     +0.244      15 edges   0      1,729,900   closure
                      post-route       (+0.149               (+0.092 SO  (free
                      repair           SO)                   fast)       tracks)
+2026-12-20  ac61401  GDS, release     +0.253      0.000     +0.244      15 edges   0      1,729,948   release 1.0
+                     1.0, signed      (+0.149               (+0.092 SO  (free
+                     off              SO)                   fast)       tracks)
 ==========  =======  ===============  ==========  ========  ==========  =========  =====  ==========  ================
