@@ -158,8 +158,10 @@ slow and 1.118 ns at fast for ``clk``, and 2.788 ns and 1.185 ns for
 ``ring_clk``. The scan shift simulation of the final netlist, the reset X
 check, the ring reset sweep, the equivalence check of the final netlist and
 the proof of the loader mutant passed within ``make ci``, and the proof
-refused the bad mutant (``make mutant_proof_bad``, exit 1).
+refused the bad mutant (``make mutant_proof_bad``, exit 1). The reset X
+check of the synthesized netlist (``make reset_x_netlist``) was run
+afterwards in the same clone and passed.
 
 Not run or not checked: the kit's density rules, the inside of the SRAMs,
-the netlist run of the reset X check (``make reset_x_netlist``), and 39
-compare points of the sign-off's RTL check, which rest on random cycles.
+and 39 compare points of the sign-off's RTL check, which rest on random
+cycles.
