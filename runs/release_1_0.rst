@@ -47,6 +47,16 @@ The record check is not applicable in a run that records. The layout was
 identical to that of the closure (``final.def`` of the same SHA-256 as the
 build of 6e6c184), and so were the figures.
 
+The recorded figures were then committed (ad2a0dc), and a clean clone of that
+commit ran ``make signoff`` once more, in 77.5 minutes. It rebuilt the same
+``final.def`` and passed every check, the record among them.
+
+::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS evenlode_rxb: 30 passed; not applicable: frozen, rebuilt,
+      levels, faults
+
 Frame cycle count
 -----------------
 

@@ -25,7 +25,10 @@ passed, the lock among them; frozen, rebuilt, levels and faults not
 applicable, and record, since the run recorded its figures) with the
 specification's limits and the kit's whole DRC deck but density, and `make
 handoff` wrote the views below, which the project's own checks then passed
-(run record of release 1.0). The RTL and the outline are frozen (specification, section
+(run record of release 1.0). A second `make signoff`, from a clean clone of
+ad2a0dc, which adds only the recorded figures and documents, rebuilt the same
+layout and gave SIGNOFF PASS with all 30 checks, record included. The RTL and
+the outline are frozen (specification, section
 1.3). Every figure in the following table comes from that run, unless it
 names another.
 
