@@ -3,7 +3,7 @@
 # ------------------------------------------------------------------
 
 TIMING_CMD   = laypnr -threads $(THREADS) -no_splash -exit
-GATE_SIM_CMD = poppy sim -nospecify --timescale 1ns/1ps
+GATE_SIM_CMD = poppy sim -nospecify $(SIM_DEFINES) --timescale 1ns/1ps
 
 # A check passes only on exit status 0 together with its own PASS line.
 

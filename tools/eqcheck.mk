@@ -2,14 +2,6 @@
 # eqcheck.mk  equivalence check of a netlist against the RTL
 # ------------------------------------------------------------------
 
-# Restored at the end, so that including this file ahead of the first
-# target does not make eqcheck the default goal.
-eqcheck_default_goal := $(.DEFAULT_GOAL)
-
-NETLIST         ?= build/flow/1_synth.v
-NETLIST_STAGES  ?= $(dir $(NETLIST))stages
-EQCHECK_DIR     ?= build/eqcheck
-EQCHECK_RUN     ?= $(EQCHECK_DIR)/run
 EQCHECK_RTL     ?= $(wildcard rtl/*.sv)
 
 EQCHECK_CLOCKS        ?= clk ring_clk
@@ -33,9 +25,7 @@ EQCHECK_SETTINGS = \
 	EQCHECK_MEMORY="$(EQCHECK_MEMORY)" \
 	EQCHECK_THREADS="$(EQCHECK_THREADS)"
 
-.PHONY: eqcheck
-
-eqcheck:
-	$(EQCHECK_SETTINGS) bash tools/eqcheck.sh $(EQCHECK_RUN) $(NETLIST) $(NETLIST_STAGES) $(EQCHECK_RTL)
-
-.DEFAULT_GOAL := $(eqcheck_default_goal)
+# $(call equivalence_check,RUN_DIR,NETLIST,STAGES_DIR)
+define equivalence_check
+	$(EQCHECK_SETTINGS) bash tools/eqcheck.sh $(1) $(2) $(3) $(EQCHECK_RTL)
+endef

@@ -2,7 +2,7 @@
 # reset_x.mk  simulator command of the reset X check
 # ------------------------------------------------------------------
 
-RESET_X_SIM = poppy sim -DFUNCTIONAL --timescale 1ns/1ps -nospecify --top rxb_reset_x_tb --seed 1 --threads 4
+RESET_X_SIM = poppy sim -DFUNCTIONAL $(SIM_DEFINES) --timescale 1ns/1ps -nospecify --top rxb_reset_x_tb --seed 1 --threads 4
 
 # $(call reset_x,FILE_LIST,LOG)
 define reset_x
