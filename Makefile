@@ -2,8 +2,35 @@
 # Makefile  model, tests, layout stages and sign-off of evenlode-rxb
 # ------------------------------------------------------------------
 
-SIGNOFF_CONFIG = signoff/evenlode_rxb.toml
-SIGNOFF_OUT    = build/signoff
+# ------------------------------------------------------------------
+# Levels
+# ------------------------------------------------------------------
+
+# LEVEL picks the released block or its two-engine derivative. Each
+# level has its own design description, layout settings, sign-off
+# configuration and build folder.
+LEVEL ?= evenlode_rxb
+export LEVEL
+
+DESIGN_JSON_evenlode_rxb      = design.json
+DESIGN_JSON_evenlode_rxb_dual = designs/evenlode_rxb_dual.json
+BUILD_DIR_evenlode_rxb        = build
+BUILD_DIR_evenlode_rxb_dual   = build/dual
+
+# Benches of the whole block pick the derivative's top by these
+SIM_DEFINES_evenlode_rxb      =
+SIM_DEFINES_evenlode_rxb_dual = -DRXB_TOP=evenlode_rxb_dual -DRXB_DUAL
+
+DESIGN_JSON = $(DESIGN_JSON_$(LEVEL))
+SIM_DEFINES = $(SIM_DEFINES_$(LEVEL))
+BUILD_DIR   = $(BUILD_DIR_$(LEVEL))
+ifeq ($(DESIGN_JSON),)
+$(error LEVEL $(LEVEL) is not a level of this block)
+endif
+
+FLOW_DIR       = $(BUILD_DIR)/flow
+SIGNOFF_CONFIG = signoff/$(LEVEL).toml
+SIGNOFF_OUT    = $(BUILD_DIR)/signoff
 
 include tools/tools.mk
 include model/model.mk
@@ -16,11 +43,12 @@ include tools/handoff.mk
 # Layout stages
 # ------------------------------------------------------------------
 
-RTL_FILES     ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
-FLOW_SETTINGS  = flow/settings.tcl
+RTL_FILES     ?= $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))")
+FLOW_SETTINGS  = flow/settings.tcl flow/levels/$(LEVEL).tcl
+EQCHECK_RTL    = $(RTL_FILES)
 FLOW_SDC       = $(wildcard constraints/*.sdc)
 
-.PHONY: synth floorplan place cts grt route eco final gds picture check_floorplan check_final \
+.PHONY: synth floorplan place cts grt route eco final gds picture placed_paths check_floorplan check_final \
 	report_clocks route_check redo-cts redo-grt redo-route redo-eco redo-final
 
 synth: $(FLOW_DIR)/1_synth.v
@@ -107,6 +135,12 @@ doc/images/layout.png: $(FLOW_DIR)/final.def flow/picture.tcl
 	mkdir -p doc/images
 	PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_PNG=$@ PICTURE_RESOLUTION=4.0 QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(FLOW_DIR)/picture_doc.log 2>&1
 
+# Placed timing with the a-priori reads and the frame load of each
+# engine, as the outline was judged by
+placed_paths: $(FLOW_DIR)/3_place.odb flow/trial.tcl flow/report_apriori.tcl flow/report_load.tcl
+	$(call layout,flow/trial.tcl,$(FLOW_DIR)/trial.log)
+	grep -v -E '^\[(INFO|WARNING) |^(read|wrote) |^generated-by' $(FLOW_DIR)/trial.log
+
 check_floorplan: $(FLOW_DIR)/3_place.def
 	CHECK_DEF=$(FLOW_DIR)/3_place.def openroad -no_splash -exit flow/check_floorplan.tcl
 
@@ -124,7 +158,7 @@ route_check: $(FLOW_DIR)/6_final.odb flow/route_check.py
 	python3 flow/route_check.py $(FLOW_DIR) signoff/pending
 
 
-.PHONY: all ci bench mutants function early signoff eqcheck_final
+.PHONY: all ci bench mutants function early signoff equivalence equivalence_final
 
 all: place picture
 
@@ -132,7 +166,7 @@ all: place picture
 # Reset X check
 # ------------------------------------------------------------------
 
-RESET_X_DIR   = build/reset_x
+RESET_X_DIR   = $(BUILD_DIR)/reset_x
 RESET_X_BENCH = tests/reset_x/rxb_reset_x_tb.sv
 KIT_VERILOG   = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 KIT_MODELS    = $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_udp.v \
@@ -158,7 +192,7 @@ reset_x_netlist: $(FLOW_DIR)/1_synth.v $(RESET_X_BENCH)
 # Ring reset sweep
 # ------------------------------------------------------------------
 
-RING_RESET_DIR   = build/ring_reset
+RING_RESET_DIR   = $(BUILD_DIR)/ring_reset
 RING_RESET_BENCH = tests/ring_reset/ring_reset_tb.sv
 RING_RESET_RTL  ?= $(filter rtl/rxb_sync.sv rtl/rxb_ring%,$(RTL_FILES))
 
@@ -247,8 +281,8 @@ mutant_proof_bad:
 # Partition hand-off
 # ------------------------------------------------------------------
 
-HANDOFF_DIR     = build/handoff
-HANDOFF_WORK    = build/handoff_work
+HANDOFF_DIR     = $(BUILD_DIR)/handoff
+HANDOFF_WORK    = $(BUILD_DIR)/handoff_work
 HANDOFF_SPEF    = $(SIGNOFF_OUT)/full/parasitics
 HANDOFF_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_MODELS  = slow_1p08V_125C fast_1p32V_m40C
@@ -256,30 +290,30 @@ HANDOFF_SDC     = $(HANDOFF_DIR)/sdc/func.sdc $(HANDOFF_DIR)/sdc/shift.sdc $(HAN
 
 .PHONY: handoff
 
-handoff: $(HANDOFF_DIR)/evenlode_rxb.gds $(HANDOFF_DIR)/evenlode_rxb.lef $(HANDOFF_DIR)/evenlode_rxb.v \
-	$(HANDOFF_SDC) $(HANDOFF_DIR)/evenlode_rxb_pins.txt $(HANDOFF_DIR)/evenlode_rxb_loops.rpt \
+handoff: $(HANDOFF_DIR)/$(LEVEL).gds $(HANDOFF_DIR)/$(LEVEL).lef $(HANDOFF_DIR)/$(LEVEL).v \
+	$(HANDOFF_SDC) $(HANDOFF_DIR)/$(LEVEL)_pins.txt $(HANDOFF_DIR)/$(LEVEL)_loops.rpt \
 	$(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/spef/%.spef) \
-	$(HANDOFF_MODELS:%=$(HANDOFF_DIR)/lib/evenlode_rxb_%.lib)
+	$(HANDOFF_MODELS:%=$(HANDOFF_DIR)/lib/$(LEVEL)_%.lib)
 
-$(HANDOFF_DIR)/evenlode_rxb.gds: $(FLOW_DIR)/final.gds
+$(HANDOFF_DIR)/$(LEVEL).gds: $(FLOW_DIR)/final.gds
 	mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_DIR)/evenlode_rxb.v: $(FLOW_DIR)/final.v
+$(HANDOFF_DIR)/$(LEVEL).v: $(FLOW_DIR)/final.v
 	mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_DIR)/evenlode_rxb_pins.txt: $(FLOW_DIR)/final.def flow/pin_list.py
+$(HANDOFF_DIR)/$(LEVEL)_pins.txt: $(FLOW_DIR)/final.def flow/pin_list.py
 	mkdir -p $(@D)
 	python3 flow/pin_list.py $< $@
 
-$(HANDOFF_DIR)/evenlode_rxb.lef $(HANDOFF_SDC) &: $(FLOW_DIR)/6_final.odb flow/handoff.tcl flow/corners.tcl \
+$(HANDOFF_DIR)/$(LEVEL).lef $(HANDOFF_SDC) &: $(FLOW_DIR)/6_final.odb flow/handoff.tcl flow/corners.tcl \
 		flow/abstract_lef.py $(FLOW_SETTINGS) $(FLOW_SDC)
 	mkdir -p $(HANDOFF_DIR)/sdc $(HANDOFF_WORK)
-	rm -f $(HANDOFF_DIR)/evenlode_rxb.lef $(HANDOFF_SDC) $(HANDOFF_WORK)/abstract.lef
+	rm -f $(HANDOFF_DIR)/$(LEVEL).lef $(HANDOFF_SDC) $(HANDOFF_WORK)/abstract.lef
 	$(call handoff_view,abstract,all,$(HANDOFF_WORK)/abstract.log)
-	python3 flow/abstract_lef.py $(HANDOFF_WORK)/abstract.lef $(HANDOFF_DIR)/evenlode_rxb.lef
-	for file in $(HANDOFF_DIR)/evenlode_rxb.lef $(HANDOFF_SDC); do test -s $$file || { echo "handoff: $$file not written"; exit 1; }; done
+	python3 flow/abstract_lef.py $(HANDOFF_WORK)/abstract.lef $(HANDOFF_DIR)/$(LEVEL).lef
+	for file in $(HANDOFF_DIR)/$(LEVEL).lef $(HANDOFF_SDC); do test -s $$file || { echo "handoff: $$file not written"; exit 1; }; done
 
 # Sign-off's parasitics where that run left them
 $(HANDOFF_DIR)/spef/%.spef: $(FLOW_DIR)/6_final.odb
@@ -292,7 +326,7 @@ $(HANDOFF_DIR)/spef/%.spef: $(FLOW_DIR)/6_final.odb
 $(HANDOFF_WORK)/func_model.sdc: $(HANDOFF_DIR)/sdc/func.sdc
 	grep -v '^set_driving_cell' $< > $@
 
-$(HANDOFF_DIR)/lib/evenlode_rxb_%.lib: $(HANDOFF_DIR)/spef/%.spef $(HANDOFF_WORK)/func_model.sdc flow/handoff.tcl \
+$(HANDOFF_DIR)/lib/$(LEVEL)_%.lib: $(HANDOFF_DIR)/spef/%.spef $(HANDOFF_WORK)/func_model.sdc flow/handoff.tcl \
 		$(FLOW_SETTINGS)
 	mkdir -p $(@D)
 	rm -f $@
@@ -300,7 +334,7 @@ $(HANDOFF_DIR)/lib/evenlode_rxb_%.lib: $(HANDOFF_DIR)/spef/%.spef $(HANDOFF_WORK
 	test -s $@ || { echo "handoff: $@ not written"; exit 1; }
 
 # State-metric loops on the slow-corner parasitics of the hand-off
-$(HANDOFF_DIR)/evenlode_rxb_loops.rpt: $(FLOW_DIR)/final.def $(HANDOFF_DIR)/spef/slow_1p08V_125C.spef \
+$(HANDOFF_DIR)/$(LEVEL)_loops.rpt: $(FLOW_DIR)/final.def $(HANDOFF_DIR)/spef/slow_1p08V_125C.spef \
 		flow/report_loops.tcl $(FLOW_SETTINGS) $(FLOW_SDC)
 	mkdir -p $(@D) $(HANDOFF_WORK)
 	rm -f $@
@@ -312,10 +346,10 @@ $(HANDOFF_DIR)/evenlode_rxb_loops.rpt: $(FLOW_DIR)/final.def $(HANDOFF_DIR)/spef
 # ------------------------------------------------------------------
 
 VIEWS_DIR   = $(HANDOFF_WORK)/views
-COMPARE_DIR = build/handoff_work/compare
-HANDOFF_LEF = $(HANDOFF_DIR)/evenlode_rxb.lef
+COMPARE_DIR = $(HANDOFF_WORK)/compare
+HANDOFF_LEF = $(HANDOFF_DIR)/$(LEVEL).lef
 CHECK_LEF   = python3 flow/check_views.py --def $(FLOW_DIR)/final.def --netlist $(FLOW_DIR)/final.v \
-              --pins $(HANDOFF_DIR)/evenlode_rxb_pins.txt
+              --pins $(HANDOFF_DIR)/$(LEVEL)_pins.txt
 
 .PHONY: check_views check_lef check_models check_views_bad
 
@@ -323,11 +357,11 @@ CHECK_LEF   = python3 flow/check_views.py --def $(FLOW_DIR)/final.def --netlist 
 # the flat timing; make -k shows both where the first fails.
 check_views: check_lef check_models
 
-check_lef: $(HANDOFF_LEF) $(HANDOFF_DIR)/evenlode_rxb_pins.txt $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v \
+check_lef: $(HANDOFF_LEF) $(HANDOFF_DIR)/$(LEVEL)_pins.txt $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v \
 		flow/check_views.py $(FLOW_SETTINGS)
 	$(CHECK_LEF) --lef $(HANDOFF_LEF)
 
-check_models: $(HANDOFF_MODELS:%=$(HANDOFF_DIR)/lib/evenlode_rxb_%.lib) $(HANDOFF_SDC) \
+check_models: $(HANDOFF_MODELS:%=$(HANDOFF_DIR)/lib/$(LEVEL)_%.lib) $(HANDOFF_SDC) \
 		$(HANDOFF_MODELS:%=$(HANDOFF_DIR)/spef/%.spef) $(FLOW_DIR)/final.v flow/compare_models.tcl
 	mkdir -p $(COMPARE_DIR)
 	$(call model_check,flat,slow_1p08V_125C,$(COMPARE_DIR)/flat_slow.log)
@@ -338,17 +372,17 @@ check_models: $(HANDOFF_MODELS:%=$(HANDOFF_DIR)/lib/evenlode_rxb_%.lib) $(HANDOF
 
 # Each check on a spoilt copy of its input: it must fail, with the
 # fault named.
-check_views_bad: $(HANDOFF_LEF) $(HANDOFF_DIR)/lib/evenlode_rxb_slow_1p08V_125C.lib
+check_views_bad: $(HANDOFF_LEF) $(HANDOFF_DIR)/lib/$(LEVEL)_slow_1p08V_125C.lib
 	mkdir -p $(VIEWS_DIR)/compare
 	awk '/^  PIN chip_out$$/ {pin = 1} pin && $$1 == "RECT" {$$3 += 10; $$5 += 10} /^  END chip_out$$/ {pin = 0} {print}' \
 		$(HANDOFF_LEF) > $(VIEWS_DIR)/pin_moved.lef
-	sed '/^  OBS$$/a\    LAYER Metal4 ;\n      RECT 2000 1400 2010 1410 ;' $(HANDOFF_LEF) > $(VIEWS_DIR)/notch_obstruction.lef
+	sed '/^  OBS$$/a\    LAYER Metal4 ;\n      RECT 2100 1500 2110 1510 ;' $(HANDOFF_LEF) > $(VIEWS_DIR)/notch_obstruction.lef
 	sed '/^  PIN dec_valid$$/,/^  END dec_valid$$/d' $(HANDOFF_LEF) > $(VIEWS_DIR)/pin_missing.lef
 	sed '/^    LAYER Metal1 ;$$/,/^    LAYER Metal2 ;$$/{/RECT/d}' $(HANDOFF_LEF) > $(VIEWS_DIR)/metal1_open.lef
 	$(CHECK_LEF) --lef $(VIEWS_DIR)/pin_moved.lef > $(VIEWS_DIR)/pin_moved.log; test $$? -eq 1
 	grep -F 'FAIL: pin chip_out: LEF' $(VIEWS_DIR)/pin_moved.log
 	$(CHECK_LEF) --lef $(VIEWS_DIR)/notch_obstruction.lef > $(VIEWS_DIR)/notch_obstruction.log; test $$? -eq 1
-	grep -F 'OBS Metal4 (2000.000 1400.000 2010.000 1410.000)' $(VIEWS_DIR)/notch_obstruction.log
+	grep -F 'OBS Metal4 (2100.000 1500.000 2110.000 1510.000)' $(VIEWS_DIR)/notch_obstruction.log
 	$(CHECK_LEF) --lef $(VIEWS_DIR)/pin_missing.lef > $(VIEWS_DIR)/pin_missing.log; test $$? -eq 1
 	grep -F 'FAIL: port dec_valid is missing from the LEF' $(VIEWS_DIR)/pin_missing.log
 	$(CHECK_LEF) --lef $(VIEWS_DIR)/metal1_open.lef > $(VIEWS_DIR)/metal1_open.log; test $$? -eq 1
@@ -357,9 +391,9 @@ check_views_bad: $(HANDOFF_LEF) $(HANDOFF_DIR)/lib/evenlode_rxb_slow_1p08V_125C.
 		start = text.index("timing_type : setup_rising", text.index("pin(\"dec_ready\")")); end = text.index("pin(", start); \
 		shift = lambda match: "%.5f" % (float(match.group()) + 0.1); \
 		sys.stdout.write(text[:start] + re.sub(r"-?\d+\.\d+", shift, text[start:end]) + text[end:])' \
-		$(HANDOFF_DIR)/lib/evenlode_rxb_slow_1p08V_125C.lib > $(VIEWS_DIR)/evenlode_rxb_slow_1p08V_125C.lib
+		$(HANDOFF_DIR)/lib/$(LEVEL)_slow_1p08V_125C.lib > $(VIEWS_DIR)/$(LEVEL)_slow_1p08V_125C.lib
 	COMPARE_DIR=$(VIEWS_DIR)/compare $(call model_check,flat,slow_1p08V_125C,$(VIEWS_DIR)/flat_slow.log)
-	COMPARE_DIR=$(VIEWS_DIR)/compare COMPARE_LIB=$(VIEWS_DIR)/evenlode_rxb_slow_1p08V_125C.lib \
+	COMPARE_DIR=$(VIEWS_DIR)/compare COMPARE_LIB=$(VIEWS_DIR)/$(LEVEL)_slow_1p08V_125C.lib \
 		$(call model_check,model,slow_1p08V_125C,$(VIEWS_DIR)/model_slow.log)
 	(COMPARE_DIR=$(VIEWS_DIR)/compare COMPARE_CORNERS=slow_1p08V_125C \
 		$(call model_check,verdict,all,$(VIEWS_DIR)/verdict.log)) > /dev/null; test $$? -eq 1
@@ -381,9 +415,17 @@ function:
 early: $(FLOW_DIR)/3_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/3_place.def --out $(SIGNOFF_OUT)/early
 
+# A netlist against the RTL: by default the synthesized one, or any
+# other given as NETLIST, such as a placed or routed one
+EQUIVALENCE_DIR ?= $(BUILD_DIR)/equivalence
+NETLIST         ?= $(FLOW_DIR)/1_synth.v
+
+equivalence:
+	$(call equivalence_check,$(EQUIVALENCE_DIR)/run,$(NETLIST),$(FLOW_DIR)/stages)
+
 # The last netlist of the flow against the RTL
-eqcheck_final: $(FLOW_DIR)/final.v
-	$(MAKE) eqcheck NETLIST=$(FLOW_DIR)/final.v NETLIST_STAGES=$(FLOW_DIR)/stages EQCHECK_RUN=$(EQCHECK_DIR)/final
+equivalence_final: $(FLOW_DIR)/final.v
+	$(call equivalence_check,$(EQUIVALENCE_DIR)/final,$(FLOW_DIR)/final.v,$(FLOW_DIR)/stages)
 
 # SIGNOFF_ARGS=--record writes the run's figures into runs/signoff.csv
 SIGNOFF_ARGS ?=
@@ -395,5 +437,5 @@ signoff: $(FLOW_DIR)/final.gds
 # Continuous integration
 # ------------------------------------------------------------------
 
-ci: function model-check place check_floorplan early route_check check_final eqcheck_final scan_shift \
+ci: function model-check place check_floorplan early route_check check_final equivalence_final scan_shift \
 	reset_x ring_reset loops mutant_proof

@@ -17,9 +17,19 @@ unset_case_analysis [get_ports scan_en]
 # Clock trees
 # ------------------------------------------------------------------
 
+set cts_options {}
+foreach {option value} [list -root_buf $cts_root_buffer -tree_buf $cts_tree_buffer] {
+    if {$value ne ""} {
+        lappend cts_options $option $value
+    }
+}
+if {$cts_no_inverters} {
+    lappend cts_options -no_inverters
+}
+
 set_cts_config -sink_clustering_size $cts_cluster_size -distance_between_buffers $cts_buffer_distance
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size -distance_between_buffers $cts_buffer_distance \
-    -max_skew $cts_max_skew
+    -max_skew $cts_max_skew {*}$cts_options
 
 # ------------------------------------------------------------------
 # ring_clk delayed to the clk tree

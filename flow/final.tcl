@@ -91,7 +91,8 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_dir
 report_checks -path_delay max -fields {slew cap fanout} -digits 3 > $flow_dir/6_final_setup.rpt
 report_checks -path_delay min -digits 3 > $flow_dir/6_final_hold.rpt
 
-set apriori_report $flow_dir/6_final_apriori.rpt
+set apriori_report  $flow_dir/6_final_apriori.rpt
+set apriori_corners {slow max fast min}
 source flow/report_apriori.tcl
 
 # ------------------------------------------------------------------

@@ -44,7 +44,7 @@ set block  [ord::get_db_block]
 set metal5 [[ord::get_db_tech] findLayer Metal5]
 set bridges 0
 
-foreach {west east} [list $bank_0 $bank_1 $bank_2 $bank_3] {
+foreach {west east} $bank_pairs {
     set west_box [$west getBBox]
     set east_box [$east getBBox]
     foreach net [list [$block findNet VDD] [$block findNet VSS]] {

@@ -113,6 +113,71 @@ dict for {clock entries} $arrivals {
     }
 }
 
+# ------------------------------------------------------------------
+# Tree depth
+# ------------------------------------------------------------------
+
+# Levels of buffers, inverters and clock gates from the clock port to
+# each register and macro clock pin, with the levels above and below
+# the last clock gate on the way, and the tree cells that drive a
+# single pin.
+proc mean_of {values} {
+    expr {[llength $values] ? double([tcl::mathop::+ 0 {*}$values]) / [llength $values] : 0.0}
+}
+
+proc is_sink {master} {
+    expr {[$master isBlock] || [regexp {^sg13g2_(s?dfr|dll|dlh|sdfb)} [$master getName]]}
+}
+
+lappend lines ""
+lappend lines [format "%-10s %7s %6s %6s %6s %7s %12s %12s %10s" Clock Sinks Min Mean Max Gated "Above gate" "Below gate" "One-pin"]
+foreach clock [lsort [dict keys $arrivals]] {
+    set port_net [[[ord::get_db_block] findBTerm $clock] getNet]
+    set depths {}
+    set above {}
+    set below {}
+    set tree_cells 0
+    set one_pin 0
+    set visited {}
+    set queue [list [list $port_net 0 -1]]
+    while {[llength $queue]} {
+        set queue [lassign $queue item]
+        lassign $item net depth gate_depth
+        set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+        foreach iterm $loads {
+            set inst   [$iterm getInst]
+            set master [$inst getMaster]
+            if {[is_sink $master]} {
+                lappend depths $depth
+                if {$gate_depth >= 0} {
+                    lappend above $gate_depth
+                    lappend below [expr {$depth - $gate_depth}]
+                }
+                continue
+            }
+            if {[dict exists $visited [$inst getName]]} {
+                continue
+            }
+            dict set visited [$inst getName] 1
+            set output [lindex [lmap term [$inst getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}] 0]
+            if {$output eq "" || [$output getNet] eq "NULL"} {
+                continue
+            }
+            incr tree_cells
+            set out_net [$output getNet]
+            if {[llength [lmap term [$out_net getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]] == 1} {
+                incr one_pin
+            }
+            set next_gate [expr {[regexp {gcp} [$master getName]] ? $depth + 1 : $gate_depth}]
+            lappend queue [list $out_net [expr {$depth + 1}] $next_gate]
+        }
+    }
+    lappend lines [format "%-10s %7d %6d %6.1f %6d %7d %12s %12s %10s" $clock [llength $depths] \
+        [tcl::mathfunc::min {*}$depths] [mean_of $depths] [tcl::mathfunc::max {*}$depths] [llength $above] \
+        [expr {[llength $above] ? [format "%.1f" [mean_of $above]] : "-"}] \
+        [expr {[llength $below] ? [format "%.1f" [mean_of $below]] : "-"}] "$one_pin of $tree_cells"]
+}
+
 set report [open $report_file w]
 puts $report [join $lines \n]
 close $report

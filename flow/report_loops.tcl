@@ -118,9 +118,10 @@ if {[llength $spef_files]} {
 set units {forward backward acquisition}
 set metric_bits [expr {16 * 11}]
 
+set prefix  [string map {. \\.} $core_path]
 set engines {}
-foreach cell [get_cells {g_engine*}] {
-    if {[regexp {^g_engine\[(\d+)\]} [get_full_name $cell] -> engine]} {
+foreach cell [get_cells "${core_path}g_engine*"] {
+    if {[regexp "^${prefix}g_engine\\\[(\\d+)\\\]" [get_full_name $cell] -> engine]} {
         dict set engines $engine 1
     }
 }
@@ -134,7 +135,7 @@ set registers {}
 set bits {}
 foreach cell [all_registers -cells] {
     set name [get_full_name $cell]
-    if {[regexp {^g_engine\[(\d+)\]\.u_engine\.u_siso\.u_(\w+)\.metrics\[(\d+)\]} $name -> engine unit bit]
+    if {[regexp "^${prefix}g_engine\\\[(\\d+)\\\]\\.u_engine\\.u_siso\\.u_(\\w+)\\.metrics\\\[(\\d+)\\\]" $name -> engine unit bit]
             && $unit in $units} {
         dict lappend registers "$engine $unit" $cell
         dict set bits "$engine $unit" $bit 1

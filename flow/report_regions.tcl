@@ -32,9 +32,14 @@ foreach inst [$block getInsts] {
     }
 }
 
-# The unit of an instance: the first level of its name as written
+# The unit of an instance: the first level of its name below the
+# receive block, as written
 proc unit_of {inst} {
-    lindex [split [string map {\\ {}} [$inst getName]] .] 0
+    set name [string map {\\ {}} [$inst getName]]
+    if {[string first $::core_path $name] == 0} {
+        set name [string range $name [string length $::core_path] end]
+    }
+    lindex [split $name .] 0
 }
 
 lassign $die_box die_x0 die_y0 die_x1 die_y1

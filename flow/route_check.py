@@ -4,11 +4,12 @@
 # ------------------------------------------------------------------
 
 import fnmatch
+import os
 import re
 import sys
 from pathlib import Path
 
-DESIGN = "evenlode_rxb"
+DESIGN = os.environ.get("LEVEL", "evenlode_rxb")
 STAGE_LOGS = ("4_cts.log", "5_1_grt.log", "5_route.log", "5_2_eco.log", "6_final.log")
 COUNTS = ("unrouted_nets", "open_supply_pins", "illegal_macros")
 MODES = ("func", "shift", "capture")

@@ -6,9 +6,9 @@
 # Design and kit
 # ------------------------------------------------------------------
 
-set design          evenlode_rxb
-set flow_dir        build/flow
-set threads         8
+# Each level's own values are in flow/levels, read at the end of this
+# file; LEVEL names the level, the released one by default.
+set level           [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : "evenlode_rxb"}]
 
 # Technology and cell views are the layout platform's, whose via rules
 # and TopMetal1 pitch differ from the kit's copy. SRAM LEFs come from the
@@ -74,15 +74,9 @@ set kept_modules {
 # Floorplan
 # ------------------------------------------------------------------
 
-# Die on the site (0.48 um) and row (3.78 um) grid, 5,576 sites by 472
-# rows, core inset by 21 sites and 3 rows. The notch is the northeast
-# corner, 2,230 sites by 165 rows.
+# Site and row grid of the die and core
 set site            CoreSite
-set die_box         {0.0     0.0     2676.48 1784.16}
-set core_box        {10.08   11.34   2666.40 1772.82}
-set notch_box       {1606.08 1160.46 2676.48 1784.16}
 set row_height      3.78
-set notch_clearance 7.68
 
 set tracks {
     Metal1     0.48 0.42 0.0  0.0
@@ -94,35 +88,6 @@ set tracks {
     TopMetal2  4.0  4.0  2.0  2.0
 }
 
-# Frozen outline: the placed cell area of the trial run at 62% over
-# the L's core, so the check now holds the utilization to it.
-set outline_frozen          1
-set utilization_target      0.62
-set utilization_tolerance   0.03
-
-# Unit regions as fractions of the die, origin southwest
-set regions {
-    engine     {0.00 0.00 0.55 1.00}  {g_engine[0]}
-    front_end  {0.55 0.35 1.00 0.65}  {u_carrier u_chipmf u_corr u_regen}
-    loader     {0.60 0.00 1.00 0.35}  {u_loader u_ring}
-    output     {0.00 0.40 0.12 0.52}  {u_out}
-}
-
-# ------------------------------------------------------------------
-# Macros
-# ------------------------------------------------------------------
-
-# The banks of a pair stand apart by the widest spacing rule among
-# the layers that their layouts carry up to the side edges: NWell of
-# another net (NW.b1, 1.80 um), against Metal3 at 0.21 um. The east
-# bank then goes up to the next site, which keeps its Metal2 pins on
-# the same track phase as the west bank's.
-set macro_halo      40.0
-set bank_channel    120.0
-set bank_gap        1.80
-set buffer_lift     80.0
-set buffer_channel  120.0
-
 # ------------------------------------------------------------------
 # Pins
 # ------------------------------------------------------------------
@@ -131,18 +96,12 @@ set pin_layer_vertical    Metal2
 set pin_layer_horizontal  Metal3
 set pin_length            1.0
 set pin_setback           0.21
-set sample_pin_span       {0.62 0.98}
-set west_pin_span         {0.41 0.52}
-set south_pin_span        {0.61 0.98}
 
 # ------------------------------------------------------------------
 # Power grid
 # ------------------------------------------------------------------
 
 set rail_width          0.44
-set strap_width         2.2
-set strap_pitch         75.6
-set strap_offset        13.6
 set sram_strap_width    2.0
 set sram_strap_pitch    20.0
 set sram_strap_offset   5.0
@@ -150,8 +109,6 @@ set sram_strap_offset   5.0
 # ------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------
-
-set place_density   0.70
 
 # Repair keeps to the scan flops and leaves the clock gates alone
 set place_dont_use {
@@ -172,6 +129,11 @@ set place_dont_use {
 set cts_cluster_size        8
 set cts_buffer_distance     200
 set cts_max_skew            0.15
+
+# The tree builder picks its own cells unless a level names them
+set cts_root_buffer         ""
+set cts_tree_buffer         ""
+set cts_no_inverters        0
 
 # ring_clk root buffers, to the clk tree's mean arrival
 set ring_clk_buffer         sg13g2_buf_4
@@ -214,3 +176,15 @@ set fill_cells      {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 # extraction read setup 0.043 ns above sign-off's (+0.176 against
 # +0.133 ns), so setup is repaired to 0.05 ns on extracted parasitics.
 set eco_setup_margin    0.05
+
+# ------------------------------------------------------------------
+# Level
+# ------------------------------------------------------------------
+
+source flow/levels/$level.tcl
+
+# A run may pin another thread count, as continuous integration does
+# where both levels share the machine.
+if {[info exists ::env(THREADS)]} {
+    set threads $::env(THREADS)
+}

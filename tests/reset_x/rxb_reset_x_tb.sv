@@ -4,6 +4,11 @@
 
 `timescale 1ns/1ps
 
+// The released level unless the run names the derivative
+`ifndef RXB_TOP
+`define RXB_TOP evenlode_rxb
+`endif
+
 module rxb_reset_x_tb;
 
   localparam real CLK_PERIOD    = 7.843;
@@ -47,7 +52,7 @@ module rxb_reset_x_tb;
   wire         ring_out_valid;
   wire  [15:0] scan_out;
 
-  evenlode_rxb dut (
+  `RXB_TOP dut (
     .clk            (clk),
     .rst_n          (rst_n),
     .ring_clk       (ring_clk),

@@ -4,6 +4,11 @@
 
 `timescale 1ns/1ps
 
+// The released level unless the run names the derivative
+`ifndef RXB_TOP
+`define RXB_TOP evenlode_rxb
+`endif
+
 module scan_shift_tb;
 
     localparam int  CHAINS     = 16;
@@ -24,7 +29,7 @@ module scan_shift_tb;
 
     always #(PERIOD / 2) clock = ~clock;
 
-    evenlode_rxb dut (
+    `RXB_TOP dut (
         .clk            (clock),
         .ring_clk       (clock),
         .rst_n          (1'b1),
@@ -118,7 +123,58 @@ module scan_shift_tb;
     // ==================================================================
 
     // The macros keep their instance names through the flow, so their
-    // enable pins are read directly in the netlist.
+    // enable pins are read directly in the netlist. The derivative has
+    // a second engine, and its units stand under u_core.
+`ifdef RXB_DUAL
+    localparam int ENABLES = 20;
+
+    wire [ENABLES-1:0] memory_enable = {
+        dut.\u_core.g_engine[0].u_engine.u_bank_0.u_macro .A_MEN,
+        dut.\u_core.g_engine[0].u_engine.u_bank_0.u_macro .B_MEN,
+        dut.\u_core.g_engine[0].u_engine.u_bank_1.u_macro .A_MEN,
+        dut.\u_core.g_engine[0].u_engine.u_bank_1.u_macro .B_MEN,
+        dut.\u_core.g_engine[0].u_engine.u_bank_2.u_macro .A_MEN,
+        dut.\u_core.g_engine[0].u_engine.u_bank_2.u_macro .B_MEN,
+        dut.\u_core.g_engine[0].u_engine.u_bank_3.u_macro .A_MEN,
+        dut.\u_core.g_engine[0].u_engine.u_bank_3.u_macro .B_MEN,
+        dut.\u_core.g_engine[0].u_engine.u_parity.u_macro .A_MEN,
+        dut.\u_core.g_engine[1].u_engine.u_bank_0.u_macro .A_MEN,
+        dut.\u_core.g_engine[1].u_engine.u_bank_0.u_macro .B_MEN,
+        dut.\u_core.g_engine[1].u_engine.u_bank_1.u_macro .A_MEN,
+        dut.\u_core.g_engine[1].u_engine.u_bank_1.u_macro .B_MEN,
+        dut.\u_core.g_engine[1].u_engine.u_bank_2.u_macro .A_MEN,
+        dut.\u_core.g_engine[1].u_engine.u_bank_2.u_macro .B_MEN,
+        dut.\u_core.g_engine[1].u_engine.u_bank_3.u_macro .A_MEN,
+        dut.\u_core.g_engine[1].u_engine.u_bank_3.u_macro .B_MEN,
+        dut.\u_core.g_engine[1].u_engine.u_parity.u_macro .A_MEN,
+        dut.\u_core.u_loader.u_buffer_0.u_macro .A_MEN,
+        dut.\u_core.u_loader.u_buffer_1.u_macro .A_MEN
+    };
+
+    string enable_name [ENABLES] = '{
+        "u_core.g_engine[0].u_engine.u_bank_0.u_macro.A_MEN",
+        "u_core.g_engine[0].u_engine.u_bank_0.u_macro.B_MEN",
+        "u_core.g_engine[0].u_engine.u_bank_1.u_macro.A_MEN",
+        "u_core.g_engine[0].u_engine.u_bank_1.u_macro.B_MEN",
+        "u_core.g_engine[0].u_engine.u_bank_2.u_macro.A_MEN",
+        "u_core.g_engine[0].u_engine.u_bank_2.u_macro.B_MEN",
+        "u_core.g_engine[0].u_engine.u_bank_3.u_macro.A_MEN",
+        "u_core.g_engine[0].u_engine.u_bank_3.u_macro.B_MEN",
+        "u_core.g_engine[0].u_engine.u_parity.u_macro.A_MEN",
+        "u_core.g_engine[1].u_engine.u_bank_0.u_macro.A_MEN",
+        "u_core.g_engine[1].u_engine.u_bank_0.u_macro.B_MEN",
+        "u_core.g_engine[1].u_engine.u_bank_1.u_macro.A_MEN",
+        "u_core.g_engine[1].u_engine.u_bank_1.u_macro.B_MEN",
+        "u_core.g_engine[1].u_engine.u_bank_2.u_macro.A_MEN",
+        "u_core.g_engine[1].u_engine.u_bank_2.u_macro.B_MEN",
+        "u_core.g_engine[1].u_engine.u_bank_3.u_macro.A_MEN",
+        "u_core.g_engine[1].u_engine.u_bank_3.u_macro.B_MEN",
+        "u_core.g_engine[1].u_engine.u_parity.u_macro.A_MEN",
+        "u_core.u_loader.u_buffer_0.u_macro.A_MEN",
+        "u_core.u_loader.u_buffer_1.u_macro.A_MEN"
+    };
+
+`else
     localparam int ENABLES = 11;
 
     wire [ENABLES-1:0] memory_enable = {
@@ -148,6 +204,8 @@ module scan_shift_tb;
         "u_loader.u_buffer_0.u_macro.A_MEN",
         "u_loader.u_buffer_1.u_macro.A_MEN"
     };
+
+`endif
 
     int      enable_edges = 0;
     int      enable_faults [ENABLES];
