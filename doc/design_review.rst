@@ -66,3 +66,35 @@ R15    moderate    A core reset while the ring captures a status   The core-side
                    the ring keeps a word that never existed.       and the first transfer after a core reset       check holds the handshake to the qualified
                                                                    waits for the old acknowledge to fall.          structure.
 =====  ==========  ==============================================  ==============================================  ==========================================
+
+2 Two-engine derivative
+=======================
+
+Findings D1 to D4 concern the plan of ``evenlode_rxb_dual``, the two-engine
+derivative. Regions are given as fractions of the bounding box, origin
+at the southwest corner. The findings, their fixes and the run that covers
+each are given in the following table, which names the runs and not their
+results.
+
+=====  ==========  ==============================================  ==============================================  ==========================================
+ID     Severity    Failing case                                    Fix                                             Covered by
+=====  ==========  ==============================================  ==============================================  ==========================================
+D1     serious     A quarter of the bounding box for each engine   Regions are sized from the unit areas.          The run record of the derivative trial
+                   puts its cells and five macros at about         Engine 0 covers x 0 to 0.60 and y 0.45 to 1.0,  placement (region densities, each macro's
+                   84% local density.                              engine 1 covers x 0 to 0.74 and y 0 to 0.45,    box against its region, the load path from
+                                                                   the loader takes the column from x 0.74 to      the buffers to each engine stage by
+                                                                   1.0 below y 0.45, and the front end sits under  stage).
+                                                                   the notch. The ring and scan pins lie at
+                                                                   0.74 to 0.98 of the south edge.
+D2     serious     The plan sizes the grid for 18 mV of 1.2 V at   The grid is sized for 139 mA within the         The sign-off's ir check at its 1.5% limit,
+                   125 mA. The block's share is 16.2 mV, 1.5% of   16.2 mV share.                                  and the drop fed only at TopMetal2
+                   1.08 V at the slow corner, where 150 mW draws                                                   crossings at a 200 um pitch
+                   139 mA, so that grid would drop 1.85%.                                                          (``make ir_crossings``) on the derivative.
+D3     moderate    The released ``make ci`` takes 16.4 min on      Both levels run side by side within 15 cores,   The CI time of the first commit that
+                   8 threads. Both levels at 8 threads each would  and the derivative, whose layout is the         builds both levels, in the table of flow
+                   need 16 cores, and run one after the other      larger, gets most of the threads.               runs.
+                   they add their times.
+D4     minor       The plan counts 22 SRAM clock pins and a load   The twelve macros have 20 clock pins. The load  The clock report, which lists the SRAM
+                   path of 2.5 mm from the buffers to the far      path to the far engine is about 3.7 mm over     clock pins, and the load path report of
+                   engine.                                         three register stages.                          the derivative trial placement.
+=====  ==========  ==============================================  ==============================================  ==========================================

@@ -205,3 +205,100 @@ Ring reset while the core captures a                The core takes the old or th
 configuration word                                  a mix, since the ring's holding register is
                                                     not reset.
 =================================================  ==============================================
+
+5 Two-engine derivative
+=======================
+
+``evenlode_rxb_dual`` is the receive block with two turbo engines. Its ports
+are those of section 1, with the same names, widths, clocks and reset values,
+and its ring node, protocol and register map are those of sections 2 and 3.
+Both engines decode from the two ping-pong buffers that the frame loader
+fills, and the output stream merges their frames onto one ``dec_*`` stream.
+The registers whose behaviour depends on the number of engines are listed in
+the following table.
+
+===============  ===========================  ===========================
+Register         evenlode_rxb                 evenlode_rxb_dual
+===============  ===========================  ===========================
+ENGINE_MASK      bit 0 writable, reset        bits 1:0 writable, reset
+                 0x00000001                   0x00000003
+FRAMES_DROPPED   frames that found no free    same rule, with either
+                 buffer                       engine able to free one
+FRAME_CYCLES     count of the one engine      largest count of the two
+                                              engines
+===============  ===========================  ===========================
+
+5.1 Engine mask
+---------------
+
+Bit n of ENGINE_MASK enables engine n. Bit 2 reads 0 and ignores writes. A
+full buffer is dispatched to the lower-numbered engine that is enabled and
+idle, and the buffers are dispatched in the order in which they were filled.
+A write takes effect in the core within the 3 us of section 3.1, and a frame
+dispatched before then goes by the old mask.
+
+Clearing the bit of an engine that is loading or decoding a frame lets that
+frame finish, and it leaves on ``dec_*`` in its turn. The engine takes no
+further frame. Frames that are not yet dispatched stay in their buffers and
+go to the other engine if its bit is set. With both bits clear they wait in
+the buffers, at most two of them, and each frame that starts while both
+buffers are occupied is dropped and counted in FRAMES_DROPPED. No frame that
+has found a buffer is discarded because of the mask.
+
+Setting the bit again makes the engine available for the next dispatch. A
+frame waiting in a buffer is dispatched as soon as the engine is idle and no
+other load from the buffers is in progress, the older buffer first. With one
+bit set, the derivative decodes and drops frames as the one-engine block
+does.
+
+5.2 Status registers
+--------------------
+
+Each engine counts the cycles from the start of its load to the acceptance
+of its last read-out group, and FRAME_CYCLES holds the largest such count of
+either engine since the core reset. The count includes the time that a
+decoded frame waits in its engine for the frame before it to leave, and the
+time that ``dec_ready`` holds the read-out. It stops at 65,534 (0xFFFE).
+
+FRAMES_RECEIVED and FRAMES_DROPPED count as in the one-engine block. A frame
+is dropped only when both buffers are occupied as its first code symbol
+arrives, for example while an engine is disabled or ``dec_ready`` holds the
+read-out. FRAMES_DECODED counts the frames of both engines whose last word
+was transferred.
+
+5.3 Frame order
+---------------
+
+Decoded frames leave on ``dec_*`` in the order in which they were dispatched,
+which is the order in which they arrived. The words of two frames never
+interleave, and ``dec_last`` ends each frame as in section 1.3. An engine
+that finishes its frame while the frame dispatched before it is still in the
+other engine or still leaving holds its decoded frame until that frame has
+been read out, and takes no new frame in that time.
+
+5.4 Resets
+----------
+
+The effect of each reset on the frames in flight is given in the following
+table.
+
+==========================  ================================================  ================================================
+Frames                      rst_n                                             ring_rst_n
+==========================  ================================================  ================================================
+Frame in engine 0 or 1      lost, in load, decoding or read-out               decoded and sent in its turn
+Frames in the buffers       lost                                              dispatched and decoded
+Frame leaving on dec_*      cut at once, without ``dec_last``                 sent whole
+Frame being received        lost                                              received
+Core ENGINE_MASK            reset to 0x3 until the ring side sends the        kept while the ring is in reset, then set to
+                            written value again, within 3 us                  0x3 within 3 us after ``ring_rst_n`` rises
+Status registers            0 in the core, and in the ring-side copies once   0 in the ring-side copies until the core sends
+                            the core has sent them                            them again
+==========================  ================================================  ================================================
+
+After a core reset no frame can be dispatched before the written
+ENGINE_MASK has reached the core, since a frame takes at least 28,608 cycles
+(224 us) of code symbols to arrive. After a ring reset the ring side sends
+the reset value of ENGINE_MASK to the core before any write can reach it. A
+disabled engine can therefore take a frame in the interval between the
+ring's release and the arrival of a new ENGINE_MASK write, which must be sent
+again after every ring reset to keep an engine disabled.

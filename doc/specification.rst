@@ -738,6 +738,76 @@ horizontal Metal5 straps, which cross the SRAMs' Metal4 supply pins. Each
 Metal5 strap of a bank runs on across the gap to its twin on the other bank
 of the pair. The block's supply pins are its TopMetal1 straps. TopMetal2 belongs to the chip.
 
+The core grid takes the strap width, pitch and offset of the layout
+platform's own grid. The TopMetal1 straps are 2.2 um wide, with one VDD and
+one VSS strap in every 75.6 um. The first VSS strap lies 13.6 um from the
+west edge of the core and each VDD strap half a pitch east of its VSS strap.
+The Metal1 rails are 0.44 um wide on every row boundary, and the Metal5
+straps over the SRAMs are 2.0 um wide at a pitch of 20 um. The L holds 35
+straps of each net, 21 over the whole core height of 1,762 um and 14 of
+1,148 um beside the notch.
+
+These figures are checked in the following table against the current, the
+current density and the drop measured on release 1.0. The current is that of
+the workload at the slow corner, 96.76 mW at 1.08 V, taken as spread evenly
+over the core L. The current limits (DCCURRENTDENSITY) and the resistances
+are those of the technology LEF, with the via limits read per cut, as the
+current check reads them. The drop of each wire is that of a uniformly loaded
+span fed at both ends, IR/8.
+
+====================================  ==============================================  ================  ========================
+Item                                  Arithmetic                                      Value             Against
+====================================  ==============================================  ================  ========================
+Current per rail                      96.76 mW / 1.08 V                               89.6 mA
+Mean current density                  89.6 mA / 4,029,757 um2 of core L               22.2 nA/um2
+Full-height TopMetal1 strap           75.6 um x 1,762 um x 22.2 nA/um2                2.96 mA           mean of the 35 straps
+                                                                                                        2.56 mA
+TopMetal1, whole strap current at     2.96 mA / 2.2 um                                1.35 mA/um        0.090 of 15 mA/um
+one end
+TopMetal1 between TopMetal2           75.6 um x 200 um x 22.2 nA/um2 = 0.336 mA,      0.076 mA/um       0.005 of 15 mA/um
+crossings                             half each way, / 2.2 um
+Metal1 rail between straps            7.56 um x 75.6 um x 22.2 nA/um2 = 12.7 uA,      14.4 uA/um        0.014 of 1 mA/um
+                                      half each way, / 0.44 um
+Metal1 rail, measured worst           release 1.0 sign-off, VSS                                         0.161 of 1 mA/um
+Via1 to Via4 under a strap, 5 cuts    12.7 uA / 5                                     2.5 uA per cut    0.006 of 0.4 mA
+TopVia1 under a strap, 2 cuts         12.7 uA / 2                                     6.4 uA per cut    0.005 of 1.4 mA
+Metal5 over an SRAM, bound            all 89.6 mA in one 512x64 macro, 9 straps of    0.25 mA/um        0.12 of 2 mA/um
+                                      each net, 10 TopMetal1 crossings each, 1.0 mA
+                                      a span, half each way, / 2.0 um
+TopVia1 on an SRAM strap, bound       1.0 mA / 2 cuts                                 0.50 mA per cut   0.36 of 1.4 mA
+Drop in a Metal1 rail span            12.7 uA x 23.2 ohm / 8, with 0.135 ohm/sq x     0.037 mV
+                                      75.6 / 0.44
+Drop in a via stack                   12.7 uA x 18 ohm, with 4 x 20 ohm / 5 +         0.23 mV
+                                      4.0 ohm / 2
+Drop in TopMetal1 between crossings   0.336 mA x 1.91 ohm / 8, with 0.021 ohm/sq x    0.080 mV
+                                      200 / 2.2
+Estimate, every pin fed               rail and via stack                              0.27 mV           1.6% of 16.2 mV
+Estimate, fed at the crossings        rail, via stack and TopMetal1                   0.35 mV           2.1% of 16.2 mV
+Measured, every pin fed               release 1.0 sign-off, 96.76 mW                  1.25 mV           7.7% of 16.2 mV
+Measured, fed at the crossings        ``make ir_crossings`` on release 1.0, 193 mW    9.4 mV VDD,       58% and 77% of 16.2 mV
+                                                                                      12.4 mV VSS
+Measured, every pin fed               ``make ir_crossings`` on release 1.0, 193 mW    8.6 mV VDD,       53% and 73% of 16.2 mV
+                                                                                      11.9 mV VSS
+====================================  ==============================================  ================  ========================
+
+The straps carry less than a tenth of their current limit even if a whole
+strap were fed from one end, and about a two-hundredth when they are fed at
+the chip's crossings. Feeding them only at the crossings adds 0.5 mV (VSS)
+and 0.8 mV (VDD) to the measured drop at twice the workload's power. The
+drop therefore lies below the straps, in the Metal1 rails and the via
+stacks. The sign-off's drop is about five times the estimate from the mean
+density, and its worst rail density about eleven times, because the cell
+current peaks locally. The flow's analysis reads about five times the
+sign-off's drop at equal power (run record of release 1.0), and its figure
+is the one held against the share.
+
+The strap density is thus set by neither the current limits nor the drop
+share, and the platform's TopMetal1 pitch is denser than the block needs.
+The pitch still sets the span of the Metal1 rails and the current of each
+via stack, whose drop grows with the span. A sparser pitch would therefore
+add drop in the lower layers, where the flow already reads 12.4 mV of the
+16.2 mV share at 193 mW. No sparser grid has been run.
+
 12.4 Clock trees
 ----------------
 
@@ -863,3 +933,79 @@ while the first is filling, and no port can show the mutant. ``make
 mutant_proof`` proves the frame loader with the mutant equal to the original
 from reset, with every input of the loader free. The same run refuses a
 mutant that inverts the dispatched engine (``make mutant_proof_bad``).
+
+14 Two-engine derivative
+========================
+
+``evenlode_rxb_dual`` is the receive block with two turbo engines. It holds
+``evenlode_rxb`` with NUM_ENGINES = 2 as the instance ``u_core``, so every
+cell name in its netlist starts with ``u_core.``. Its ports are those of the
+released level, and what differs at the ports and registers is given in the
+interface description (evenlode-rxb interface, section 5). Both engines
+share the loader's ping-pong buffers. The loader dispatches each frame to an
+idle engine that ENGINE_MASK enables, and the output stream returns the
+frames in dispatch order. The derivative has twelve SRAM macros: the two
+512x64 ping-pong buffers and, for each engine, four 512x16 two-port bit banks
+and one 512x64 parity memory. It is hardened flat on an L outline of its
+own.
+
+14.1 Units
+----------
+
+The units of the derivative are listed in the following table, with the
+cells and flops of its first synthesis (slow corner, before the scan swap).
+The other instance names are relative to ``u_core``, and the last row is the
+logic of ``u_core`` itself outside them. The synthesis report gives that row
+as one figure and does not split it among the reset synchronizers, the
+selection of the largest frame cycle count, the buffers and the tie cells.
+Both engines are instances of one module, so each carries that module's
+figures.
+
+======================  ====================  ==========================================  =======  ======
+Unit                    Instance              Contents                                      Cells   Flops
+======================  ====================  ==========================================  =======  ======
+Carrier loop            u_carrier             32-bit NCO, sine and cosine table, mixer,     2,587     234
+                                              loop filter
+Chip filter and timing  u_chipmf              chip and symbol timing loops, prompt          5,100     574
+                                              chips, 6-bit soft symbols
+Correlator bank         u_corr                75 correlators, clock phase, decision        14,683   2,456
+Code regenerator        u_regen               T4B recombination, chip output register         254      24
+Frame loader            u_loader              marker search, lock and loss, packing, two    1,707     421
+                                              buffers, engine dispatch
+Turbo engine 0          g_engine[0].u_engine  load, SISO, interleaver, bank control,       59,598   9,876
+                                              read-out
+Turbo engine 1          g_engine[1].u_engine  load, SISO, interleaver, bank control,       59,598   9,876
+                                              read-out
+Output stream           u_out                 in-order arbitration, 32-bit packer, skid       756     185
+                                              buffer
+Register ring           u_ring                ring node, registers, clock-domain            3,593     815
+                                              handshakes
+Top logic               u_core                reset synchronizers, frame cycle                195       4
+                                              selection, buffers, ties
+Total                                                                                     148,071  24,465
+======================  ====================  ==========================================  =======  ======
+
+The synthesized area is 3,673,437 um2 with the macros. These figures come
+from the synthesis of the derivative itself, not from the two-engine trial
+of section 1.1.
+
+14.2 Rates
+----------
+
+The rates of the derivative are derived in the following table.
+
+=================================  ===========================================  ============
+Rate                               Derivation                                   Value
+=================================  ===========================================  ============
+Sample port ceiling                1,784 bits x 127.5 MHz / 29,120 cycles       7.81 Mbit/s
+Engine capacity                    2 x 1,784 bits x 127.5 MHz / 31,214 cycles   14.6 Mbit/s
+Busy share of each engine at the   31,214 / (2 x 29,120)                        54%
+ceiling
+=================================  ===========================================  ============
+
+The engines can take nearly twice the ceiling, so the sample port, not the
+engines, limits the derivative. A frame takes longer to decode than the next
+one takes to arrive, so at the ceiling the engines take the frames in turn,
+each one frame in two. The derivative then drops no frame, where the
+one-engine block drops about one in fifteen. The testbench run ``workload``
+on the derivative measures the frames dropped at this rate.
