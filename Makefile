@@ -437,5 +437,31 @@ signoff: $(FLOW_DIR)/final.gds
 # Continuous integration
 # ------------------------------------------------------------------
 
-ci: function model-check place check_floorplan early route_check check_final equivalence_final scan_shift \
-	reset_x ring_reset loops mutant_proof
+# Both levels run side by side, each at its own pinned thread count,
+# most of the machine's 15 cores going to the derivative. Each level
+# writes its own log, which is shown where the level fails.
+CI_THREADS_evenlode_rxb      = 6
+CI_THREADS_evenlode_rxb_dual = 9
+CI_LEVELS                    = evenlode_rxb evenlode_rxb_dual
+
+# The checks of one level; model-check, ring_reset and mutant_proof are
+# of units that both levels share, so they run with the released one.
+CI_CHECKS = function place check_floorplan early route_check check_final equivalence_final scan_shift \
+	reset_x loops
+CI_SHARED = model-check ring_reset mutant_proof
+
+.PHONY: ci ci-level $(CI_LEVELS:%=ci-%)
+
+ci:
+	$(MAKE) -j 2 $(CI_LEVELS:%=ci-%)
+
+$(CI_LEVELS:%=ci-%): ci-%:
+	mkdir -p $(BUILD_DIR_$*)
+	start=$$(date +%s); \
+	$(MAKE) -j 1 LEVEL=$* THREADS=$(CI_THREADS_$*) EQCHECK_THREADS=$(CI_THREADS_$*) ci-level \
+		$(if $(filter evenlode_rxb,$*),CI_EXTRA="$(CI_SHARED)") > $(BUILD_DIR_$*)/ci.log 2>&1; status=$$?; \
+	echo "ci: $* ended with status $$status after $$(( $$(date +%s) - start )) s"; \
+	if [ $$status -ne 0 ]; then tail -n 60 $(BUILD_DIR_$*)/ci.log; fi; \
+	exit $$status
+
+ci-level: $(CI_CHECKS) $(CI_EXTRA)

@@ -1009,3 +1009,154 @@ one takes to arrive, so at the ceiling the engines take the frames in turn,
 each one frame in two. The derivative then drops no frame, where the
 one-engine block drops about one in fifteen. The testbench run ``workload``
 on the derivative measures the frames dropped at this rate.
+
+14.3 Outline
+------------
+
+The derivative's outline is an L of the released shape: a bounding box of
+3:2 with the notch of 40% of the width by 35% of the height at the northeast
+corner. It was fixed from the placed cell area of the trial placement (run
+record of the derivative trial placement), at 62% utilization over the L's
+core, as derived in the following table.
+
+================================================  ===================
+Item                                              Value
+================================================  ===================
+Placed cell area of the trial, with scan flops    2,793,156 um2
+Macro area, 4 x 0.1501 + 8 x 0.0885 mm2           1,308,262 um2
+Core L area needed at 62%                         6,615,190 um2
+Bounding box, 7,126 sites by 604 rows             3,420.48 x 2,283.12 um
+Notch, 2,850 sites by 211 rows                    1,368.00 x 797.58 um
+Core inset, 21 sites and 3 rows                   10.08 and 11.34 um
+Core L area                                       6,618,568 um2
+Utilization over the core L                       62.0%
+================================================  ===================
+
+The width-to-height ratio is 1.4982, the nearest on the site and row grid to
+a core L of the needed area, and the bounding box is 7,809,366 um2. The
+derivative's sign-off holds the die area between 7,809,300 and 7,809,400
+um2. The trial outline, 3,420.00 x 2,279.34 um from the synthesized area,
+placed at 62.1%, and the frozen one at 62.0% (63.5% once routed).
+
+14.4 Regions and macros
+-----------------------
+
+The regions are sized from the units' areas, since each engine with its five
+macros needs about 2.6 mm2 at 62%. They are given in the following table, as
+fractions of the bounding box, with the densities of the placement on the
+frozen outline.
+
+===========  ============  ============  =======  ==========================================
+Region       x             y             Density  Contents
+===========  ============  ============  =======  ==========================================
+Engine 0     0.00 to 0.60  0.45 to 1.00  58.9%    bank pairs and parity memory against the
+                                                  north edge at the west corner, SISO east
+                                                  and south of them
+Engine 1     0.00 to 0.74  0.00 to 0.45  57.6%    mirror image of engine 0 against the south
+                                                  edge, SISO east and north of its macros
+Front end    0.60 to 1.00  0.45 to 0.65  56.6%    carrier loop, chip filter, correlator
+                                                  bank, code regenerator, under the notch
+Loader       0.74 to 1.00  0.00 to 0.45  57.6%    ping-pong buffers against the east edge,
+                                                  frame loader, ring node
+Output       0.00 to 0.12  0.40 to 0.52  61.8%    output stream beside the west pins
+===========  ============  ============  =======  ==========================================
+
+Each engine's banks form the released level's two facing pairs, the outer
+pair against its edge, and its parity memory stands beside the outer pair,
+40 um east of it on the site grid, with its pins facing the SISO. Engine 1's
+macros are engine 0's mirrored about the horizontal axis (MX for the outer
+pair and the parity memory, R0 for the inner pair). The two banks of each
+pair stand 2.03 um apart, as in section 12.2. The ring, scan, test, clock and
+reset pins lie at 0.74 to 0.98 of the south edge, below the loader, so that
+engine 1's macros can stand against the west part of that edge. The
+``chip_*`` and ``dec_*`` pins lie at 0.40 to 0.52 of the west edge, between
+the engines.
+
+14.5 Power grid
+---------------
+
+The derivative keeps the released grid of section 12.3: TopMetal1 straps of
+2.2 um at 75.6 um per net, Metal1 rails of 0.44 um and Metal5 straps of
+2.0 um at 20 um over the SRAMs, with the straps of each bank pair joined
+across its gap. Its power density is about that of the released level, and
+the block's share of the static drop is 16.2 mV at the slow corner, 1.5% of
+1.08 V. The grid is checked in the following table at the timer's default
+activity, which draws about twice the workload's power, with the same
+arithmetic as in section 12.3 (the mean current density over the core L,
+current limits and resistances of the technology LEF).
+
+====================================  ==============================================  ================  ========================
+Item                                  Arithmetic                                      Value             Against
+====================================  ==============================================  ================  ========================
+Current per rail                      300 mW / 1.08 V                                 278 mA
+Mean current density                  278 mA / 6,618,568 um2 of core L                42.0 nA/um2
+Full-height TopMetal1 strap           75.6 um x 2,260 um x 42.0 nA/um2                7.17 mA
+TopMetal1, whole strap current at     7.17 mA / 2.2 um                                3.26 mA/um        0.22 of 15 mA/um
+one end
+TopMetal1 between TopMetal2           75.6 um x 200 um x 42.0 nA/um2 = 0.635 mA,      0.144 mA/um       0.010 of 15 mA/um
+crossings                             half each way, / 2.2 um
+Metal1 rail between straps            7.56 um x 75.6 um x 42.0 nA/um2 = 24.0 uA,      27.3 uA/um        0.027 of 1 mA/um
+                                      half each way, / 0.44 um
+Via1 to Via4 under a strap, 5 cuts    24.0 uA / 5                                     4.8 uA per cut    0.012 of 0.4 mA
+Measured, every pin fed               ``make ir_crossings``, 300 mW                   5.41 mV VDD,      33% and 84% of 16.2 mV
+                                                                                      13.60 mV VSS
+Measured, fed at the crossings        ``make ir_crossings``, 300 mW                   5.96 mV VDD,      37% and 86% of 16.2 mV
+                                                                                      14.00 mV VSS
+====================================  ==============================================  ================  ========================
+
+The straps stay below a quarter of their current limit even if a strap were
+fed from one end, and the drop fed only at the chip's 200 um crossings is
+14.0 mV (1.30%) on VSS at twice the workload's power, inside the 16.2 mV
+share. The crossings add 0.4 to 0.6 mV to the drop with every pin fed, so
+the drop lies in the rails and via stacks under the cells, as on the
+released level. A sparser TopMetal1 pitch would lengthen the rail spans and
+add drop there, where 2.2 mV are left, so the released density is kept.
+
+14.6 Clock trees
+----------------
+
+The ``clk`` tree reaches 23,865 registers and the 20 SRAM clock pins (two
+for each of the eight two-port banks and one for each of the four 512x64
+memories). It is built from the clock port at the south edge. Its trunk is
+made of the strongest buffer (``sg13g2_buf_16``) with at most 700 um
+between cells, since the farthest engine registers lie about 5 mm from the
+port. Below the trunk, every level drives at most eight pins, the fanout
+limit of the cell library.
+
+The eight clock gates (``rxb_clock_gate``: the SISO gate of each engine and
+the six of the correlator bank) are sinks of the trunk. Behind them stand
+20,164 of the registers, each gate with a subtree of its own. The tree
+builder balances each gated branch against the ungated ones by delaying the
+ungated branches, so a gate sees its clock about 1.4 ns before its registers
+do, and the enable path into the gate is timed against that earlier edge.
+The tree's depth, in buffers, inverters and gates from the port, is given in
+the following table with the insertion delays, from the routed layout with
+extracted wires (``make report_clocks``).
+
+========  ======  =====  ===========  ====================  ====================
+Clock     Sinks   Cells  Levels       Insertion delay (ns)  Register skew (ns)
+                         min to max   slow / fast           slow / fast
+========  ======  =====  ===========  ====================  ====================
+clk       23,885  3,699  14 to 16     2.29 / 1.02           0.24 / 0.09
+ring_clk  604     124    18           2.44 / 1.05           0.06 / 0.03
+========  ======  =====  ===========  ====================  ====================
+
+A gated register is 7.8 levels below the port to its gate and 6.2 levels
+below the gate, on the mean. Of the 3,699 cells of the ``clk`` tree, 59 drive
+a single pin. The SRAM clock pins arrive 0.13 ns before the mean register
+arrival at the slow corner and 0.04 ns before it at the fast corner, with no
+skew on purpose, as in section 12.5. The ``ring_clk`` tree has ten buffers at
+its root, which bring its mean arrival up to that of ``clk`` for the shift
+mode, as in section 12.4.
+
+The tree builder's own choice, with its picked cells at 200 um, gave 36 to
+43 levels and 3.19 to 3.27 ns of insertion delay on the derivative. The
+released tree of section 12.4 has 24 to 30 levels.
+
+14.7 Scan chains
+----------------
+
+The 24,465 scan flops form 16 chains of 1,529 or 1,530 flops, stitched by
+location as in section 12.6. Four chains pass from ``ring_clk`` flops to
+``clk`` flops through a lockup latch. The chain order is written to
+``build/dual/flow/scan_chains.txt``.

@@ -24,6 +24,13 @@ if {[llength $buffers] != 2 || ![llength $rdata]} {
     error "report_load: [llength $buffers] buffers and [llength $rdata] read registers"
 }
 
+set loader {}
+foreach cell [all_registers -cells] {
+    if {[regexp {u_loader\.} [get_full_name $cell]] && [lsearch -exact $buffers $cell] < 0} {
+        lappend loader $cell
+    }
+}
+
 set stages [list "address and enable into the buffers" {} $buffers "buffers to read registers" $buffers $rdata]
 set engines [lsort -integer -unique [lmap cell [cells_matching {g_engine\[\d+\]\.u_engine\.u_load\.word\[}] {
     regexp -inline {\d+} [lindex [regexp -inline {g_engine\[\d+\]} [get_full_name $cell]] 0]
@@ -39,7 +46,7 @@ foreach engine $engines {
             [llength $lanes] lane registers and [llength $memories] memories"
     }
     lappend stages \
-        "g_engine\[$engine\] read request out" $request {} \
+        "g_engine\[$engine\] read request to the loader" $request $loader \
         "g_engine\[$engine\] read registers to word" $rdata $word \
         "g_engine\[$engine\] word to lane registers" $word $lanes \
         "g_engine\[$engine\] lane registers to memories" $lanes $memories
