@@ -48,7 +48,7 @@ FLOW_SETTINGS  = flow/settings.tcl flow/levels/$(LEVEL).tcl
 EQCHECK_RTL    = $(RTL_FILES)
 FLOW_SDC       = $(wildcard constraints/*.sdc)
 
-.PHONY: synth floorplan place cts grt route eco final gds picture placed_paths check_floorplan check_final \
+.PHONY: synth floorplan place cts grt route eco final gds picture placed_paths report_path check_floorplan check_final \
 	report_clocks route_check redo-cts redo-grt redo-route redo-eco redo-final
 
 synth: $(FLOW_DIR)/1_synth.v
@@ -141,6 +141,13 @@ placed_paths: $(FLOW_DIR)/3_place.odb flow/trial.tcl flow/report_apriori.tcl flo
 	$(call layout,flow/trial.tcl,$(FLOW_DIR)/trial.log)
 	grep -v -E '^\[(INFO|WARNING) |^(read|wrote) |^generated-by' $(FLOW_DIR)/trial.log
 
+# One path on the final layout at both corners, from PATH_FROM to
+# PATH_TO (pins; write a dollar sign in a name as a wildcard)
+report_path: $(FLOW_DIR)/6_final.odb flow/report_path.tcl
+	test -n "$(PATH_FROM)" -a -n "$(PATH_TO)"
+	PATH_FROM='$(PATH_FROM)' PATH_TO='$(PATH_TO)' $(call layout,flow/report_path.tcl,$(FLOW_DIR)/report_path.log)
+	sed -n '/^Startpoint/,/slack/p' $(FLOW_DIR)/report_path.log
+
 check_floorplan: $(FLOW_DIR)/3_place.def
 	CHECK_DEF=$(FLOW_DIR)/3_place.def openroad -no_splash -exit flow/check_floorplan.tcl
 
@@ -158,7 +165,7 @@ route_check: $(FLOW_DIR)/6_final.odb flow/route_check.py
 	python3 flow/route_check.py $(FLOW_DIR) signoff/pending
 
 
-.PHONY: all ci bench mutants function early signoff equivalence equivalence_final
+.PHONY: all ci bench mutants function early signoff signoff-level equivalence equivalence_final
 
 all: place picture
 
@@ -430,7 +437,14 @@ equivalence_final: $(FLOW_DIR)/final.v
 # SIGNOFF_ARGS=--record writes the run's figures into runs/signoff.csv
 SIGNOFF_ARGS ?=
 
-signoff: $(FLOW_DIR)/final.gds
+# make signoff rebuilds and signs off each level in turn, one whole
+# sign-off at a time; make signoff-level does the level that LEVEL names.
+SIGNOFF_LEVELS ?= evenlode_rxb evenlode_rxb_dual
+
+signoff:
+	for level in $(SIGNOFF_LEVELS); do $(MAKE) LEVEL=$$level signoff-level || exit 1; done
+
+signoff-level: $(FLOW_DIR)/final.gds
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full $(SIGNOFF_ARGS)
 
 # ------------------------------------------------------------------
