@@ -34,7 +34,7 @@ def read_hex(path):
     return values
 
 
-def write_case(folder, meta, writes, samples, chips, words):
+def write_case(folder, meta, writes, samples, chips, words, frame_ends):
     folder = Path(folder)
     folder.mkdir(parents=True, exist_ok=True)
     write_hex(folder / "meta.hex", [meta[name] for name in META_FIELDS], 8)
@@ -42,6 +42,7 @@ def write_case(folder, meta, writes, samples, chips, words):
     write_hex(folder / "samples.hex", [(q & 0xFFF) << 12 | (i & 0xFFF) for i, q in samples], 6)
     write_hex(folder / "chips.hex", chips, 1)
     write_hex(folder / "decoded.hex", words, 8)
+    write_hex(folder / "frame_ends.hex", frame_ends, 8)
 
 
 def signed_12(value):

@@ -27,7 +27,7 @@ TAIL_ERROR_SYMBOLS = [3560, 3563, 3568, 3571, 3573, 3574]
 
 class Case:
     def __init__(self, name, seed, signal, writes=(), frames=(), lead=200, spacing=4,
-                 expected=None, exact=True, tail_errors=False):
+                 expected=None, exact=True, tail_errors=False, quiet=0):
         self.name = name
         self.seed = seed
         self.signal = signal
@@ -38,6 +38,7 @@ class Case:
         self.expected = list(range(len(self.frames))) if expected is None else expected
         self.exact = exact
         self.tail_errors = tail_errors
+        self.quiet = quiet
 
 
 # ------------------------------------------------------------------
@@ -99,6 +100,27 @@ CASES = [
                  (reg.CORR_LENGTH, 150),
                  (reg.SYNC, 0x00000202)],
          frames=["normal", "corrupt"], lead=300, expected=[0, 1]),
+    # Frames back to back at the highest sample rate for as long as one
+    # engine takes to fall a whole frame behind.
+    Case("sustained", 707,
+         Signal(noise=150.0,
+                carrier_freq=-2.5e-5, carrier_phase=0.6, code_phase=8086, chip_offset=5),
+         writes=[SYMBOL_LOOP_OFF],
+         frames=["normal"] * 20, lead=500),
+    # Ten frames at the highest sample rate, long enough to hold both engines
+    # and change ENGINE_MASK several times in one pass.
+    Case("engines", 808,
+         Signal(noise=150.0,
+                carrier_freq=1.5e-5, carrier_phase=-1.2, code_phase=65000, chip_offset=1),
+         writes=[SYMBOL_LOOP_OFF],
+         frames=["normal"] * 10, lead=300),
+    # Zero samples give every loop a zero error, so the case decodes the same
+    # whether the first samples meet the reset configuration or the written one.
+    Case("quiet", 909,
+         Signal(noise=150.0,
+                carrier_freq=2e-5, carrier_phase=0.4, code_phase=3030, chip_offset=6),
+         writes=[SYMBOL_LOOP_OFF],
+         frames=["normal"] * 3, lead=300, quiet=800),
 ]
 
 
@@ -185,7 +207,7 @@ def build(case, out):
     rng = np.random.default_rng(case.seed)
     perm = interleaver()
     bits, infos = transmit_stream(case, rng, perm)
-    samples = modulate(bits, case.signal, rng)
+    samples = [(0, 0)] * case.quiet + modulate(bits, case.signal, rng)
     result = receive(case.writes, samples)
 
     config = reg.Config(case.writes)
@@ -207,7 +229,8 @@ def build(case, out):
         "sync_status":     result.sync_status,
         "code_phase":      result.code_phase,
     }
-    write_case(out / case.name, meta, case.writes, samples, result.chip_out, result.words)
+    write_case(out / case.name, meta, case.writes, samples, result.chip_out, result.words,
+               result.frame_ends)
 
     errors = [int(np.sum(b != infos[i])) for b, i in zip(result.frames, case.expected)]
     phases = [p for _, p in result.decisions]

@@ -37,15 +37,18 @@ def decode_frames(result, loader, engine_record):
         result.frames.append(bits)
         result.buffers.append(pack_frame(code))
         result.frame_starts.append((first, inverted))
+        result.frame_ends.append(result.symbol_samples[first + CODE_SYMBOLS - 1])
         result.words.extend(output_words(bits))
 
 
 def receive(writes, samples, engine_record=None):
     config = Config(writes)
-    result = SimpleNamespace(frames=[], buffers=[], frame_starts=[], words=[], incomplete_frames=0)
+    result = SimpleNamespace(frames=[], buffers=[], frame_starts=[], frame_ends=[],
+                             words=[], symbol_samples=[], incomplete_frames=0)
     result.carrier = carrier_loop(samples, config.carrier_freq, config.carrier_loop)
     result.chips = chip_values(result.carrier, config.chip_freq, config.chip_loop)
-    result.symbols = symbol_values(result.carrier, config.symbol_freq, config.symbol_loop)
+    result.symbols = symbol_values(result.carrier, config.symbol_freq, config.symbol_loop,
+                                   result.symbol_samples)
 
     result.decisions = correlate(result.chips, config.corr_length)
     result.decision_words = [(last, code_phase_word(phases)) for last, phases in result.decisions]

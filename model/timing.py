@@ -15,7 +15,7 @@ def transition(previous, current):
     return 0
 
 
-def timing_loop(stream, freq, loop):
+def timing_loop(stream, freq, loop, boundaries=None):
     theta = 0
     integ = 0
     corr = 0
@@ -23,7 +23,7 @@ def timing_loop(stream, freq, loop):
     half_2 = 0
     previous = None
     prompts = []
-    for y in stream:
+    for n, y in enumerate(stream):
         # half sums and phase step
         if theta & BIT31:
             half_2 = (half_2 + y) & MASK24
@@ -48,6 +48,8 @@ def timing_loop(stream, freq, loop):
             corr = (error << loop.kp) & MASK32
         previous = (prompt, half_2)
         prompts.append(prompt)
+        if boundaries is not None:
+            boundaries.append(n)
         half_1 = 0
         half_2 = 0
     return prompts
@@ -57,5 +59,5 @@ def chip_values(stream, freq, loop):
     return [clamp(p >> loop.shift, -127, 127) for p in timing_loop(stream, freq, loop)]
 
 
-def symbol_values(stream, freq, loop):
-    return [clamp(p >> loop.shift, -31, 31) for p in timing_loop(stream, freq, loop)]
+def symbol_values(stream, freq, loop, boundaries=None):
+    return [clamp(p >> loop.shift, -31, 31) for p in timing_loop(stream, freq, loop, boundaries)]

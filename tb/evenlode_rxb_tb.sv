@@ -12,9 +12,10 @@ module evenlode_rxb_tb;
   // Sizes and limits
   // ----------------------------------------------------------------
 
-  localparam int  MAX_SAMPLES   = 65536;
+  localparam int  MAX_SAMPLES   = 262144;
   localparam int  MAX_CHIPS     = 32768;
   localparam int  MAX_WORDS     = 4096;
+  localparam int  MAX_FRAMES    = 64;
   localparam int  MAX_CONFIG    = 64;
   localparam int  PRINT_LIMIT   = 20;
   localparam int  DRAIN_CYCLES  = 100000;
@@ -44,6 +45,15 @@ module evenlode_rxb_tb;
   // Design under test
   // ----------------------------------------------------------------
 
+  // RXB_TB_DUAL selects the two-engine derivative, which has the same ports.
+`ifdef RXB_TB_DUAL
+  `define RXB_TB_TOP evenlode_rxb_dual
+  localparam int ENGINES = 2;
+`else
+  `define RXB_TB_TOP evenlode_rxb
+  localparam int ENGINES = 1;
+`endif
+
   logic        rst_n         = 1'b1;
   logic        ring_rst_n    = 1'b1;
   logic [11:0] smp_i         = '0;
@@ -65,7 +75,7 @@ module evenlode_rxb_tb;
   logic [15:0] scan_out;
   int          ring_errors;
 
-  evenlode_rxb dut (
+  `RXB_TB_TOP dut (
     .clk            (clk),
     .rst_n          (rst_n),
     .ring_clk       (ring_clk),
@@ -124,6 +134,7 @@ module evenlode_rxb_tb;
   // ----------------------------------------------------------------
 
   string test_name = "workload";
+  bit    busy      = 1'b0;
   int    errors    = 0;
 
   function automatic void fail(input string text);
@@ -174,6 +185,7 @@ module evenlode_rxb_tb;
   logic [23:0] samples        [MAX_SAMPLES];
   logic [0:0]  chips_expected [MAX_CHIPS];
   logic [31:0] words_expected [MAX_WORDS];
+  logic [31:0] frame_ends     [MAX_FRAMES];
 
   int sample_count = 0;
   int spacing      = 4;
@@ -188,11 +200,14 @@ module evenlode_rxb_tb;
     case_name    = name;
     meta         = '{default: '0};
     config_words = '{default: '0};
+    frame_ends   = '{default: '1};
     $readmemh({folder, "meta.hex"}, meta);
     $readmemh({folder, "config.hex"}, config_words);
     $readmemh({folder, "samples.hex"}, samples);
     $readmemh({folder, "chips.hex"}, chips_expected);
     $readmemh({folder, "decoded.hex"}, words_expected);
+    if (meta[5] != 0)
+      $readmemh({folder, "frame_ends.hex"}, frame_ends, 0, meta[5] - 1);
 
     sample_count = meta[0];
     spacing      = meta[1];
@@ -202,7 +217,8 @@ module evenlode_rxb_tb;
     frame_total  = meta[5];
 
     if (sample_count == 0 || sample_count > MAX_SAMPLES || spacing < 4 || config_count > MAX_CONFIG ||
-        chip_total > MAX_CHIPS || word_total > MAX_WORDS || word_total != frame_total * FRAME_WORDS)
+        chip_total > MAX_CHIPS || word_total > MAX_WORDS || frame_total > MAX_FRAMES ||
+        word_total != frame_total * FRAME_WORDS)
       fail($sformatf("case %s: meta.hex out of range", name));
 
     $display("case %s: %0d samples every %0d cycles, %0d writes, %0d chips, %0d words",
@@ -247,6 +263,7 @@ module evenlode_rxb_tb;
   int          frames_missing = 0;
   logic [31:0] frame_words [FRAME_WORDS];
   realtime     frame_end_times [$];
+  int          frame_sources   [$];
 
   function automatic void match_frame();
     int found;
@@ -268,6 +285,7 @@ module evenlode_rxb_tb;
       frames_missing += found - model_frame;
       model_frame     = found + 1;
     end
+    frame_sources.push_back(found);
   endfunction
 
   function automatic void take_word(input logic [31:0] data, input logic last);
@@ -289,6 +307,8 @@ module evenlode_rxb_tb;
     end
 
     if (position == FRAME_WORDS - 1) begin
+      if (!subsequence)
+        frame_sources.push_back(frames_out);
       frames_out++;
       frame_end_times.push_back($realtime);
     end
@@ -306,7 +326,10 @@ module evenlode_rxb_tb;
     frames_out     = 0;
     model_frame    = 0;
     frames_missing = 0;
+    sample_index   = 0;
     frame_end_times.delete();
+    frame_sources.delete();
+    frame_full_times.delete();
   endtask
 
   // ----------------------------------------------------------------
@@ -329,8 +352,10 @@ module evenlode_rxb_tb;
   // Sample source
   // ----------------------------------------------------------------
 
-  int sample_index = 0;
-  bit feeding      = 1'b0;
+  int      sample_index = 0;
+  bit      feeding      = 1'b0;
+  bit      feed_abort   = 1'b0;
+  realtime frame_full_times [$];
 
   // Each sample is driven just after an edge and taken at the next one.
   task automatic strobe(input logic [23:0] sample, input int cycles);
@@ -344,10 +369,15 @@ module evenlode_rxb_tb;
     repeat (cycles - 2) @(posedge clk);
   endtask
 
-  task automatic feed_samples();
-    feeding = 1'b1;
-    for (sample_index = 0; sample_index < sample_count; sample_index++)
+  // A frame's buffer is full once its last code symbol is taken.
+  task automatic feed_samples(input int first = 0);
+    feeding    = 1'b1;
+    feed_abort = 1'b0;
+    for (sample_index = first; sample_index < sample_count && !feed_abort; sample_index++) begin
       strobe(samples[sample_index], spacing);
+      if (frame_full_times.size() < frame_total && sample_index == frame_ends[frame_full_times.size()])
+        frame_full_times.push_back($realtime);
+    end
     feeding = 1'b0;
   endtask
 
@@ -379,8 +409,8 @@ module evenlode_rxb_tb;
     begin
       logic [31:0] mask;
       ring.read(ADDR_ENGINE_MASK, mask);
-      if (mask != 32'h1 && mask != 32'h3 && mask != 32'h7)
-        fail($sformatf("ENGINE_MASK reset value 0x%08h", mask));
+      if (mask != (32'h1 << ENGINES) - 1)
+        fail($sformatf("ENGINE_MASK reset value 0x%08h with %0d engines", mask, ENGINES));
       engine_bits = mask[2:0];
       $display("engine mask after reset 0x%0h", engine_bits);
     end
@@ -459,6 +489,79 @@ module evenlode_rxb_tb;
   endtask
 
   // ----------------------------------------------------------------
+  // Frame timing
+  // ----------------------------------------------------------------
+
+  // Cycles from a frame's dispatch to its last word with dec_ready high: the
+  // engine's frame cycles, the loader's symbol latency and the packer's tail.
+  localparam int DECODE_MIN     = 28000;
+  localparam int DECODE_MAX     = FRAME_LIMIT + 1000;
+
+  // A decoded frame held in its engine leaves within READOUT_CYCLES of the
+  // release, and a mask write reaches the core within MASK_CYCLES (3 us).
+  localparam int READOUT_CYCLES = 2000;
+  localparam int MASK_CYCLES    = 400;
+  localparam int BUSY_CYCLES    = 3000;
+
+  function automatic realtime cycles_ns(input longint cycles);
+    return cycles * period_ns;
+  endfunction
+
+  task automatic wait_until(input realtime at);
+    if (at > $realtime)
+      #(at - $realtime);
+    @(negedge clk);
+  endtask
+
+  task automatic wait_full(input int frame, output realtime at);
+    wait (frame_full_times.size() > frame);
+    at = frame_full_times[frame];
+  endtask
+
+  function automatic realtime frame_end(input int frame);
+    foreach (frame_sources[k]) begin
+      if (frame_sources[k] == frame)
+        return frame_end_times[k];
+    end
+    return -1.0;
+  endfunction
+
+  function automatic void check_frame_end(input int frame, input realtime from, input int earliest,
+                                          input int latest, input string what);
+    realtime at;
+    at = frame_end(frame);
+    if (at >= 0.0)
+      $display("%s: frame %0d %s left %0d cycles after %0t", case_name, frame, what,
+               longint'((at - from) / period_ns), from);
+    if (at < 0.0)
+      fail($sformatf("%s: frame %0d %s never left", case_name, frame, what));
+    else if (at < from + cycles_ns(earliest) || at > from + cycles_ns(latest))
+      fail($sformatf("%s: frame %0d %s left %0d cycles after %0t, expected %0d to %0d", case_name, frame,
+                     what, longint'((at - from) / period_ns), from, earliest, latest));
+  endfunction
+
+  // Output in model order, less the frames that were dropped
+  task automatic check_sources(input int dropped [$]);
+    int expected [$];
+    for (int f = 0; f < frame_total; f++) begin
+      if (!(f inside {dropped}))
+        expected.push_back(f);
+    end
+    if (frame_sources != expected)
+      fail($sformatf("%s: output frames %p, expected %p", case_name, frame_sources, expected));
+  endtask
+
+  // Frame 0 stops on dec_* after 20 words, so engine 0 keeps it, and the
+  // wait after frame 1 is full lets engine 1 start on it.
+  task automatic hold_engines_busy(output realtime second_full);
+    wait (word_count >= 20);
+    @(negedge clk);
+    dec_ready = 1'b0;
+    wait_full(1, second_full);
+    wait_until(second_full + cycles_ns(BUSY_CYCLES));
+  endtask
+
+  // ----------------------------------------------------------------
   // Runs
   // ----------------------------------------------------------------
 
@@ -471,18 +574,212 @@ module evenlode_rxb_tb;
     run_pass();
   endtask
 
-  // Two engines or more keep up with the sample port.
+  // Two engines or more keep up with the sample port. One engine falls
+  // behind and drops frames, which FRAMES_DROPPED must account for.
   task automatic test_workload();
     logic [31:0] frame_cycles;
+    logic [31:0] dropped;
     real         rate;
-    test_case("workload");
+
+    load_case("sustained");
+    arm_watchdog(sample_count * spacing + 3 * DRAIN_CYCLES);
+    start_run();
+    write_case_config();
+    wait_config();
+
+    subsequence = 1'b1;
+    begin_pass();
+    feed_samples();
+    #(CONFIG_WAIT);
+    ring.read(ADDR_FRAMES_DROPPED, dropped);
+    wait_outputs((frame_total - dropped) * FRAME_WORDS, chip_total);
+    if (chip_count != chip_total)
+      fail($sformatf("%s: %0d chips, expected %0d", case_name, chip_count, chip_total));
+    frames_missing += frame_total - model_frame;
+    $display("workload: %0d of %0d frames out, FRAMES_DROPPED %0d", frames_out, frame_total, dropped);
+    if (frames_missing != dropped)
+      fail($sformatf("%0d model frames missing from the output, FRAMES_DROPPED %0d", frames_missing, dropped));
+    if (ENGINES >= 2 && dropped != 0)
+      fail($sformatf("%0d frames dropped with %0d engines", dropped, ENGINES));
+    check_status(frame_total - dropped, dropped, frame_total - dropped);
+
     report_rate(rate);
-    if ($countones(engine_bits) >= 2 && rate < PORT_MBPS)
-      fail($sformatf("decoded rate %0.3f Mbit/s with %0d engines", rate, $countones(engine_bits)));
+    if (ENGINES >= 2 && rate < PORT_MBPS)
+      fail($sformatf("decoded rate %0.3f Mbit/s with %0d engines", rate, ENGINES));
     ring.read(ADDR_FRAME_CYCLES, frame_cycles);
     if (frame_cycles == 0)
       fail("FRAME_CYCLES reads 0 after decoding");
     $display("FIGURE frame_cycles %0d", frame_cycles);
+    $display("FIGURE dropped_frames %0d", dropped);
+  endtask
+
+  // Engine 1 finishes frame 1 while frame 0 is held on dec_*, and keeps it
+  // until frame 0 has left. Frames 2 and 3 wait in the buffers, so frame 4
+  // finds none. Frame 0's count passes the register's ceiling.
+  task automatic test_dispatch_order();
+    localparam int HOLD_CYCLES = 70000;
+    logic [31:0] dropped;
+    realtime     released;
+
+    if (ENGINES < 2)
+      fail("dispatch_order needs two engines");
+
+    load_case("engines");
+    arm_watchdog(sample_count * spacing + HOLD_CYCLES + 3 * DRAIN_CYCLES);
+    start_run();
+    write_case_config();
+    wait_config();
+
+    subsequence = 1'b1;
+    begin_pass();
+    fork
+      feed_samples();
+    join_none
+
+    wait (word_count >= 20);
+    @(negedge clk);
+    dec_ready = 1'b0;
+    repeat (HOLD_CYCLES) @(posedge clk);
+    @(negedge clk);
+    dec_ready = 1'b1;
+    released  = $realtime;
+
+    wait (!feeding);
+    #(CONFIG_WAIT);
+    ring.read(ADDR_FRAMES_DROPPED, dropped);
+    wait_outputs((frame_total - dropped) * FRAME_WORDS, chip_total);
+    if (chip_count != chip_total)
+      fail($sformatf("%s: %0d chips, expected %0d", case_name, chip_count, chip_total));
+    check_sources('{4});
+    check_status(frame_total - 1, 1, frame_total - 1);
+    check_frame_end(1, released, 0, READOUT_CYCLES, "held in engine 1");
+    check_frame_end(2, released, DECODE_MIN, DECODE_MAX + READOUT_CYCLES, "waiting in a buffer");
+    check_frame_end(3, released, DECODE_MIN, DECODE_MAX + 2 * READOUT_CYCLES, "waiting in a buffer");
+    ring.read_expect(ADDR_FRAME_CYCLES, 32'hFFFE, "after the hold");
+  endtask
+
+  // Each engine in turn: its bit is cleared while it decodes, the other
+  // engine's frame is held on dec_*, and the bit is set again while a frame
+  // waits. Then both bits are cleared until a frame is dropped. Frame 1 is
+  // held longer than frame 4, so engine 1 keeps the largest count.
+  task automatic test_engine_mask();
+    realtime     full [MAX_FRAMES];
+    realtime     set_again [3];
+    realtime     released [2];
+    longint      held;
+    logic [31:0] frame_cycles;
+
+    if (ENGINES < 2)
+      fail("engine_mask needs two engines");
+
+    load_case("engines");
+    arm_watchdog(sample_count * spacing + 3 * DRAIN_CYCLES);
+    start_run();
+    write_case_config();
+    wait_config();
+
+    subsequence = 1'b1;
+    begin_pass();
+    fork
+      feed_samples();
+    join_none
+
+    // Engine 0
+    wait_full(0, full[0]);
+    wait_until(full[0] + cycles_ns(8000));
+    ring.write(ADDR_ENGINE_MASK, 32'h2);
+    wait (word_count >= FRAME_WORDS);
+    @(negedge clk);
+    dec_ready = 1'b0;
+    wait_full(2, full[2]);
+    wait_until(full[2] + cycles_ns(10000));
+    ring.write(ADDR_ENGINE_MASK, 32'h3);
+    set_again[0] = $realtime;
+    wait_until(full[2] + cycles_ns(20000));
+    dec_ready   = 1'b1;
+    released[0] = $realtime;
+
+    // Engine 1
+    wait_full(3, full[3]);
+    wait_until(full[3] + cycles_ns(8000));
+    ring.write(ADDR_ENGINE_MASK, 32'h1);
+    wait (word_count >= 4 * FRAME_WORDS);
+    @(negedge clk);
+    dec_ready = 1'b0;
+    wait_full(5, full[5]);
+    wait_until(full[5] + cycles_ns(10000));
+    ring.write(ADDR_ENGINE_MASK, 32'h3);
+    set_again[1] = $realtime;
+    wait_until(full[5] + cycles_ns(15000));
+    dec_ready   = 1'b1;
+    released[1] = $realtime;
+
+    // Both engines
+    wait_until(full[5] + cycles_ns(24000));
+    ring.write(ADDR_ENGINE_MASK, 32'h0);
+    wait_full(7, full[7]);
+    wait_until(full[7] + cycles_ns(10000));
+    ring.write(ADDR_ENGINE_MASK, 32'h3);
+    set_again[2] = $realtime;
+
+    wait_full(9, full[9]);
+    wait (!feeding);
+    wait_outputs((frame_total - 1) * FRAME_WORDS, chip_total);
+    if (chip_count != chip_total)
+      fail($sformatf("%s: %0d chips, expected %0d", case_name, chip_count, chip_total));
+    check_sources('{8});
+    check_status(frame_total - 1, 1, frame_total - 1);
+    check_frame_end(0, full[0], DECODE_MIN, DECODE_MAX, "decoding as its engine was cleared");
+    check_frame_end(1, released[0], 0, READOUT_CYCLES, "held on dec_*");
+    check_frame_end(2, set_again[0], DECODE_MIN, DECODE_MAX + MASK_CYCLES, "waiting for engine 0");
+    check_frame_end(3, full[3], DECODE_MIN, DECODE_MAX, "decoding as its engine was cleared");
+    check_frame_end(4, released[1], 0, READOUT_CYCLES, "held on dec_*");
+    check_frame_end(5, set_again[1], DECODE_MIN, DECODE_MAX + MASK_CYCLES, "waiting for engine 1");
+    check_frame_end(6, set_again[2], DECODE_MIN, DECODE_MAX + MASK_CYCLES, "older of two waiting");
+    check_frame_end(7, set_again[2], DECODE_MIN, DECODE_MAX + MASK_CYCLES + READOUT_CYCLES,
+                    "newer of two waiting");
+    check_frame_end(9, full[9], DECODE_MIN, DECODE_MAX, "after the mask was restored");
+
+    // Frame 1 counts from its load, just after it was full, to its last
+    // group after the release.
+    held = longint'((released[0] - frame_full_times[1]) / period_ns);
+    ring.read(ADDR_FRAME_CYCLES, frame_cycles);
+    $display("engine_mask: FRAME_CYCLES %0d, frame 1 held for %0d cycles after it was full", frame_cycles, held);
+    if (frame_cycles < held - 500 || frame_cycles > held + READOUT_CYCLES)
+      fail($sformatf("FRAME_CYCLES %0d, expected the count of frame 1, about %0d", frame_cycles, held));
+  endtask
+
+  // CARRIER_LOOP is written again once SYNC has reached the core, and must
+  // leave the loss limit alone.
+  task automatic test_sync();
+    load_case("sync");
+    arm_watchdog(sample_count * spacing + 3 * DRAIN_CYCLES);
+    start_run();
+    write_case_config();
+    wait_config();
+    ring.write(ADDR_CARRIER_LOOP, case_config_value(ADDR_CARRIER_LOOP, engine_bits));
+    wait_config();
+    run_pass();
+  endtask
+
+  // Each engine decodes the frames with channel errors alone. A core reset
+  // between the passes starts the receiver again from sample 0.
+  task automatic test_low_snr();
+    load_case("low_snr");
+    start_run();
+    write_case_config();
+    for (int engine = 0; engine < ENGINES; engine++) begin
+      if (engine > 0) begin
+        @(negedge clk);
+        rst_n = 1'b0;
+        @(negedge clk);
+        rst_n = 1'b1;
+      end
+      ring.write(ADDR_ENGINE_MASK, 32'h1 << engine);
+      wait_config();
+      $display("low_snr: engine %0d alone", engine);
+      run_pass();
+    end
   endtask
 
   task automatic test_backpressure();
@@ -538,7 +835,74 @@ module evenlode_rxb_tb;
     check_status(frames_out, frames_missing, frames_out);
   endtask
 
+  // The case starts with zero samples, so it decodes bit-exactly whether its
+  // first samples meet the reset configuration or the one sent again.
+  task automatic core_reset_engines_busy();
+    realtime second_full;
+
+    load_case("quiet");
+    arm_watchdog(3 * sample_count * spacing + 3 * DRAIN_CYCLES);
+    start_run();
+    write_case_config();
+    wait_config();
+
+    begin_pass();
+    fork
+      feed_samples();
+    join_none
+    hold_engines_busy(second_full);
+
+    // Core reset
+    @(posedge clk);
+    #(period_ns / 4.0);
+    rst_n      = 1'b0;
+    feed_abort = 1'b1;
+    #(1.0);
+    if (dec_valid || dec_last || chip_strobe)
+      fail("dec_* or chip_strobe high after rst_n fell with both engines busy");
+    wait (!feeding);
+    @(negedge clk);
+    dec_ready = 1'b1;
+    strobe_garbage(8);
+    check_config("core in reset, engines busy", 1'b1);
+
+    // Release with sample 0 at the third edge
+    begin_pass();
+    @(negedge clk);
+    rst_n          = 1'b1;
+    smp_valid      = 1'b1;
+    {smp_q, smp_i} = 24'h7FF_7FF;
+    @(posedge clk);
+    #(DRIVE_DELAY);
+    {smp_q, smp_i} = 24'h801_801;
+    @(posedge clk);
+    #(DRIVE_DELAY);
+    {smp_q, smp_i} = samples[0];
+    @(posedge clk);
+    #(DRIVE_DELAY);
+    smp_valid = 1'b0;
+    repeat (spacing - 2) @(posedge clk);
+    fork
+      feed_samples(1);
+    join_none
+
+    // Counts cleared before the first code symbol
+    #(2 * CONFIG_WAIT);
+    ring.read_expect(ADDR_FRAMES_RECEIVED, 32'h0, "after core reset");
+    ring.read_expect(ADDR_FRAMES_DROPPED,  32'h0, "after core reset");
+    ring.read_expect(ADDR_FRAMES_DECODED,  32'h0, "after core reset");
+    ring.read_expect(ADDR_FRAME_CYCLES,    32'h0, "after core reset");
+
+    wait (!feeding);
+    wait_outputs(word_total, chip_total);
+    check_counts();
+    check_status(meta[7], meta[6], frame_total);
+  endtask
+
   task automatic test_core_reset();
+    if (busy)
+      core_reset_engines_busy();
+
     load_case("nondefault");
     arm_watchdog(3 * sample_count * spacing + 10 * DRAIN_CYCLES);
     start_run();
@@ -642,24 +1006,8 @@ module evenlode_rxb_tb;
 
   // The case configuration is written again as the first message after the
   // ring reset, before the ring side sends that register's reset value.
-  task automatic test_ring_reset();
-    logic [31:0] status;
-    message_t    message;
-    load_case("workload");
-    arm_watchdog(sample_count * spacing + 3 * DRAIN_CYCLES);
-    start_run();
-    ring.write(ADDR_ENGINE_MASK, 32'h2);
-    ring.read_expect(ADDR_ENGINE_MASK, 32'h2 & engine_bits, "ring_reset");
-    write_case_config();
-    wait_config();
-
-    begin_pass();
-    fork
-      feed_samples();
-    join_none
-    wait (sample_index >= sample_count / 2);
-
-    // Ring reset mid-message
+  task automatic reset_ring_in_message();
+    message_t message;
     message = '{{OP_READ, 6'd0}, ADDR_SYNC, 8'h00, 8'h00, 8'h00, 8'h00};
     fork
       ring.send(message);
@@ -679,6 +1027,67 @@ module evenlode_rxb_tb;
     if (ring.first_flit != 4)
       fail($sformatf("first flit after ring reset taken at edge %0d, not the fourth", ring.first_flit));
     check_config("after ring reset", 1'b1);
+  endtask
+
+  // Frame 0 is held on dec_* and frame 1 decodes while the ring is in reset.
+  task automatic ring_reset_engines_busy();
+    realtime     second_full;
+    realtime     released;
+    logic [31:0] status;
+
+    load_case("workload");
+    arm_watchdog(sample_count * spacing + 3 * DRAIN_CYCLES);
+    start_run();
+    write_case_config();
+    wait_config();
+
+    begin_pass();
+    fork
+      feed_samples();
+    join_none
+    hold_engines_busy(second_full);
+
+    // Every frame of the case has started before the ring reset.
+    reset_ring_in_message();
+    wait_config();
+    ring.read(ADDR_FRAMES_RECEIVED, status);
+    if (status != frame_total)
+      fail($sformatf("FRAMES_RECEIVED reads %0d after ring reset, expected %0d", status, frame_total));
+
+    wait_until(second_full + cycles_ns(FRAME_LIMIT + BUSY_CYCLES));
+    @(negedge clk);
+    dec_ready = 1'b1;
+    released  = $realtime;
+
+    wait (!feeding);
+    wait_outputs(word_total, chip_total);
+    check_counts();
+    check_status(meta[7], meta[6], frame_total);
+    if (ENGINES >= 2)
+      check_frame_end(1, released, 0, READOUT_CYCLES, "decoded across the ring reset");
+  endtask
+
+  // Writing the first bit above the engines leaves none enabled, so frames
+  // decode only once the ring reset has restored the mask in the core.
+  task automatic test_ring_reset();
+    logic [31:0] status;
+    if (busy)
+      ring_reset_engines_busy();
+
+    load_case("workload");
+    arm_watchdog(sample_count * spacing + 3 * DRAIN_CYCLES);
+    start_run();
+    ring.write(ADDR_ENGINE_MASK, 32'(engine_bits) + 32'h1);
+    ring.read_expect(ADDR_ENGINE_MASK, 32'h0, "ring_reset");
+    write_case_config();
+    wait_config();
+
+    begin_pass();
+    fork
+      feed_samples();
+    join_none
+    wait (sample_index >= sample_count / 2);
+    reset_ring_in_message();
 
     wait_config();
     ring.read(ADDR_FRAMES_RECEIVED, status);
@@ -875,21 +1284,24 @@ module evenlode_rxb_tb;
 
   initial begin
     void'($value$plusargs("test=%s", test_name));
-    $display("test %s", test_name);
+    busy = $test$plusargs("busy");
+    $display("test %s%s", test_name, busy ? " with both engines busy" : "");
 
     case (test_name)
-      "workload":     test_workload();
-      "one_engine":   test_one_engine();
-      "core_reset":   test_core_reset();
-      "ring_reset":   test_ring_reset();
-      "backpressure": test_backpressure();
-      "mask_clear":   test_mask_clear();
-      "registers":    test_registers();
-      "sync":         test_case("sync");
-      "corr":         test_case("corr");
-      "low_snr":      test_case("low_snr");
-      "tracking":     test_case("tracking");
-      default:        fail($sformatf("unknown test %s", test_name));
+      "workload":       test_workload();
+      "dispatch_order": test_dispatch_order();
+      "engine_mask":    test_engine_mask();
+      "one_engine":     test_one_engine();
+      "core_reset":     test_core_reset();
+      "ring_reset":     test_ring_reset();
+      "backpressure":   test_backpressure();
+      "mask_clear":     test_mask_clear();
+      "registers":      test_registers();
+      "sync":           test_sync();
+      "corr":           test_case("corr");
+      "low_snr":        test_low_snr();
+      "tracking":       test_case("tracking");
+      default:          fail($sformatf("unknown test %s", test_name));
     endcase
 
     ring.drain(test_name);

@@ -45,7 +45,8 @@ module rxb_tb_stream_check (
   ) else $error("dec_* not at reset value while rst_n is low");
 
   // Between words dec_data must keep the last word taken and never show a
-  // word in assembly. The check starts at the first transfer after each reset.
+  // word in assembly. Before the first transfer after each reset it keeps
+  // its reset value, since the port loads only with a word.
   logic [31:0] last_word  = '0;
   bit          word_taken = 1'b0;
 
@@ -56,6 +57,10 @@ module rxb_tb_stream_check (
       if (word_taken && !dec_valid) begin
         a_dec_idle: assert (dec_data == last_word)
           else $error("dec_data changed to 0x%08h between words, last word 0x%08h", dec_data, last_word);
+      end
+      if (!word_taken && !dec_valid) begin
+        a_dec_first: assert (dec_data == 32'd0)
+          else $error("dec_data 0x%08h before the first word after reset", dec_data);
       end
       if (dec_valid && dec_ready) begin
         last_word  <= dec_data;
