@@ -5,8 +5,8 @@
 source flow/settings.tcl
 
 set step        $::env(COMPARE_STEP)
-set handoff_dir build/handoff
-set compare_dir [expr {[info exists ::env(COMPARE_DIR)] ? $::env(COMPARE_DIR) : "build/handoff_work/compare"}]
+set handoff_dir [file dirname $flow_dir]/handoff
+set compare_dir [expr {[info exists ::env(COMPARE_DIR)] ? $::env(COMPARE_DIR) : "[file dirname $flow_dir]/handoff_work/compare"}]
 set netlist     $flow_dir/final.v
 set func_sdc    $handoff_dir/sdc/func.sdc
 

@@ -5,8 +5,8 @@
 source flow/settings.tcl
 
 set step        $::env(HANDOFF_STEP)
-set handoff_dir build/handoff
-set work_dir    build/handoff_work
+set handoff_dir [file dirname $flow_dir]/handoff
+set work_dir    [file dirname $flow_dir]/handoff_work
 
 if {$step ni {abstract model extract}} {
     puts "handoff: unknown step '$step'"

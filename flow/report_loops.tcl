@@ -82,8 +82,8 @@ set spef_files {}
 if {[info exists ::env(LOOPS_SPEF)]} {
     set spef_files [list $::env(LOOPS_SPEF)]
 } elseif {$routed} {
-    set spef_files [glob -nocomplain build/signoff/full/parasitics/*slow*.spef \
-                                     build/signoff/full/*/parasitics/*slow*.spef]
+    set spef_files [glob -nocomplain [file dirname $flow_dir]/signoff/full/parasitics/*slow*.spef \
+                                     [file dirname $flow_dir]/signoff/full/*/parasitics/*slow*.spef]
 }
 if {[llength $spef_files] > 1} {
     puts "FAIL: more than one slow-corner SPEF: $spef_files"
