@@ -171,3 +171,77 @@ File                                            Made by              Content
 
 ``make check_views`` then checks the LEF and the models as sections 1 and 7
 describe.
+
+9 Two-engine derivative
+=======================
+
+``evenlode_rxb_dual`` is delivered the same way as ``evenlode_rxb``, with
+the same ports, pin sides, modes, resets, test and supply rules as sections 2
+to 8 give, and with the differences below. Its views are written by ``make
+LEVEL=evenlode_rxb_dual handoff`` into ``build/dual/handoff``, with the
+level's name in every file name and cell name, and ``make
+LEVEL=evenlode_rxb_dual check_views`` checks them. The figures of this
+section come from the derivative's first full pass (run record of the
+derivative's first full pass).
+
+9.1 Outline and pins
+--------------------
+
+The outline is an L of the same shape, 3,420.48 x 2,283.12 um with a notch of
+1,368.00 x 797.58 um at the northeast corner (specification, section 14.3).
+The ring, scan, test, clock and reset pins lie at 0.74 to 0.98 of the south
+edge, and the ``chip_*`` and ``dec_*`` pins at 0.40 to 0.52 of the west
+edge. The samples enter on the notch's south-facing edge.
+
+9.2 Clocks
+----------
+
+The insertion delays from the clock ports of the routed layout, with
+extracted wires, are given in the following table (``make
+LEVEL=evenlode_rxb_dual report_clocks CLOCK_DB=build/dual/flow/6_final.odb``).
+
+==========  ======  =========  =========  =========  =========
+Clock       Corner  Minimum    Mean       Maximum    Skew
+==========  ======  =========  =========  =========  =========
+clk         slow    2.140 ns   2.286 ns   2.376 ns   0.236 ns
+clk         fast    0.968 ns   1.019 ns   1.065 ns   0.097 ns
+ring_clk    slow    2.391 ns   2.438 ns   2.453 ns   0.061 ns
+ring_clk    fast    1.028 ns   1.050 ns   1.056 ns   0.028 ns
+==========  ======  =========  =========  =========  =========
+
+9.3 Supply
+----------
+
+The grid and the supply pins are those of section 5, and the block keeps to
+the same share of 1.5% (16.2 mV). Fed only at TopMetal2 crossings at a 200 um
+pitch, at the timer's default activity of 300 mW, the worst drop is 0.55% on
+VDD and 1.30% on VSS, against 0.50% and 1.26% with every TopMetal1 pin fed
+(``make LEVEL=evenlode_rxb_dual ir_crossings``).
+
+9.4 Test
+--------
+
+The 16 chains hold 1,529 or 1,530 flops each, listed in
+``build/dual/flow/scan_chains.txt``. Four chains pass from ``ring_clk`` flops
+to ``clk`` flops through a lockup latch. The twelve SRAMs are tied off as in
+section 6, and their 20 enables stay low in shift.
+
+9.5 Timing models
+-----------------
+
+The models of the derivative leave out the same exceptions as section 7
+describes and keep within the same tolerance elsewhere. The largest
+differences of slack, model minus block, are given in the following table.
+The checks left out read about 2.3 ns (slow) and 1.0 ns (fast) looser than
+the block.
+
+============  =======  ==========  ==========  ==========  ==========
+Ports         Checks   Slow setup  Slow hold   Fast setup  Fast hold
+============  =======  ==========  ==========  ==========  ==========
+smp_*         50       +2.6 ps     -3.0 ps     +2.1 ps     -2.4 ps
+chip_*        4        -4.9 ps     +3.3 ps     -3.3 ps     +2.2 ps
+dec_*         70       -4.1 ps     +3.3 ps     -2.9 ps     +2.2 ps
+ring_in_*     18       +0.6 ps     -0.9 ps     +0.4 ps     -0.6 ps
+ring_out_*    18       -3.0 ps     +1.3 ps     -1.3 ps     +0.6 ps
+scan_*        56       -4.4 ps     +3.3 ps     -3.2 ps     -2.4 ps
+============  =======  ==========  ==========  ==========  ==========

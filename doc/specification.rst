@@ -894,34 +894,66 @@ the decoded words and the status registers with them. The testbench is
 written from this specification and the interface description, not from the
 RTL. Its runs are listed in the following table.
 
-=============  ==================================================================
-Run            Purpose
-=============  ==================================================================
-workload       sustained workload at the highest sample rate, two samples per
-               symbol; bit-exact; prints ``FIGURE frame_cycles`` and the decoded
-               rate
-one_engine     engine mask cleared until a frame is dropped and counted, then
-               the engine takes the frames back to back
-core_reset     core reset alone in mid-frame with a non-default configuration,
-               samples at the ignored edges, one-cycle resets at swept ring_clk
-               phases
-ring_reset     ring reset alone in mid-frame, first flit at the first allowed
-               edge, registers back at reset values, status restored
-backpressure   random ``dec_ready`` (two seeds), stream rules asserted
-registers      every register read and written, hop counts, cut messages,
-               CORR_LENGTH of 0
-sync           inverted frame, loss of lock and reacquisition
-corr           correlator decisions and regenerated chips
-low_snr        frames with channel errors in the tail steps
-mask_clear     engine mask cleared while a frame is decoded
-tracking       three samples per symbol with both timing loops on, a corrupt
-               marker within the loss limit, chip frequency 0.4% fast
-=============  ==================================================================
+The same testbench runs against both levels, and a bench define picks the
+derivative's top. The runs of each level are listed in the following table.
+
+================  =============  ====================================================
+Run               Levels         Purpose
+================  =============  ====================================================
+workload          both           sustained workload over 20 frames at the highest
+                                 sample rate, two samples per symbol; bit-exact;
+                                 prints ``FIGURE frame_cycles``, the decoded rate and
+                                 ``FIGURE dropped_frames``
+dispatch_order    derivative     frames alternating between the engines with
+                                 ``dec_ready`` held low until one engine finishes
+                                 while the other's frame is still leaving; output
+                                 in dispatch order
+engine_mask       derivative     each engine's mask bit cleared and set again in
+                                 mid-traffic; FRAME_CYCLES against a held frame
+one_engine        both           engine mask cleared until a frame is dropped and
+                                 counted, then the frames taken back to back
+core_reset        both           core reset alone in mid-frame with a non-default
+                                 configuration, samples at the ignored edges,
+                                 one-cycle resets at swept ring_clk phases; on the
+                                 derivative first with both engines busy
+                                 (``+busy``) and an access in the first cycle after
+ring_reset        both           ring reset alone in mid-frame, first flit at the
+                                 first allowed edge, registers back at reset values,
+                                 status restored; on the derivative first with both
+                                 engines busy (``+busy``)
+backpressure      both           random ``dec_ready`` (seed 1 on both levels, seed 2
+                                 on the released one), stream rules asserted
+registers         both           every register read and written, hop counts, cut
+                                 messages, CORR_LENGTH of 0, ENGINE_MASK reset value
+sync              both           inverted frame, loss of lock and reacquisition, a
+                                 carrier loop write after SYNC reaches the core
+corr              both           correlator decisions and regenerated chips
+low_snr           both           frames with channel errors in the tail steps; on
+                                 the derivative decoded on each engine alone
+mask_clear        released       engine mask cleared while a frame is decoded
+tracking          both           three samples per symbol with both timing loops
+                                 on, a corrupt marker within the loss limit, chip
+                                 frequency 0.4% fast
+================  =============  ====================================================
+
+The cases ``sustained`` (20 frames), ``engines`` (10 frames) and ``quiet``
+(3 frames) serve the workload, the two-engine runs and the resets. Every case
+lists the sample at which each frame's buffer becomes full, so that the
+testbench knows when a frame can be dispatched.
 
 A four-state simulation of the RTL checks that no output is unknown from the
 release of both resets on. Mutants are drawn by the sign-off command and
 caught by these runs, and the runs reach every line and branch of the RTL but
-three branches that no input reaches with one engine.
+three branches that no input reaches with one engine. On the derivative they
+reach every line and branch but one (a ``default`` arm of the ring
+configuration that no index reaches).
+
+On the derivative two mutants of the default draw survive, both in the
+carrier loop with its sample enable inverted. With samples at least four
+cycles apart, as the interface requires, they load the same values one cycle
+earlier, and one of them differs only in the sample at which a CARRIER_FREQ
+write takes effect, which the interface leaves to the clock phase. No legal
+input is known to show them. This rests on reasoning, not on a proof.
 
 One mutant of the default draw survives every run: ``buffer_free[0]`` stuck at
 0 where a frame start picks the buffer to fill, which sets ``fill_buffer`` to
