@@ -2,9 +2,9 @@
 .. released_rebuild.rst  released level after the derivative's scripts
 .. ------------------------------------------------------------------
 
-==========================================================
+=============================================================
 Run record: the released level after the derivative's scripts
-==========================================================
+=============================================================
 
 1 Limits
 ========
