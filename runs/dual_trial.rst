@@ -76,20 +76,20 @@ and parity memory. The worst setup path of each stage is given in the
 following table, on the frozen outline, with the trial outline's figure in
 the last column.
 
-===========================================  ==========  ===========
+===========================================  ===========  ==========
 Stage                                        Frozen (ns)  Trial (ns)
-===========================================  ==========  ===========
-Address and enable into the buffers          +6.475      +6.556
-Buffers to read registers                    +0.491      +0.492
-Engine 0 read request to the loader          +5.207      n/a
-Engine 0 read registers to word              +3.531      +3.388
-Engine 0 word to lane registers              +3.855      +3.967
-Engine 0 lane registers to memories          +4.985      +5.253
-Engine 1 read request to the loader          +5.404      n/a
-Engine 1 read registers to word              +3.516      +3.377
-Engine 1 word to lane registers              +5.195      +5.264
-Engine 1 lane registers to memories          +6.199      +6.230
-===========================================  ==========  ===========
+===========================================  ===========  ==========
+Address and enable into the buffers          +6.475       +6.556
+Buffers to read registers                    +0.491       +0.492
+Engine 0 read request to the loader          +5.207       n/a
+Engine 0 read registers to word              +3.531       +3.388
+Engine 0 word to lane registers              +3.855       +3.967
+Engine 0 lane registers to memories          +4.985       +5.253
+Engine 1 read request to the loader          +5.404       n/a
+Engine 1 read registers to word              +3.516       +3.377
+Engine 1 word to lane registers              +5.195       +5.264
+Engine 1 lane registers to memories          +6.199       +6.230
+===========================================  ===========  ==========
 
 On the trial outline the request stage was read from the request registers
 to anything, which gave their own address counter, so it has no figure
