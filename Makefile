@@ -130,10 +130,16 @@ redo-final:
 $(FLOW_DIR)/layout.png: $(FLOW_DIR)/3_place.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1
 
-# The README's picture is committed; this target makes it again
-doc/images/layout.png: $(FLOW_DIR)/final.def flow/picture.tcl
+# The README's pictures are committed; make layout_picture makes the
+# level's again
+LAYOUT_PICTURE_evenlode_rxb      = doc/images/layout.png
+LAYOUT_PICTURE_evenlode_rxb_dual = doc/images/layout_dual.png
+
+.PHONY: layout_picture
+layout_picture: $(FLOW_DIR)/final.def flow/picture.tcl
 	mkdir -p doc/images
-	PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_PNG=$@ PICTURE_RESOLUTION=4.0 QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(FLOW_DIR)/picture_doc.log 2>&1
+	PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_PNG=$(LAYOUT_PICTURE_$(LEVEL)) PICTURE_RESOLUTION=4.0 \
+		QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(FLOW_DIR)/picture_doc.log 2>&1
 
 # Placed timing with the a-priori reads and the frame load of each
 # engine, as the outline was judged by
