@@ -416,17 +416,22 @@ check_views_bad: $(HANDOFF_LEF) $(HANDOFF_DIR)/lib/$(LEVEL)_slow_1p08V_125C.lib
 # Sign-off command
 # ------------------------------------------------------------------
 
+# SIGNOFF_JOBS pins the cores that a sign-off run takes, as continuous
+# integration does; by default it takes the machine.
+SIGNOFF_JOBS ?=
+SIGNOFF_RUN   = signoff run $(SIGNOFF_CONFIG) $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))
+
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
+	$(SIGNOFF_RUN) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
 
 mutants:
-	signoff run $(SIGNOFF_CONFIG) --only mutants --out $(SIGNOFF_OUT)/mutants
+	$(SIGNOFF_RUN) --only mutants --out $(SIGNOFF_OUT)/mutants
 
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
+	$(SIGNOFF_RUN) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
 
 early: $(FLOW_DIR)/3_place.def
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/3_place.def --out $(SIGNOFF_OUT)/early
+	$(SIGNOFF_RUN) --early $(FLOW_DIR)/3_place.def --out $(SIGNOFF_OUT)/early
 
 # A netlist against the RTL: by default the synthesized one, or any
 # other given as NETLIST, such as a placed or routed one
@@ -451,7 +456,7 @@ signoff:
 	for level in $(SIGNOFF_LEVELS); do $(MAKE) LEVEL=$$level signoff-level || exit 1; done
 
 signoff-level: $(FLOW_DIR)/final.gds
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full $(SIGNOFF_ARGS)
+	$(SIGNOFF_RUN) --out $(SIGNOFF_OUT)/full $(SIGNOFF_ARGS)
 
 # ------------------------------------------------------------------
 # Continuous integration
@@ -478,7 +483,8 @@ ci:
 $(CI_LEVELS:%=ci-%): ci-%:
 	mkdir -p $(BUILD_DIR_$*)
 	start=$$(date +%s); \
-	$(MAKE) -j 1 LEVEL=$* THREADS=$(CI_THREADS_$*) EQCHECK_THREADS=$(CI_THREADS_$*) ci-level \
+	$(MAKE) -j 1 LEVEL=$* THREADS=$(CI_THREADS_$*) EQCHECK_THREADS=$(CI_THREADS_$*) \
+		SIGNOFF_JOBS=$(CI_THREADS_$*) ci-level \
 		$(if $(filter evenlode_rxb,$*),CI_EXTRA="$(CI_SHARED)") > $(BUILD_DIR_$*)/ci.log 2>&1; status=$$?; \
 	echo "ci: $* ended with status $$status after $$(( $$(date +%s) - start )) s"; \
 	if [ $$status -ne 0 ]; then tail -n 60 $(BUILD_DIR_$*)/ci.log; fi; \
