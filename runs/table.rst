@@ -12,8 +12,14 @@ derates and 235 ps of setup uncertainty; before the clock tree they use ideal
 clocks. Area is the standard-cell area without macros. GR marks a figure
 read at global routing, and SO one read by the sign-off command. A commit
 names the RTL and constraints of its run; the stage scripts of the routed
-runs before 27507f3 were not yet committed, and the last row was rebuilt and
-signed off from that commit.
+runs before 27507f3 were not yet committed. Rows marked derivative are of
+``evenlode_rxb_dual``; the others are of ``evenlode_rxb``. The area of the
+derivative's synthesis row is its standard-cell area without macros.
+
+Continuous integration (``make ci``) runs both levels side by side, the
+released one at 6 threads and the derivative at 9. On a clean clone of
+9afc352 with an empty home folder it passed in 22.5 minutes: 19.8 for the
+released level and 22.5 for the derivative.
 
 ==========  =======  ===============  ==========  ========  ==========  =========  =====  ==========  ================
 Date        Commit   Stage reached    WNS (ns)    TNS (ns)  Hold (ns)   Overflow   DRC    Area (um2)  Record
@@ -46,4 +52,18 @@ Date        Commit   Stage reached    WNS (ns)    TNS (ns)  Hold (ns)   Overflow
 2026-12-20  ac61401  GDS, release     +0.253      0.000     +0.244      15 edges   0      1,729,948   release 1.0
                      1.0, signed      (+0.149               (+0.092 SO  (free
                      off              SO)                   fast)       tracks)
+2026-12-20  eccac9c  synthesis,       -1.69       n/a       n/a         n/a        n/a    2,365,175   derivative trial
+                     derivative       est.                                                            placement
+2026-12-20  eccac9c  placement,       +0.327      0.000     -0.514      n/a        n/a    2,793,156   derivative trial
+                     derivative                                                                       placement
+                     trial outline
+2026-12-20  058a1c8  placement,       -0.098      -0.173    -0.518      n/a        n/a    2,792,340   derivative trial
+                     derivative                                                                       placement
+                     frozen outline
+2026-12-20  058a1c8  GDS, derivative  +0.314      0.000     +0.075      136 edges  0      2,892,324   derivative first
+                     first full       (+0.189               (+0.108 SO  (free                         pass
+                     pass             SO)                   fast)       tracks)
+2026-12-20  b05c79e  GDS, released    +0.253      0.000     +0.244      15 edges   0      1,729,948   released rebuild
+                     rebuilt at 6                                       (free
+                     threads                                            tracks)
 ==========  =======  ===============  ==========  ========  ==========  =========  =====  ==========  ================
