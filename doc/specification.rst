@@ -1158,8 +1158,9 @@ limit of the cell library.
 The eight clock gates (``rxb_clock_gate``: the SISO gate of each engine and
 the six of the correlator bank) are sinks of the trunk. Behind them stand
 20,164 of the registers, each gate with a subtree of its own. The tree
-builder balances each gated branch against the ungated ones by delaying the
-ungated branches, so a gate sees its clock about 1.4 ns before its registers
+builder balances each gated branch against the ungated ones, so that the
+ungated registers sit as many levels below the port as the gated ones (14
+to 16). A gate therefore sees its clock about 1.4 ns before its registers
 do, and the enable path into the gate is timed against that earlier edge.
 The tree's depth, in buffers, inverters and gates from the port, is given in
 the following table with the insertion delays, from the routed layout with
