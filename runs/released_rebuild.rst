@@ -57,3 +57,11 @@ The testbench did change (the runs of both levels, specification, section
 lock,design,bench,coverage,mutants`` passed on it: 100% of lines and branches,
 29 of 30 and 20 of 20 mutants, and the workload run's 1 of 20 frames dropped
 at the port's ceiling.
+
+The figures recorded for the released level in ``runs/signoff.csv`` are
+those of release 1.0's testbench. ``signoff run signoff/evenlode_rxb.toml
+--only lock,design,bench,record`` on the new testbench fails ``record`` on
+two items: ``bench_cycles`` is 628,218 against 129,543 recorded, since the
+workload run now decodes 20 frames, and ``bench_dropped_frames`` is a new
+figure. The layout's figures are unchanged. ``signoff/pending`` lists the
+item until the released level is recorded again with ``--record``.

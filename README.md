@@ -164,6 +164,11 @@ Closed:
   clean clone), and step-named equivalence targets.
 
 Open:
+- The figures recorded for the released level are those of release 1.0's
+  testbench. The workload run now decodes 20 frames and prints the dropped
+  frames, so the released sign-off's `record` check is open until the level
+  is recorded again (`signoff/pending`, run record of the released
+  rebuild); its layout is unchanged.
 - The released level's one engine decodes 7.29 Mbit/s, below the 7.81 Mbit/s
   that the sample port can deliver at two samples per symbol, so at that
   rate it drops about one frame in fifteen (1 of 20 in the workload run).
