@@ -192,9 +192,8 @@ Check                                             Result
 6 Open
 ======
 
-- The derivative is not signed off: its first sign-off failed only its
-  ``record`` check, for want of recorded figures. A run with ``--record``
-  from a clean clone of 9afc352 is in the run table once it has ended.
+- The run that compares the derivative's recorded figures (section 7) has
+  not been made.
 - Two carrier-loop mutants survive the derivative's bench; that no legal
   input shows them rests on reasoning, not on a proof.
 - Not tested on the derivative: both engines finishing in the same cycle,
@@ -206,3 +205,21 @@ Check                                             Result
 - 40 of 76,042 compare points of the RTL check rest on random cycles
   (``u_core.u_carrier.product_is``), as on the released level.
 - The SRAMs are black boxes in DRC and LVS, and density was not checked.
+
+7 Sign-off with recorded figures
+================================
+
+A clean clone of 9afc352, whose continuous integration had rebuilt the same
+``final.def``, then ran ``make LEVEL=evenlode_rxb_dual SIGNOFF_JOBS=14
+SIGNOFF_ARGS=--record signoff-level`` in 133.4 minutes (DRC 7959 s), on
+the final testbench, and wrote the derivative's figures into
+``runs/signoff.csv``::
+
+    SIGNOFF PASS evenlode_rxb_dual: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The record check is not applicable in a run that records. Its figures:
+setup +0.189 ns, hold +0.108 ns, power 136.4 mW, static
+drop 0.097%, frame cycles 31214, decoded rate
+7.81 Mbit/s, 0 frames dropped, mutants 100% and
+90%. A second run that compares the recorded figures was not
+run in this work.

@@ -66,4 +66,7 @@ Date        Commit   Stage reached    WNS (ns)    TNS (ns)  Hold (ns)   Overflow
 2026-12-20  b05c79e  GDS, released    +0.253      0.000     +0.244      15 edges   0      1,729,948   released rebuild
                      rebuilt at 6                                       (free
                      threads                                            tracks)
+2026-12-20  9afc352  GDS, derivative  +0.314      0.000     +0.075      136 edges  0      2,892,324   derivative first
+                     sign-off with    (+0.189               (+0.108 SO  (free                         pass
+                     --record, PASS   SO)                   fast)       tracks)
 ==========  =======  ===============  ==========  ========  ==========  =========  =====  ==========  ================

@@ -10,7 +10,8 @@ scripts:
 
 - `evenlode_rxb`, one turbo engine and seven SRAMs: release 1.0, signed off.
 - `evenlode_rxb_dual`, the two-engine derivative with twelve SRAMs, which
-  keeps up with the sample port: first full pass done, see below.
+  keeps up with the sample port: first full pass and a sign-off that
+  recorded its figures done, see below.
 
 `make LEVEL=evenlode_rxb_dual ...` picks the derivative; the released level
 is the default. The specification, the interface description (ports and
@@ -94,10 +95,15 @@ project's checks and the hand-off views (run record of the derivative's first
 full pass). Its figures come from that run on the layout of 058a1c8, whose
 `final.def` continuous integration rebuilds bit-identical.
 
-Its sign-off passed 29 checks in every mode and failed only `record`,
-since no figures of the derivative were recorded yet (listed in
-`signoff/pending`). The figures in the following table come from that run
-unless the row names another.
+Its first sign-off passed 29 checks in every mode and failed only
+`record`, since no figures of the derivative were recorded yet. A second
+sign-off, from a clean clone of 9afc352 on the final testbench with
+`--record`, gave SIGNOFF PASS in 133.4 minutes (setup +0.189 ns,
+hold +0.108 ns, 136.4 mW, drop 0.097%; record not applicable in
+the run that records) and wrote the derivative's figures into
+`runs/signoff.csv`. A run that compares them has not been made. The
+figures in the following table come from the first sign-off unless the row
+names another.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -173,9 +179,9 @@ Open:
   that the sample port can deliver at two samples per symbol, so at that
   rate it drops about one frame in fifteen (1 of 20 in the workload run).
   The derivative drops none, but is not yet a release.
-- The derivative is not signed off. Its sign-off failed its `record`
-  check only, for want of recorded figures, and a run with `--record` is
-  the next step (run record of the derivative's first full pass). Two
+- The derivative is not a release. Its sign-off with `--record` passed,
+  and a run that compares the recorded figures has not been made (run
+  record of the derivative's first full pass). Two
   carrier-loop mutants survive its bench, and that no legal input shows
   them rests on reasoning, not a proof (specification, section 13). Not
   tested on it: both engines finishing in the same cycle, the core keeping
