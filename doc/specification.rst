@@ -1066,7 +1066,7 @@ Utilization over the core L                       62.0%
 
 The width-to-height ratio is 1.4982, the nearest on the site and row grid to
 a core L of the needed area, and the bounding box is 7,809,366 um2. The
-derivative's sign-off holds the die area between 7,809,300 and 7,809,400
+derivative's limits hold the die area between 7,809,300 and 7,809,400
 um2. The trial outline, 3,420.00 x 2,279.34 um from the synthesized area,
 placed at 62.1%, and the frozen one at 62.0% (63.5% once routed).
 

@@ -9,13 +9,6 @@ design  = "designs/evenlode_rxb_dual.json"
 # up to 121 minutes at a patience of 4
 patience = 8
 
-# Frozen outline: bounding box of the L fixed from the trial placement,
-# 3,420.48 x 2,283.12 um
-[[goal]]
-figure = "die_area_um2"
-min    = 7809300
-max    = 7809400
-
 [files]
 synth = "build/dual/flow/1_synth.v"
 def   = "build/dual/flow/final.def"
