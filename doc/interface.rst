@@ -195,9 +195,13 @@ Two messages for this node                          Messages are taken in ring o
                                                     not overlap, since flits are consecutive.
 Two full buffers and one idle engine                The buffer filled first is dispatched first.
 A frame starts while no buffer is free              The frame is dropped and counted.
-Two engines finish in the same cycle                Frames leave in dispatch order.
-Engine mask bit cleared while the engine decodes    The frame finishes and leaves; no new frame is
-                                                    dispatched to that engine.
+Both engines hold a decoded frame, or one engine    Frames leave in dispatch order, each whole.
+finishes while the other's frame is leaving         The two engines never finish in the same
+                                                    cycle, since their loads from the buffers
+                                                    are serialized and a decode has a fixed
+                                                    length.
+Engine mask bit cleared while the engine loads or   The frame finishes and leaves; no new frame is
+decodes                                             dispatched to that engine.
 Core reset while a status word is captured by the   The ring keeps the old or the new word, never
 ring                                                a mix, since the core's holding register is
                                                     not reset.
@@ -279,8 +283,8 @@ been read out, and takes no new frame in that time.
 5.4 Resets
 ----------
 
-The effect of each reset on the frames in flight is given in the following
-table.
+The effect of each reset on the frames in flight and on the registers is
+given in the following table.
 
 ==========================  ================================================  ================================================
 Frames                      rst_n                                             ring_rst_n
@@ -291,8 +295,12 @@ Frame leaving on dec_*      cut at once, without ``dec_last``                 se
 Frame being received        lost                                              received
 Core ENGINE_MASK            reset to 0x3 until the ring side sends the        kept while the ring is in reset, then set to
                             written value again, within 3 us                  0x3 within 3 us after ``ring_rst_n`` rises
+Other core configuration    reset values until the ring side sends the        kept while the ring is in reset, then set to
+                            written values again, within 3 us                 the reset values within 3 us after
+                                                                              ``ring_rst_n`` rises
 Status registers            0 in the core, and in the ring-side copies once   0 in the ring-side copies until the core sends
-                            the core has sent them                            them again
+                            the core has sent them                            them again, within 3 us after ``ring_rst_n``
+                                                                              rises
 ==========================  ================================================  ================================================
 
 After a core reset no frame can be dispatched before the written

@@ -907,9 +907,14 @@ workload          both           sustained workload over 20 frames at the highes
 dispatch_order    derivative     frames alternating between the engines with
                                  ``dec_ready`` held low until one engine finishes
                                  while the other's frame is still leaving; output
-                                 in dispatch order
+                                 in dispatch order; then two frames dispatched back
+                                 to back and two more held in both engines at once,
+                                 each pair leaving whole and in order
 engine_mask       derivative     each engine's mask bit cleared and set again in
-                                 mid-traffic; FRAME_CYCLES against a held frame
+                                 mid-traffic; FRAME_CYCLES against a held frame;
+                                 then engine 1's bit cleared while it loads a frame
+                                 and set again, with the frame finishing in turn
+                                 and no frame dispatched to it while cleared
 one_engine        both           engine mask cleared until a frame is dropped and
                                  counted, then the frames taken back to back
 core_reset        both           core reset alone in mid-frame with a non-default
@@ -920,7 +925,11 @@ core_reset        both           core reset alone in mid-frame with a non-defaul
 ring_reset        both           ring reset alone in mid-frame, first flit at the
                                  first allowed edge, registers back at reset values,
                                  status restored; on the derivative first with both
-                                 engines busy (``+busy``)
+                                 engines busy (``+busy``), then a long ring reset
+                                 in traffic with every configuration register
+                                 non-default and ENGINE_MASK 0, which the core keeps
+                                 until the reset ends, and the ring-side status
+                                 copies read before and after the core sends them
 backpressure      both           random ``dec_ready`` (seed 1 on both levels, seed 2
                                  on the released one), stream rules asserted
 registers         both           every register read and written, hop counts, cut

@@ -239,13 +239,14 @@ module evenlode_rxb_tb;
   // Chip checker
   // ----------------------------------------------------------------
 
-  int chip_count = 0;
+  int chip_count    = 0;
+  bit chips_checked = 1'b1;
 
   always @(posedge clk) begin
     if (rst_n && chip_strobe) begin
-      if (chip_count >= chip_total)
+      if (chips_checked && chip_count >= chip_total)
         fail($sformatf("%s: chip %0d beyond the %0d expected", case_name, chip_count, chip_total));
-      else if (chip_out !== chips_expected[chip_count][0])
+      else if (chips_checked && chip_out !== chips_expected[chip_count][0])
         fail($sformatf("%s: chip %0d expected %0d, got %0d",
                        case_name, chip_count, chips_expected[chip_count][0], chip_out));
       chip_count++;
@@ -262,8 +263,9 @@ module evenlode_rxb_tb;
   int          model_frame    = 0;
   int          frames_missing = 0;
   logic [31:0] frame_words [FRAME_WORDS];
-  realtime     frame_end_times [$];
-  int          frame_sources   [$];
+  realtime     frame_start_times [$];
+  realtime     frame_end_times   [$];
+  int          frame_sources     [$];
 
   function automatic void match_frame();
     int found;
@@ -291,6 +293,9 @@ module evenlode_rxb_tb;
   function automatic void take_word(input logic [31:0] data, input logic last);
     int position;
     position = word_count % FRAME_WORDS;
+
+    if (position == 0)
+      frame_start_times.push_back($realtime);
 
     if (last !== (position == FRAME_WORDS - 1))
       fail($sformatf("%s: word %0d has dec_last %0d", case_name, word_count, last));
@@ -327,6 +332,7 @@ module evenlode_rxb_tb;
     model_frame    = 0;
     frames_missing = 0;
     sample_index   = 0;
+    frame_start_times.delete();
     frame_end_times.delete();
     frame_sources.delete();
     frame_full_times.delete();
@@ -370,10 +376,12 @@ module evenlode_rxb_tb;
   endtask
 
   // A frame's buffer is full once its last code symbol is taken.
-  task automatic feed_samples(input int first = 0);
+  task automatic feed_samples(input int first = 0, input int last = -1);
+    int stop;
+    stop       = (last < 0) ? sample_count : last + 1;
     feeding    = 1'b1;
     feed_abort = 1'b0;
-    for (sample_index = first; sample_index < sample_count && !feed_abort; sample_index++) begin
+    for (sample_index = first; sample_index < stop && !feed_abort; sample_index++) begin
       strobe(samples[sample_index], spacing);
       if (frame_full_times.size() < frame_total && sample_index == frame_ends[frame_full_times.size()])
         frame_full_times.push_back($realtime);
@@ -503,6 +511,10 @@ module evenlode_rxb_tb;
   localparam int MASK_CYCLES    = 400;
   localparam int BUSY_CYCLES    = 3000;
 
+  // The 16 half-iterations alone take 30,400 cycles, so no frame leaves
+  // sooner after its dispatch.
+  localparam int DECODE_FLOOR   = 30400;
+
   function automatic realtime cycles_ns(input longint cycles);
     return cycles * period_ns;
   endfunction
@@ -524,6 +536,19 @@ module evenlode_rxb_tb;
         return frame_end_times[k];
     end
     return -1.0;
+  endfunction
+
+  function automatic realtime frame_start(input int frame);
+    foreach (frame_sources[k]) begin
+      if (frame_sources[k] == frame)
+        return frame_start_times[k];
+    end
+    return -1.0;
+  endfunction
+
+  // Cycles from the last word of a frame to the first word of the next
+  function automatic longint handover_cycles(input int frame);
+    return longint'((frame_start(frame + 1) - frame_end(frame)) / period_ns);
   endfunction
 
   function automatic void check_frame_end(input int frame, input realtime from, input int earliest,
@@ -549,6 +574,31 @@ module evenlode_rxb_tb;
     end
     if (frame_sources != expected)
       fail($sformatf("%s: output frames %p, expected %p", case_name, frame_sources, expected));
+  endtask
+
+  // Output in model order from frame 0, with none dropped
+  task automatic check_order(input int count);
+    int expected [$];
+    for (int f = 0; f < count; f++)
+      expected.push_back(f);
+    if (frame_sources != expected)
+      fail($sformatf("%s: output frames %p, expected %p", case_name, frame_sources, expected));
+  endtask
+
+  task automatic check_frame_counts(input int received, input int dropped, input int decoded,
+                                    input string where);
+    #(CONFIG_WAIT);
+    ring.read_expect(ADDR_FRAMES_RECEIVED, received, where);
+    ring.read_expect(ADDR_FRAMES_DROPPED,  dropped,  where);
+    ring.read_expect(ADDR_FRAMES_DECODED,  decoded,  where);
+  endtask
+
+  // Frames first and first + 1 fill both buffers while no engine is enabled.
+  // The feed stops there, before the next frame finds no free buffer.
+  task automatic fill_both_buffers(input int first);
+    feed_samples(first == 0 ? 0 : frame_ends[first - 1] + 1, frame_ends[first + 1]);
+    repeat (SETTLE_CYCLES) @(posedge clk);
+    @(negedge clk);
   endtask
 
   // Frame 0 stops on dec_* after 20 words, so engine 0 keeps it, and the
@@ -613,6 +663,55 @@ module evenlode_rxb_tb;
     $display("FIGURE dropped_frames %0d", dropped);
   endtask
 
+  // Setting the mask sends both full buffers out back to back. The second
+  // load waits for the first, so the two decodes end one load apart, which
+  // is as close as two engines can come to finishing together. Frames 0 and
+  // 1 leave with dec_ready high, and frames 2 and 3 once both engines hold
+  // their decoded frames.
+  task automatic dispatch_back_to_back();
+    realtime set_at [2];
+    realtime released;
+
+    load_case("engines");
+    arm_watchdog(frame_ends[3] * spacing + 4 * DRAIN_CYCLES);
+    start_run();
+    write_case_config();
+    ring.write(ADDR_ENGINE_MASK, 32'h0);
+    wait_config();
+
+    subsequence = 1'b1;
+    begin_pass();
+
+    // Pair leaving with dec_ready high
+    fill_both_buffers(0);
+    set_at[0] = $realtime;
+    ring.write(ADDR_ENGINE_MASK, 32'h3);
+    wait_until(set_at[0] + CONFIG_WAIT + cycles_ns(BUSY_CYCLES));
+    ring.write(ADDR_ENGINE_MASK, 32'h0);
+    wait_config();
+
+    // Pair held on dec_*
+    fill_both_buffers(2);
+    if (word_count != 2 * FRAME_WORDS)
+      fail($sformatf("%0d words out before the second pair, expected %0d", word_count, 2 * FRAME_WORDS));
+    dec_ready = 1'b0;
+    set_at[1] = $realtime;
+    ring.write(ADDR_ENGINE_MASK, 32'h3);
+    wait_until(set_at[1] + cycles_ns(FRAME_LIMIT + BUSY_CYCLES));
+    dec_ready = 1'b1;
+    released  = $realtime;
+
+    wait_outputs(4 * FRAME_WORDS, 0);
+    check_order(4);
+    check_frame_end(0, set_at[0], DECODE_FLOOR, DECODE_MAX + MASK_CYCLES, "first of a pair");
+    check_frame_end(1, frame_end(0), 0, READOUT_CYCLES, "second of a pair, after the first");
+    check_frame_end(2, released, 0, READOUT_CYCLES, "first of a held pair");
+    check_frame_end(3, released, 0, 2 * READOUT_CYCLES, "second of a held pair");
+    $display("%s: handover from frame 0 to 1 in %0d cycles, from frame 2 to 3 in %0d cycles",
+             case_name, handover_cycles(0), handover_cycles(2));
+    check_frame_counts(4, 0, 4, "after two pairs");
+  endtask
+
   // Engine 1 finishes frame 1 while frame 0 is held on dec_*, and keeps it
   // until frame 0 has left. Frames 2 and 3 wait in the buffers, so frame 4
   // finds none. Frame 0's count passes the register's ceiling.
@@ -656,6 +755,70 @@ module evenlode_rxb_tb;
     check_frame_end(2, released, DECODE_MIN, DECODE_MAX + READOUT_CYCLES, "waiting in a buffer");
     check_frame_end(3, released, DECODE_MIN, DECODE_MAX + 2 * READOUT_CYCLES, "waiting in a buffer");
     ring.read_expect(ADDR_FRAME_CYCLES, 32'hFFFE, "after the hold");
+
+    dispatch_back_to_back();
+  endtask
+
+  // Bit 1 is cleared while engine 1 loads frame 1, the second of a pair sent
+  // out back to back. A load takes about 370 cycles, so engine 1 loads from
+  // 370 to 740 cycles after the set reaches the core, and the clear is sent
+  // 555 cycles after the set, in the middle. Both writes cross the same way,
+  // so they reach the core as far apart as they were sent, give or take a
+  // ring_clk period.
+  task automatic mask_clear_in_load();
+    localparam int LOAD_SPLIT = 555;
+    realtime set_at;
+    realtime held_at;
+    realtime full;
+    realtime set_again_start;
+    realtime set_again;
+    realtime released;
+
+    load_case("engines");
+    arm_watchdog(frame_ends[3] * spacing + 4 * DRAIN_CYCLES);
+    start_run();
+    write_case_config();
+    ring.write(ADDR_ENGINE_MASK, 32'h0);
+    wait_config();
+
+    subsequence = 1'b1;
+    begin_pass();
+
+    // Clear in the second load
+    fill_both_buffers(0);
+    set_at = $realtime;
+    ring.write(ADDR_ENGINE_MASK, 32'h3);
+    wait_until(set_at + cycles_ns(LOAD_SPLIT));
+    ring.write(ADDR_ENGINE_MASK, 32'h1);
+    ring.read_expect(ADDR_ENGINE_MASK, 32'h1, "cleared in load");
+
+    // Frame 3 waits while engine 0 holds frame 2 on dec_*
+    fork
+      feed_samples(frame_ends[1] + 1, frame_ends[3]);
+    join_none
+    wait (word_count >= 2 * FRAME_WORDS + 20);
+    @(negedge clk);
+    dec_ready = 1'b0;
+    held_at   = $realtime;
+    wait_full(3, full);
+    wait_until((held_at > full ? held_at : full) + cycles_ns(4000));
+    set_again_start = $realtime;
+    ring.write(ADDR_ENGINE_MASK, 32'h3);
+    set_again = $realtime;
+    wait_until(set_again + cycles_ns(5000));
+    dec_ready = 1'b1;
+    released  = $realtime;
+
+    wait (!feeding);
+    wait_outputs(4 * FRAME_WORDS, 0);
+    check_order(4);
+    check_frame_end(0, set_at, DECODE_FLOOR, DECODE_MAX + MASK_CYCLES, "first of a pair");
+    check_frame_end(1, frame_end(0), 0, READOUT_CYCLES, "loading as its engine was cleared");
+    check_frame_end(2, released, 0, READOUT_CYCLES, "held on dec_* by engine 0");
+    check_frame_end(3, set_again_start, DECODE_FLOOR,
+                    DECODE_MAX + MASK_CYCLES + longint'((set_again - set_again_start) / period_ns),
+                    "waiting while only engine 1 was idle");
+    check_frame_counts(4, 0, 4, "cleared in load");
   endtask
 
   // Each engine in turn: its bit is cleared while it decodes, the other
@@ -747,6 +910,8 @@ module evenlode_rxb_tb;
     $display("engine_mask: FRAME_CYCLES %0d, frame 1 held for %0d cycles after it was full", frame_cycles, held);
     if (frame_cycles < held - 500 || frame_cycles > held + READOUT_CYCLES)
       fail($sformatf("FRAME_CYCLES %0d, expected the count of frame 1, about %0d", frame_cycles, held));
+
+    mask_clear_in_load();
   endtask
 
   // CARRIER_LOOP is written again once SYNC has reached the core, and must
@@ -1067,12 +1232,159 @@ module evenlode_rxb_tb;
       check_frame_end(1, released, 0, READOUT_CYCLES, "decoded across the ring reset");
   endtask
 
+  // Short ring reset alone
+  task automatic pulse_ring_reset(output realtime released);
+    @(posedge ring_clk);
+    #(11.0);
+    ring_rst_n = 1'b0;
+    repeat (8) @(posedge ring_clk);
+    #(19.0);
+    ring_rst_n = 1'b1;
+    released   = $realtime;
+    ring.wait_release();
+  endtask
+
+  // Each copy reads 0 until the core sends it again, and the core's value after.
+  task automatic read_status_copies(input logic [31:0] core_status [6], input string where);
+    int unsent;
+    int sent;
+    unsent = 0;
+    sent   = 0;
+    for (int k = 0; k < 6; k++) begin
+      logic [7:0]  address;
+      logic [31:0] value;
+      address = STATUS_FIRST + k;
+      ring.read(address, value);
+      if (value !== 32'h0 && value !== core_status[k])
+        fail($sformatf("%s: %s read 0x%08h, expected 0 or the core's 0x%08h", where,
+                       register_name(address), value, core_status[k]));
+      else if (core_status[k] != 0 && value === 32'h0)
+        unsent++;
+      else if (core_status[k] != 0)
+        sent++;
+    end
+    $display("%s: %0d status copies read 0 and %0d the core's value", where, unsent, sent);
+  endtask
+
+  // With zero samples the chip loop sees no error, so chips follow
+  // CHIP_FREQ alone. Samples are counted from the first chip on, since the
+  // interval before it began on the case's samples.
+  task automatic measure_chip_interval(input int count, output int intervals, output int shortest,
+                                       output int longest);
+    int seen;
+    int previous;
+    seen      = chip_count;
+    previous  = -1;
+    intervals = 0;
+    shortest  = count;
+    longest   = 0;
+    for (int n = 0; n < count; n++) begin
+      strobe(24'h0, spacing);
+      if (chip_count != seen) begin
+        if (previous >= 0) begin
+          intervals++;
+          shortest = (n - previous < shortest) ? n - previous : shortest;
+          longest  = (n - previous > longest)  ? n - previous : longest;
+        end
+        previous = n;
+        seen     = chip_count;
+      end
+    end
+  endtask
+
+  // The nondefault case is received while the ring is in reset, with every
+  // engine disabled. Its chips and its frame match the model only if the
+  // core keeps the written configuration, and the frame waits in its buffer
+  // until the ring side sends the reset mask.
+  task automatic ring_reset_keeps_core();
+    localparam int RESET_SAMPLE = 3000;
+    localparam int ZERO_SAMPLES = 80;
+    logic [31:0] core_status [6];
+    realtime     full;
+    realtime     released;
+    int          intervals;
+    int          shortest;
+    int          longest;
+
+    load_case("nondefault");
+    arm_watchdog(sample_count * spacing + 4 * DRAIN_CYCLES);
+    start_run();
+    write_case_config();
+    ring.write(ADDR_ENGINE_MASK, 32'h0);
+    wait_config();
+
+    begin_pass();
+    fork
+      feed_samples();
+    join_none
+
+    // Ring reset with samples running
+    wait (sample_index >= RESET_SAMPLE);
+    @(posedge ring_clk);
+    #(11.0);
+    ring_rst_n = 1'b0;
+    wait (!feeding);
+    wait_full(0, full);
+    wait_until(full + cycles_ns(FRAME_LIMIT + BUSY_CYCLES));
+    if (chip_count != chip_total)
+      fail($sformatf("%s: %0d chips during ring reset, expected %0d", case_name, chip_count, chip_total));
+    if (word_count != 0)
+      fail($sformatf("%s: %0d words left during ring reset with ENGINE_MASK 0", case_name, word_count));
+
+    // Release, status read from the first flit the node takes
+    @(posedge ring_clk);
+    #(19.0);
+    ring_rst_n = 1'b1;
+    released   = $realtime;
+    ring.wait_release();
+    core_status = '{meta[8], meta[7], meta[6], 32'h0, meta[9], 32'h0};
+    read_status_copies(core_status, "first reads after ring reset");
+    if (ring.first_flit != 4)
+      fail($sformatf("first flit after ring reset taken at edge %0d, not the fourth", ring.first_flit));
+
+    // Reset values in the core 3 us after the release. A chip comes every
+    // 8 samples at the reset CHIP_FREQ and every 12 at the written one. The
+    // zero samples stop short of the next marker, so no frame starts.
+    wait_until(released + CONFIG_WAIT);
+    chips_checked = 1'b0;
+    fork
+      measure_chip_interval(ZERO_SAMPLES, intervals, shortest, longest);
+      begin
+        for (int k = 0; k < 6; k++)
+          ring.read_expect(STATUS_FIRST + k, core_status[k], "3 us after ring reset");
+        check_config("after ring reset", 1'b0);
+      end
+    join
+    chips_checked = 1'b1;
+    $display("%s: %0d chip intervals of %0d to %0d samples from 3 us after ring reset", case_name,
+             intervals, shortest, longest);
+    if (intervals < ZERO_SAMPLES / 8 - 2 || shortest < 7 || longest > 9)
+      fail($sformatf("%s: %0d chip intervals of %0d to %0d samples after ring reset, expected 8 samples",
+                     case_name, intervals, shortest, longest));
+
+    // Frame sent out once the reset mask reached the core
+    wait_outputs(word_total, 0);
+    check_frame_end(0, released, DECODE_FLOOR, DECODE_MAX + MASK_CYCLES, "waiting across the ring reset");
+    check_frame_counts(meta[7], meta[6], frame_total, "after ring reset");
+
+    // Second ring reset, with every status register but one above 0
+    for (int k = 0; k < 6; k++)
+      ring.read(STATUS_FIRST + k, core_status[k]);
+    pulse_ring_reset(released);
+    read_status_copies(core_status, "first reads after a second ring reset");
+    wait_until(released + CONFIG_WAIT);
+    for (int k = 0; k < 6; k++)
+      ring.read_expect(STATUS_FIRST + k, core_status[k], "3 us after a second ring reset");
+  endtask
+
   // Writing the first bit above the engines leaves none enabled, so frames
   // decode only once the ring reset has restored the mask in the core.
   task automatic test_ring_reset();
     logic [31:0] status;
-    if (busy)
+    if (busy) begin
       ring_reset_engines_busy();
+      ring_reset_keeps_core();
+    end
 
     load_case("workload");
     arm_watchdog(sample_count * spacing + 3 * DRAIN_CYCLES);
