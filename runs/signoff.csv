@@ -1,6 +1,7 @@
 name,figure,value
-evenlode_rxb,bench_cycles,129543
+evenlode_rxb,bench_cycles,628218
 evenlode_rxb,bench_decoded_rate_mbps,7.286
+evenlode_rxb,bench_dropped_frames,1
 evenlode_rxb,bench_frame_cycles,31214
 evenlode_rxb,cell_area_um2,1.72995e+06
 evenlode_rxb,core_area_um2,4.67905e+06
@@ -10,7 +11,7 @@ evenlode_rxb,exceptions,12
 evenlode_rxb,hold_slack_ns,0.092182
 evenlode_rxb,max_delays_ns,47.843
 evenlode_rxb,period_ns,7.843
-evenlode_rxb,power_mw,96.7599
+evenlode_rxb,power_mw,117.995
 evenlode_rxb,setup_slack_ns,0.1492
 evenlode_rxb,synth_cells,89616
 evenlode_rxb,timed_endpoints,94919
