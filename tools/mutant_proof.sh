@@ -1,14 +1,33 @@
 #!/usr/bin/env bash
 # ------------------------------------------------------------------
-# mutant_proof.sh  frame loader against a mutated copy, by eqcheck
+# mutant_proof.sh  one unit against a mutated copy, by eqcheck
 # ------------------------------------------------------------------
 set -euo pipefail
 
 run_dir=$1
 mutation=$2
+top=${3:-loader_top}
+threads=${EQCHECK_THREADS:-8}
+wall=${EQCHECK_WALL:-1200}
 
-wrapper=tests/mutant_proof/loader_top.sv
-rtl_files=(rtl/rxb_sync.sv rtl/rxb_sram_sp512x64.sv rtl/rxb_loader_marker.sv rtl/rxb_loader_frame.sv)
+# Unit of each wrapper
+case $top in
+    loader_top)
+        unit=rtl/rxb_loader.sv
+        wrapper=tests/mutant_proof/loader_top.sv
+        rtl_files=(rtl/rxb_sync.sv rtl/rxb_sram_sp512x64.sv rtl/rxb_loader_marker.sv rtl/rxb_loader_frame.sv)
+        ;;
+    carrier_*)
+        unit=rtl/rxb_carrier.sv
+        wrapper=tests/mutant_proof/carrier_top.sv
+        rtl_files=(rtl/rxb_sincos_table.sv)
+        ;;
+    *)
+        echo "mutant_proof: no unit has the wrapper $top"
+        exit 3
+        ;;
+esac
+unit_name=$(basename "$unit")
 
 read -r libraries < <(tclsh <<'EOF'
 source flow/settings.tcl
@@ -26,29 +45,30 @@ rm -rf "$run_dir"
 mkdir -p "$run_dir/in" "$run_dir/mutant"
 run_dir=$(realpath "$run_dir")
 
-# Mutated copy of the loader
-sed -f "$mutation" rtl/rxb_loader.sv > "$run_dir/mutant/rxb_loader.sv"
-changed=$(diff rtl/rxb_loader.sv "$run_dir/mutant/rxb_loader.sv" | grep -c '^>' || true)
+# Mutated copy of the unit
+sed -f "$mutation" "$unit" > "$run_dir/mutant/$unit_name"
+changed=$(diff "$unit" "$run_dir/mutant/$unit_name" | grep -c '^>' || true)
 if [ "$changed" != 1 ]; then
     echo "mutant_proof: $mutation changed $changed lines, not 1"
     exit 3
 fi
-diff rtl/rxb_loader.sv "$run_dir/mutant/rxb_loader.sv" || true
+diff "$unit" "$run_dir/mutant/$unit_name" || true
 
 # Reference of the original, netlist of the mutant
-gatesyn ref --top loader_top "${lib_args[@]}" --all-boxes -o "$run_dir/in/ref.v" \
-    --findings "$run_dir/ref_findings.txt" "${rtl_files[@]}" rtl/rxb_loader.sv "$wrapper" \
+start=$(date +%s)
+gatesyn ref --top "$top" "${lib_args[@]}" --all-boxes -o "$run_dir/in/ref.v" \
+    --findings "$run_dir/ref_findings.txt" "${rtl_files[@]}" "$unit" "$wrapper" \
     > "$run_dir/ref.log" 2>&1 || { tail -n 20 "$run_dir/ref.log"; exit 4; }
-gatesyn --top loader_top "${lib_args[@]}" --same-polarity --threads 8 --stages "$run_dir/in/stages" \
-    -o "$run_dir/in/net.v" "${rtl_files[@]}" "$run_dir/mutant/rxb_loader.sv" "$wrapper" \
+gatesyn --top "$top" "${lib_args[@]}" --same-polarity --threads "$threads" --stages "$run_dir/in/stages" \
+    -o "$run_dir/in/net.v" "${rtl_files[@]}" "$run_dir/mutant/$unit_name" "$wrapper" \
     > "$run_dir/synth.log" 2>&1 || { tail -n 20 "$run_dir/synth.log"; exit 4; }
 
 cat > "$run_dir/job.yaml" <<EOF
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
   - ['in/net.v', 'in/ref.v.boxes']
-verilog_design1_top: 'loader_top'
-verilog_design2_top: 'loader_top'
+verilog_design1_top: '$top'
+verilog_design2_top: '$top'
 liberty_files: [$(printf "'%s', " $libraries | sed 's/, $//')]
 mode: reset
 reset: {rst_n: 0}
@@ -59,13 +79,14 @@ clock: ['clk']
 hints: ['in/stages']
 report_json: report.json
 log_file: eqcheck.log
-threads: 8
-budget_wall_s: 1200
+trace_vcd: difference.vcd
+threads: $threads
+budget_wall_s: $wall
 budget_rss_gb: 16
 EOF
 
 status=0
 (cd "$run_dir" && eqcheck --config job.yaml) > "$run_dir/eqcheck.out" 2>&1 || status=$?
 grep -E 'Verdict' "$run_dir/eqcheck.out" | sed 's/^\[[^]]*\] //' || tail -n 20 "$run_dir/eqcheck.out"
-echo "mutant_proof: exit $status"
+echo "mutant_proof: exit $status after $(( $(date +%s) - start )) s"
 exit "$status"
