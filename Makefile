@@ -282,13 +282,29 @@ scan_shift:
 # The frame loader against a copy with the mutant, from reset with
 # every input of the loader free. The second run is a mutant that the
 # decoded order shows, which the proof must refuse.
-.PHONY: mutant_proof mutant_proof_bad
+.PHONY: mutant_proof mutant_proof_bad mutant_proof_carrier_eqcheck
+
+MUTANT_PROOF  = EQCHECK_THREADS=$(EQCHECK_THREADS) bash tools/mutant_proof.sh
+CARRIER_PROOF = bash tests/mutant_proof/carrier_proof.sh
 
 mutant_proof:
-	bash tools/mutant_proof.sh build/mutant_proof/fill_buffer tests/mutant_proof/fill_buffer.sed
+	$(MUTANT_PROOF) build/mutant_proof/fill_buffer tests/mutant_proof/fill_buffer.sed
+	$(CARRIER_PROOF) build/mutant_proof/carrier_proof_cos_value tests/mutant_proof/cos_value.sed free
+	$(CARRIER_PROOF) build/mutant_proof/carrier_proof_phase_sum_late tests/mutant_proof/phase_sum.sed late
+	$(CARRIER_PROOF) build/mutant_proof/carrier_proof_phase_sum_hold tests/mutant_proof/phase_sum.sed hold
+
+# The equivalence checker left both carrier mutants undecided within its
+# budget, so their proofs run on SymbiYosys; this repeats that attempt.
+mutant_proof_carrier_eqcheck:
+	$(MUTANT_PROOF) build/mutant_proof/carrier_eqcheck_cos_value tests/mutant_proof/cos_value.sed carrier_top
 
 mutant_proof_bad:
-	bash tools/mutant_proof.sh build/mutant_proof/disp_engine tests/mutant_proof/disp_engine.sed; test $$? -eq 1
+	$(MUTANT_PROOF) build/mutant_proof/disp_engine tests/mutant_proof/disp_engine.sed; test $$? -eq 1
+	$(CARRIER_PROOF) build/mutant_proof/carrier_proof_mix_q tests/mutant_proof/mix_q.sed free; test $$? -eq 1
+	$(CARRIER_PROOF) build/mutant_proof/carrier_proof_mix_q_hold tests/mutant_proof/mix_q.sed hold; test $$? -eq 1
+	$(CARRIER_PROOF) build/mutant_proof/carrier_proof_mix_q_late tests/mutant_proof/mix_q.sed late; test $$? -eq 1
+	$(CARRIER_PROOF) build/mutant_proof/carrier_proof_integral tests/mutant_proof/integral.sed free; test $$? -eq 1
+	$(CARRIER_PROOF) build/mutant_proof/carrier_proof_phase_sum_free tests/mutant_proof/phase_sum.sed free; test $$? -eq 1
 
 # ------------------------------------------------------------------
 # Partition hand-off

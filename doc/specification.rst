@@ -957,12 +957,24 @@ three branches that no input reaches with one engine. On the derivative they
 reach every line and branch but one (a ``default`` arm of the ring
 configuration that no index reaches).
 
-On the derivative two mutants of the default draw survive, both in the
-carrier loop with its sample enable inverted. With samples at least four
-cycles apart, as the interface requires, they load the same values one cycle
-earlier, and one of them differs only in the sample at which a CARRIER_FREQ
-write takes effect, which the interface leaves to the clock phase. No legal
-input is known to show them. This rests on reasoning, not on a proof.
+On the derivative two mutants of the default draw survive the bench, both in
+the carrier loop with ``sample_valid`` inverted as the load enable of one
+register. Mutant 95 (``cos_value``) loads one cycle before the sample, from
+the same phase, because the phase changes only two cycles after a sample and
+samples are at least four cycles apart. ``make mutant_proof`` proves it equal
+to the original at ``mix_valid`` and ``mix_q`` from reset, with the sample
+strobes held four or more cycles apart and every other input free. Mutant
+103 (``phase_sum``) takes the CARRIER_FREQ of the cycle before the sample, so
+it differs where CARRIER_FREQ changes at the clock edge that takes a sample,
+and then acts as the same write one sample later. The interface leaves that
+edge to the clock phases, so no test written from it can catch the mutant,
+and it stays listed in ``signoff/pending``. ``make mutant_proof`` proves it
+equal to an original that receives CARRIER_FREQ one cycle later, and equal
+to the original when CARRIER_FREQ is held across every sample edge. These
+proofs run by k-induction on SymbiYosys, because the equivalence checker of
+the loader's proof left both undecided within its 1,200 s budget (``make
+mutant_proof_carrier_eqcheck``). ``make mutant_proof_bad`` shows the same
+proofs refusing mutants that change a visible register.
 
 One mutant of the default draw survives every run: ``buffer_free[0]`` stuck at
 0 where a frame start picks the buffer to fill, which sets ``fill_buffer`` to

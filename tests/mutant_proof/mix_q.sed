@@ -1,0 +1,3 @@
+# Mixer output loaded in every cycle but the last stage's, which the
+# output shows at once
+s/^            if (stage\[2\]) begin$/            if (!stage[2]) begin/
