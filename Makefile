@@ -170,8 +170,12 @@ report_clocks: $(CLOCK_DB) flow/report_clocks.tcl
 route_check: $(FLOW_DIR)/6_final.odb flow/route_check.py
 	python3 flow/route_check.py $(FLOW_DIR) signoff/pending
 
+# Share of each layer's tracks that the routes fill, from which the
+# derivative's global-routing adjustments are derived
+route_fill: $(FLOW_DIR)/final.def
+	python3 flow/route_fill.py $(FLOW_DIR)/final.def
 
-.PHONY: all ci bench mutants function early signoff signoff-level equivalence equivalence_final
+.PHONY: all ci bench mutants function early signoff signoff-level equivalence equivalence_final route_fill
 
 all: place picture
 

@@ -105,6 +105,9 @@ set rail_width          0.44
 set sram_strap_width    2.0
 set sram_strap_pitch    20.0
 set sram_strap_offset   5.0
+set row_end_straps      0
+set strap_inset         2.0
+set strap_end_clearance 8.0
 
 # ------------------------------------------------------------------
 # Placement

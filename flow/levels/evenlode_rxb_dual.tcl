@@ -63,12 +63,32 @@ set south_pin_span        {0.74 0.98}
 set strap_width         2.2
 set strap_pitch         75.6
 set strap_offset        13.6
+set row_end_straps      1
 
 # ------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------
 
 set place_density   0.70
+
+# ------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------
+
+# Capacity held back from global routing, by layer, from the share of
+# each layer's tracks that the detailed routes filled in the busiest
+# gcells of the first routed layout (specification, section 14.8)
+set layer_adjustments {
+    Metal1          0.80
+    Metal2          0.45
+    Metal3          0.25
+    Metal4-Metal5   0.10
+}
+
+# On the first full pass the routed layout's own extraction read setup
+# 0.125 ns above sign-off's (+0.314 against +0.189 ns), so setup is
+# repaired to 0.15 ns after routing.
+set eco_setup_margin    0.15
 
 # ------------------------------------------------------------------
 # Clock tree
