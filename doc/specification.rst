@@ -808,6 +808,16 @@ via stack, whose drop grows with the span. A sparser pitch would therefore
 add drop in the lower layers, where the flow already reads 12.4 mV of the
 16.2 mV share at 193 mW. No sparser grid has been run.
 
+Both worst points of ``make ir_crossings`` on release 1.0 lie at the west
+ends of rows that start beside a macro's halo, where the nearest strap of
+that net stops just short of the rows. The rows beside the bank pairs start
+at 857.76 um and the VSS strap at 854.18 um misses them, so their VSS rails
+are fed from 73 um in (12.4 mV at 860, 1221 um). The rows beside the parity
+memory start at 834.72 um and the VDD strap at 816.38 um misses them, so
+their VDD rails are fed from 57 um in (9.4 mV at 837, 1157 um). Release 1.0
+keeps its grid. The derivative adds a strap at each such row end (section
+14.5).
+
 12.4 Clock trees
 ----------------
 
@@ -1151,19 +1161,79 @@ crossings                             half each way, / 2.2 um
 Metal1 rail between straps            7.56 um x 75.6 um x 42.0 nA/um2 = 24.0 uA,      27.3 uA/um        0.027 of 1 mA/um
                                       half each way, / 0.44 um
 Via1 to Via4 under a strap, 5 cuts    24.0 uA / 5                                     4.8 uA per cut    0.012 of 0.4 mA
-Measured, every pin fed               ``make ir_crossings``, 300 mW                   5.41 mV VDD,      33% and 84% of 16.2 mV
-                                                                                      13.60 mV VSS
-Measured, fed at the crossings        ``make ir_crossings``, 300 mW                   5.96 mV VDD,      37% and 86% of 16.2 mV
-                                                                                      14.00 mV VSS
+Measured, every pin fed               ``make ir_crossings``, 300 mW, with the         5.62 mV VDD,      35% and 72% of 16.2 mV
+                                      row-end straps                                  11.60 mV VSS
+Measured, fed at the crossings        ``make ir_crossings``, 300 mW, with the         6.02 mV VDD,      37% and 75% of 16.2 mV
+                                      row-end straps                                  12.20 mV VSS
 ====================================  ==============================================  ================  ========================
 
 The straps stay below a quarter of their current limit even if a strap were
-fed from one end, and the drop fed only at the chip's 200 um crossings is
-14.0 mV (1.30%) on VSS at twice the workload's power, inside the 16.2 mV
-share. The crossings add 0.4 to 0.6 mV to the drop with every pin fed, so
-the drop lies in the rails and via stacks under the cells, as on the
-released level. A sparser TopMetal1 pitch would lengthen the rail spans and
-add drop there, where 2.2 mV are left, so the released density is kept.
+fed from one end. The crossings add 0.4 to 0.6 mV to the drop with every pin
+fed, so the drop lies in the Metal1 rails and via stacks under the cells, as
+on the released level. A sparser TopMetal1 pitch would lengthen the rail
+spans and add drop there, so the released density is kept.
+
+The worst drop is set by where the rails end and where the busiest cells
+stand against the straps, not by the grid's mean current. On the first full
+pass the worst VSS drop, 14.0 mV, lay at the west end of the rows beside the
+bank pairs of both engines (x = 858 to 867 um), and the worst VDD drop,
+5.96 mV, in the middle of a rail span. Those rows start at 857.76 um, past
+the banks' halo, and the nearest VSS strap (854.18 to 856.38 um) stops
+1.4 um short of them, so their VSS rails reach their first via stack 73 um
+in and are fed from that side alone, while their VDD rails reach a strap
+35 um in. A rail fed from one end over a length L drops at its end four
+times as much as a span of length L fed at both ends, so a stub longer than
+half a pitch (37.8 um) drops more than any full span. The drop of each net
+thus depends on where the macro halos, the notch and the core edges fall
+against the strap offset, and the two nets of one grid differ. The row ends
+of the derivative are listed in the following table, with the distance from
+each end to the first strap of each net.
+
+============================  ======  =============  =============  ==============
+Row end                       Rows    VDD strap      VSS strap      Strap added
+============================  ======  =============  =============  ==============
+Core west edge, x = 10.08     300     51.4 um in     13.6 um in     VDD at 13.18
+East of the bank pairs,       174     35.3 um in     73.1 um in     VSS at 865.48
+x = 857.76
+East of the parity memories,  124     42.3 um in     4.5 um in      VDD at 1697.08
+x = 1682.40
+West of the notch,            209     25.4 um in     63.2 um in     VSS at 2049.38
+x = 2052.48
+West of the ping-pong         146     29.5 um in     67.3 um in     VSS at 2582.66
+buffers, x = 2585.76
+Core east edge, x = 3410.40   243     22.5 um in     60.3 um in     VSS at 3407.30
+============================  ======  =============  =============  ==============
+
+Each row end whose first strap of a net lies more than half a pitch in gets
+a full-height TopMetal1 strap of that net just inside it (``flow/pdn.tcl``),
+2 um from the end or 8 um clear of a grid strap, since the grid generator
+left out a strap 3.3 um from another without a message. The six straps are
+also supply pins.
+
+The second difference between the nets comes from the carrier's multiplier,
+whose cells draw the most current per area at the default activity. They
+sit on a VDD strap and half a span from the nearest VSS straps, so their
+VSS rails carry their current 38 um each way and their VDD rails hardly at
+all. They read 12.7 mV on VSS against 5.8 mV on VDD on the first pass, and
+12.2 mV against 6.0 mV with the row-end straps. This is the drop in the
+middle of a full span, which any net shows under a cluster that busy, and
+which only a closer pitch would lower. It is within the share, so the pitch
+is kept. The drop before and after the row-end straps is given in the
+following table, from ``make ir_crossings`` at 300 mW with the 200 um
+crossings.
+
+==============================  =====================  =====================
+Figure                          First pass             Row-end straps
+==============================  =====================  =====================
+VDD, worst                      5.96 mV, mid-span in   6.02 mV, carrier
+                                engine 1               (2903, 1218 um)
+VSS, worst                      14.00 mV, row end      12.20 mV, carrier
+                                beside engine 0's      (2936, 1206 um)
+                                banks (867, 1713 um)
+Worst within 15 um of a row     VDD 5.56 mV,           VDD 5.63 mV,
+end                             VSS 13.97 mV           VSS 3.34 mV
+VSS at the carrier              12.7 mV                12.2 mV
+==============================  =====================  =====================
 
 14.6 Clock trees
 ----------------
@@ -1214,3 +1284,81 @@ The 24,465 scan flops form 16 chains of 1,529 or 1,530 flops, stitched by
 location as in section 12.6. Four chains pass from ``ring_clk`` flops to
 ``clk`` flops through a lockup latch. The chain order is written to
 ``build/dual/flow/scan_chains.txt``.
+
+
+14.8 Global routing
+-------------------
+
+Global routing on the first full pass left 136 gcell edges one or two tracks
+over the adjusted capacity, all with free tracks. They lay in two patches,
+in engine 0 west of x = 420 um at y = 1,050 to 1,360 um and in engine 1 at
+x = 540 to 860 um, y = 700 to 915 um, on every layer (Metal2 49, Metal3 48,
+Metal4 22, Metal5 16 and Metal1 7 of the 142 at the first route). Their nets
+are the SISO window's a-priori and parity registers and the mux trees that
+read them, and 55% of the cells around the tightest area are
+sg13g2_a22oi_1, a five-pin cell six sites wide. The patches were no denser
+than the rest of their regions (65% against 63% of the area in 28.8 um
+bins), but their pins are denser. Many of the edges lie in lines along the
+TopMetal1 straps, whose via stacks take a few Metal2 to Metal5 tracks at
+every rail. No edge lay at a macro edge, in a bank channel, at the notch
+corner, on a region border or along the clock trunk, and the regions are not
+fences.
+
+The placer packs each bin up to its target density of 0.70 while the engine
+regions average 58%. At a target of 0.65 the overflow fell to 74 edges, and
+at 0.62 it rose to 205, so density alone does not settle it. One empty site
+at the right of every sg13g2_a22oi_1, at 0.65, spread the mux trees' pins
+and left 16 edges, but it stretched the a-priori mux trees: a sg13g2_nand4_1
+of engine 1 then drove 119 fF, and the sign-off read setup at -0.221 ns on
+the acquisition unit's state metrics. Density and padding are therefore
+kept as on the first pass. The rest of the overflow lies against capacity
+that the flow holds back by layer and never derived.
+
+The layer adjustments are derived from the first routed layout, whose
+detailed routes had no violation. For each layer the share of its tracks
+that those routes filled was measured in every 7.2 um gcell, and the
+adjustment holds the global router to the fill of the busiest gcells (99.9th
+percentile), as given in the following table.
+
+=========  ==============  ================  =================  ==========
+Layer      Busiest fill    Held back, first  Derived            Used
+                           pass
+=========  ==============  ================  =================  ==========
+Metal1     18%             0.80              0.82               0.80
+Metal2     57%             0.55              0.43               0.45
+Metal3     79%             0.35              0.21               0.25
+Metal4     about 100%      0.10              0.00               0.10
+Metal5     89%             0.10              0.11               0.10
+=========  ==============  ================  =================  ==========
+
+Metal1 keeps 0.80, since the cells' own Metal1 takes the rest of it. Metal2
+and Metal3 are rounded up to keep a margin, and Metal4 and Metal5 keep 0.10
+for the SRAM pins and the grid's via stacks, which the fill counts no
+further. ``make route_fill`` prints these shares for a routed layout, and
+the table holds those of the first pass (commit 9afc352).
+
+The changes were judged at global routing, each on the same floorplan
+with the row-end straps of section 14.5 except the first, as given in the
+following table. Setup is the flow's, after the repair at global routing.
+
+=======================================  =========  ===========  ============
+Placement and adjustments                Edges      Edges after  Setup (ns)
+                                         over       repair
+=======================================  =========  ===========  ============
+0.70, first pass, no row-end straps      141        136          +0.331
+0.70                                     92         143          +0.268
+0.65                                     77         74           +0.426
+0.62                                     145        205          +0.475
+0.65, a22oi_1 spaced                     16         not run
+0.65, a22oi_1 spaced, derived            4          3            +0.400,
+adjustments                                                      -0.221 at
+                                                                 sign-off
+0.70, derived adjustments, kept          11         13           +0.261
+=======================================  =========  ===========  ============
+
+Thirteen edges, each one track over its adjusted capacity with free tracks,
+remain where detailed routing starts, against 136 on the first pass. The
+global router stops there, and raising its iteration limit changed nothing.
+Two trials that were not kept set the adjustments for the placer too (153
+edges at 0.70, before the row-end straps) and aimed its routability at 0.9
+of capacity (10 edges, with the spaced a22oi_1).
