@@ -82,8 +82,8 @@ $(INPUTS_DIR)/place.sha: flow/place.tcl flow/scan_stitch.tcl flow/report_regions
 $(INPUTS_DIR)/cts.sha: flow/cts.tcl flow/corners.tcl flow/modes.tcl $(FLOW_SETTINGS) $(FLOW_SDC)
 $(INPUTS_DIR)/grt.sha: flow/global_route.tcl flow/corners.tcl flow/modes.tcl $(FLOW_SETTINGS) $(FLOW_SDC)
 $(INPUTS_DIR)/route.sha: flow/detail_route.tcl flow/corners.tcl flow/modes.tcl $(FLOW_SETTINGS) $(FLOW_SDC)
-$(INPUTS_DIR)/eco.sha: flow/eco.tcl flow/corners.tcl flow/modes.tcl $(FLOW_SETTINGS) $(FLOW_SDC)
-$(INPUTS_DIR)/final.sha: flow/final.tcl flow/report_apriori.tcl flow/corners.tcl flow/modes.tcl $(FLOW_SETTINGS) \
+$(INPUTS_DIR)/eco.sha: flow/eco.tcl flow/corners.tcl flow/extracted.tcl flow/scale_spef.py flow/modes.tcl $(FLOW_SETTINGS) $(FLOW_SDC)
+$(INPUTS_DIR)/final.sha: flow/final.tcl flow/report_apriori.tcl flow/corners.tcl flow/extracted.tcl flow/scale_spef.py flow/modes.tcl $(FLOW_SETTINGS) \
 	$(FLOW_SDC)
 $(INPUTS_DIR)/gds.sha: flow/gds.py $(FLOW_SETTINGS)
 

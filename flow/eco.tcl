@@ -5,6 +5,7 @@
 source flow/settings.tcl
 set_thread_count $threads
 source flow/corners.tcl
+source flow/extracted.tcl
 
 read_db $flow_dir/5_route.odb
 
@@ -54,7 +55,7 @@ proc cell_masters {} {
 
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $flow_dir/5_2_eco.spef
-read_spef $flow_dir/5_2_eco.spef
+read_extracted $flow_dir/5_2_eco.spef
 set before [timing_summary]
 set masters_before [cell_masters]
 
@@ -143,7 +144,7 @@ if {$changed} {
 
     extract_parasitics -ext_model_file $rcx_rules
     write_spef $flow_dir/5_2_eco.spef
-    read_spef $flow_dir/5_2_eco.spef
+    read_extracted $flow_dir/5_2_eco.spef
     set after [timing_summary]
 } else {
     global_route -end_incremental

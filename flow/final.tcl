@@ -5,6 +5,7 @@
 source flow/settings.tcl
 set_thread_count $threads
 source flow/corners.tcl
+source flow/extracted.tcl
 
 read_db $flow_dir/5_2_eco.odb
 
@@ -79,7 +80,7 @@ check_setup -verbose > $flow_dir/6_final_check_setup.rpt
 
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $flow_dir/6_final.spef
-read_spef $flow_dir/6_final.spef
+read_extracted $flow_dir/6_final.spef
 
 report_design_area
 report_worst_slack -max -digits 3

@@ -85,10 +85,13 @@ set layer_adjustments {
     Metal4-Metal5   0.10
 }
 
-# On the first full pass the routed layout's own extraction read setup
-# 0.125 ns above sign-off's (+0.314 against +0.189 ns), so setup is
-# repaired to 0.15 ns after routing.
-set eco_setup_margin    0.15
+# The routed layout's own extraction read the a-priori paths of the
+# state-metric loops up to 0.31 ns above sign-off's, which takes the
+# extraction's capacitance times 1.12 at the slow corner. The routed
+# timing is read with sign-off's factors, and setup is repaired to
+# 0.10 ns on it.
+set extracted_cap_scale {slow 1.12 fast 0.88}
+set eco_setup_margin    0.10
 
 # ------------------------------------------------------------------
 # Clock tree
