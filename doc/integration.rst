@@ -181,8 +181,7 @@ to 8 give, and with the differences below. Its views are written by ``make
 LEVEL=evenlode_rxb_dual handoff`` into ``build/dual/handoff``, with the
 level's name in every file name and cell name, and ``make
 LEVEL=evenlode_rxb_dual check_views`` checks them. The figures of this
-section come from the derivative's first full pass (run record of the
-derivative's first full pass).
+section come from the layout of release 2.0 (run record of release 2.0).
 
 9.1 Outline and pins
 --------------------
@@ -203,20 +202,24 @@ LEVEL=evenlode_rxb_dual report_clocks CLOCK_DB=build/dual/flow/6_final.odb``).
 ==========  ======  =========  =========  =========  =========
 Clock       Corner  Minimum    Mean       Maximum    Skew
 ==========  ======  =========  =========  =========  =========
-clk         slow    2.140 ns   2.286 ns   2.376 ns   0.236 ns
-clk         fast    0.968 ns   1.019 ns   1.065 ns   0.097 ns
-ring_clk    slow    2.391 ns   2.438 ns   2.453 ns   0.061 ns
-ring_clk    fast    1.028 ns   1.050 ns   1.056 ns   0.028 ns
+clk         slow    2.242 ns   2.400 ns   2.514 ns   0.272 ns
+clk         fast    1.005 ns   1.067 ns   1.150 ns   0.145 ns
+ring_clk    slow    2.560 ns   2.575 ns   2.582 ns   0.022 ns
+ring_clk    fast    1.095 ns   1.104 ns   1.108 ns   0.013 ns
 ==========  ======  =========  =========  =========  =========
 
 9.3 Supply
 ----------
 
-The grid and the supply pins are those of section 5, and the block keeps to
-the same share of 1.5% (16.2 mV). Fed only at TopMetal2 crossings at a 200 um
-pitch, at the timer's default activity of 300 mW, the worst drop is 0.55% on
-VDD and 1.30% on VSS, against 0.50% and 1.26% with every TopMetal1 pin fed
-(``make LEVEL=evenlode_rxb_dual ir_crossings``).
+The grid and the supply pins are those of section 5, with six more
+full-height TopMetal1 straps at row ends (VDD at x = 13.18 and 1,697.08 um,
+VSS at 865.48, 2,049.38, 2,582.66 and 3,407.30 um), which are supply pins
+too and must be crossed by the chip's TopMetal2 like the others
+(specification, section 14.5). The block keeps to the same share of 1.5%
+(16.2 mV). Fed only at TopMetal2 crossings at a 200 um pitch, at the timer's
+default activity of 300 mW, the worst drop is 0.56% on VDD and 1.13% on VSS,
+against 0.52% and 1.07% with every TopMetal1 pin fed (``make
+LEVEL=evenlode_rxb_dual ir_crossings``).
 
 9.4 Test
 --------

@@ -1251,30 +1251,32 @@ the six of the correlator bank) are sinks of the trunk. Behind them stand
 20,164 of the registers, each gate with a subtree of its own. The tree
 builder balances each gated branch against the ungated ones, so that the
 ungated registers sit as many levels below the port as the gated ones (14
-to 16). A gate therefore sees its clock about 1.4 ns before its registers
+to 17). A gate therefore sees its clock about 1.4 ns before its registers
 do, and the enable path into the gate is timed against that earlier edge.
 The tree's depth, in buffers, inverters and gates from the port, is given in
-the following table with the insertion delays, from the routed layout with
-extracted wires (``make report_clocks``).
+the following table with the insertion delays, from the routed layout of
+commit d0f0e1c with extracted wires (``make report_clocks``).
 
 ========  ======  =====  ===========  ====================  ====================
 Clock     Sinks   Cells  Levels       Insertion delay (ns)  Register skew (ns)
                          min to max   slow / fast           slow / fast
 ========  ======  =====  ===========  ====================  ====================
-clk       23,885  3,699  14 to 16     2.29 / 1.02           0.24 / 0.09
-ring_clk  604     124    18           2.44 / 1.05           0.06 / 0.03
+clk       23,885  3,875  14 to 17     2.40 / 1.07           0.27 / 0.15
+ring_clk  604     118    20           2.58 / 1.10           0.02 / 0.01
 ========  ======  =====  ===========  ====================  ====================
 
-A gated register is 7.8 levels below the port to its gate and 6.2 levels
-below the gate, on the mean. Of the 3,699 cells of the ``clk`` tree, 59 drive
-a single pin. The SRAM clock pins arrive 0.13 ns before the mean register
-arrival at the slow corner and 0.04 ns before it at the fast corner, with no
+A gated register is 8.4 levels below the port to its gate and 6.2 levels
+below the gate, on the mean. Of the 3,875 cells of the ``clk`` tree, 78 drive
+a single pin. The SRAM clock pins arrive 0.07 ns before the mean register
+arrival at the slow corner and 0.02 ns before it at the fast corner, with no
 skew on purpose, as in section 12.5. The ``ring_clk`` tree has ten buffers at
 its root, which bring its mean arrival up to that of ``clk`` for the shift
 mode, as in section 12.4.
 
-The tree builder's own choice, with its picked cells at 200 um, gave 36 to
-43 levels and 3.19 to 3.27 ns of insertion delay on the derivative. The
+On the first full pass the tree had 14 to 16 levels and 2.29 ns (slow) and
+1.02 ns (fast) of insertion delay. The tree builder's own choice, with its
+picked cells at 200 um, gave 36 to 43 levels and 3.19 to 3.27 ns of
+insertion delay on the derivative. The
 released tree of section 12.4 has 24 to 30 levels.
 
 14.7 Scan chains
@@ -1362,3 +1364,21 @@ global router stops there, and raising its iteration limit changed nothing.
 Two trials that were not kept set the adjustments for the placer too (153
 edges at 0.70, before the row-end straps) and aimed its routability at 0.9
 of capacity (10 edges, with the spaced a22oi_1).
+
+14.9 Post-route repair
+----------------------
+
+The first full pass read setup at +0.314 ns in the flow and +0.189 ns at
+sign-off. With the row-end straps and the derived adjustments the flow read
++0.161 ns and the sign-off -0.153 ns, on a path from the SISO's window count
+through an a-priori mux tree (a sg13g2_nand4_1 driving 42 fF) into the
+forward unit's state metrics. The sign-off reads the extraction rules'
+capacitance times 1.12 at the slow corner and 0.88 at the fast one, and the
+flow read it as extracted, so a weak cell with a long wire reads slower at
+sign-off by more than the flow's margin. The post-route repair of the
+derivative therefore reads the routed parasitics with the sign-off's factors
+in every mode (``flow/extracted.tcl``) and repairs setup to 0.10 ns on them.
+It then read the path at -0.188 ns before the repair and the worst setup at
++0.109 ns after it, with 354 cells added. The released level keeps the
+repair of section 12.7.
+
