@@ -203,7 +203,7 @@ LEVEL=evenlode_rxb_dual report_clocks CLOCK_DB=build/dual/flow/6_final.odb``).
 Clock       Corner  Minimum    Mean       Maximum    Skew
 ==========  ======  =========  =========  =========  =========
 clk         slow    2.242 ns   2.400 ns   2.514 ns   0.272 ns
-clk         fast    1.005 ns   1.067 ns   1.150 ns   0.145 ns
+clk         fast    1.006 ns   1.067 ns   1.150 ns   0.144 ns
 ring_clk    slow    2.560 ns   2.575 ns   2.582 ns   0.022 ns
 ring_clk    fast    1.095 ns   1.104 ns   1.108 ns   0.013 ns
 ==========  ======  =========  =========  =========  =========

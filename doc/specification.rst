@@ -1255,13 +1255,13 @@ to 17). A gate therefore sees its clock about 1.4 ns before its registers
 do, and the enable path into the gate is timed against that earlier edge.
 The tree's depth, in buffers, inverters and gates from the port, is given in
 the following table with the insertion delays, from the routed layout of
-commit d0f0e1c with extracted wires (``make report_clocks``).
+commit 42a3bd3 with extracted wires (``make report_clocks``).
 
 ========  ======  =====  ===========  ====================  ====================
 Clock     Sinks   Cells  Levels       Insertion delay (ns)  Register skew (ns)
                          min to max   slow / fast           slow / fast
 ========  ======  =====  ===========  ====================  ====================
-clk       23,885  3,875  14 to 17     2.40 / 1.07           0.27 / 0.15
+clk       23,885  3,875  14 to 17     2.40 / 1.07           0.27 / 0.14
 ring_clk  604     118    20           2.58 / 1.10           0.02 / 0.01
 ========  ======  =====  ===========  ====================  ====================
 
