@@ -69,4 +69,18 @@ Date        Commit   Stage reached    WNS (ns)    TNS (ns)  Hold (ns)   Overflow
 2026-12-20  9afc352  GDS, derivative  +0.314      0.000     +0.075      136 edges  0      2,892,324   derivative first
                      sign-off with    (+0.189               (+0.108 SO  (free                         pass
                      --record, PASS   SO)                   fast)       tracks)
+2026-12-20  6ad2a11  GDS, released    +0.253      0.000     +0.244      15 edges   0      1,729,948   record 2.0
+                     sign-off with    (+0.149               (+0.092 SO  (free
+                     --record, PASS   SO)                   fast)       tracks)
+2026-12-21  d0f0e1c  GDS, derivative  +0.161      0.000     +0.082      13 edges   0      2,892,595   derivative
+                     row-end straps,  (-0.153                           (free                         routing, drop
+                     derived          SO)                               tracks)
+                     adjustments
+2026-12-21  1bbf01a  GDS, derivative  +0.141      0.000     +0.051      3 edges    0      2,898,368   derivative
+            work     density 0.65,    (-0.221                           (free                         routing
+            tree     a22oi_1 spaced,  SO)                               tracks)
+                     not kept
+2026-12-21  42a3bd3  GDS, derivative  +0.109      0.000     +0.067      13 edges   0      2,893,362   record 2.0
+                     repair at sign-  (+0.140               (+0.102 SO  (free
+                     off capacitance  SO)                   fast)       tracks)
 ==========  =======  ===============  ==========  ========  ==========  =========  =====  ==========  ================
