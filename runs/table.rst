@@ -83,4 +83,9 @@ Date        Commit   Stage reached    WNS (ns)    TNS (ns)  Hold (ns)   Overflow
 2026-12-21  42a3bd3  GDS, derivative  +0.109      0.000     +0.067      13 edges   0      2,893,362   record 2.0
                      repair at sign-  (+0.140               (+0.102 SO  (free
                      off capacitance  SO)                   fast)       tracks)
+2026-12-21  6d179f0  testbench,       n/a         n/a       n/a         n/a        n/a    n/a         two-engine cases
+                     derivative,
+                     four new cases
+2026-12-21  1bbf01a  mutant proofs,   n/a         n/a       n/a         n/a        n/a    n/a         carrier mutants
+                     carrier loop
 ==========  =======  ===============  ==========  ========  ==========  =========  =====  ==========  ================
