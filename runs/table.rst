@@ -72,6 +72,11 @@ Date        Commit   Stage reached    WNS (ns)    TNS (ns)  Hold (ns)   Overflow
 2026-12-20  6ad2a11  GDS, released    +0.253      0.000     +0.244      15 edges   0      1,729,948   record 2.0
                      sign-off with    (+0.149               (+0.092 SO  (free
                      --record, PASS   SO)                   fast)       tracks)
+2026-12-21  6d179f0  testbench,       n/a         n/a       n/a         n/a        n/a    n/a         two-engine cases
+                     derivative,
+                     four new cases
+2026-12-21  1bbf01a  mutant proofs,   n/a         n/a       n/a         n/a        n/a    n/a         carrier mutants
+                     carrier loop
 2026-12-21  d0f0e1c  GDS, derivative  +0.161      0.000     +0.082      13 edges   0      2,892,595   derivative
                      row-end straps,  (-0.153                           (free                         routing, drop
                      derived          SO)                               tracks)
@@ -83,9 +88,4 @@ Date        Commit   Stage reached    WNS (ns)    TNS (ns)  Hold (ns)   Overflow
 2026-12-21  42a3bd3  GDS, derivative  +0.109      0.000     +0.067      13 edges   0      2,893,362   record 2.0
                      repair at sign-  (+0.140               (+0.102 SO  (free
                      off capacitance  SO)                   fast)       tracks)
-2026-12-21  6d179f0  testbench,       n/a         n/a       n/a         n/a        n/a    n/a         two-engine cases
-                     derivative,
-                     four new cases
-2026-12-21  1bbf01a  mutant proofs,   n/a         n/a       n/a         n/a        n/a    n/a         carrier mutants
-                     carrier loop
 ==========  =======  ===============  ==========  ========  ==========  =========  =====  ==========  ================
