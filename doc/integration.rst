@@ -235,16 +235,23 @@ section 6, and their 20 enables stay low in shift.
 The models of the derivative leave out the same exceptions as section 7
 describes and keep within the same tolerance elsewhere. The largest
 differences of slack, model minus block, are given in the following table.
-The checks left out read about 2.3 ns (slow) and 1.0 ns (fast) looser than
-the block.
+The checks left out read up to 2.44 ns (slow) and 1.06 ns (fast) looser than
+the block (``make LEVEL=evenlode_rxb_dual check_views`` in the release run of
+2.0).
 
 ============  =======  ==========  ==========  ==========  ==========
 Ports         Checks   Slow setup  Slow hold   Fast setup  Fast hold
 ============  =======  ==========  ==========  ==========  ==========
-smp_*         50       +2.6 ps     -3.0 ps     +2.1 ps     -2.4 ps
-chip_*        4        -4.9 ps     +3.3 ps     -3.3 ps     +2.2 ps
-dec_*         70       -4.1 ps     +3.3 ps     -2.9 ps     +2.2 ps
-ring_in_*     18       +0.6 ps     -0.9 ps     +0.4 ps     -0.6 ps
-ring_out_*    18       -3.0 ps     +1.3 ps     -1.3 ps     +0.6 ps
-scan_*        56       -4.4 ps     +3.3 ps     -3.2 ps     -2.4 ps
+smp_*         50       +2.8 ps     -3.3 ps     +2.5 ps     -2.8 ps
+chip_*        4        -4.5 ps     +3.6 ps     -3.4 ps     +2.6 ps
+dec_*         70       -4.6 ps     -2.8 ps     -3.3 ps     -2.6 ps
+ring_in_*     18       -0.2 ps     -0.7 ps     +0.2 ps     -0.4 ps
+ring_out_*    18       -3.0 ps     +1.2 ps     -0.9 ps     +0.5 ps
+scan_*        56       -5.1 ps     -4.0 ps     -3.8 ps     -2.8 ps
 ============  =======  ==========  ==========  ==========  ==========
+
+The loop report ``evenlode_rxb_dual_loops.rpt`` times the 1,056 state-metric
+endpoints with the sign-off's slow parasitics as extracted. Their worst
+slack is +0.660 ns (engine 1's forward unit), with no exception on any loop
+path. The sign-off's own slack check, which reads the same paths with 1.12
+times the extracted capacitance, passed.
