@@ -18,8 +18,8 @@ derivative's synthesis row is its standard-cell area without macros.
 
 Continuous integration (``make ci``) runs both levels side by side, the
 released one at 6 threads and the derivative at 9. On a clean clone of
-9afc352 with an empty home folder it passed in 22.5 minutes: 19.8 for the
-released level and 22.5 for the derivative.
+c784e80 (release 2.0) with an empty home folder it passed in 29.0 minutes:
+22.3 for the released level and 28.9 for the derivative.
 
 ==========  =======  ===============  ==========  ========  ==========  =========  =====  ==========  ================
 Date        Commit   Stage reached    WNS (ns)    TNS (ns)  Hold (ns)   Overflow   DRC    Area (um2)  Record
@@ -88,4 +88,11 @@ Date        Commit   Stage reached    WNS (ns)    TNS (ns)  Hold (ns)   Overflow
 2026-12-21  42a3bd3  GDS, derivative  +0.109      0.000     +0.067      13 edges   0      2,893,362   record 2.0
                      repair at sign-  (+0.140               (+0.102 SO  (free
                      off capacitance  SO)                   fast)       tracks)
+2026-12-21  c784e80  GDS, released,   +0.253      0.000     +0.244      15 edges   0      1,729,948   release 2.0
+                     release run,     (+0.149               (+0.092 SO  (free
+                     PASS, record     SO)                   fast)       tracks)
+                     compared
+2026-12-21  c784e80  GDS, derivative, +0.109      0.000     +0.067      13 edges   0      2,893,362   release 2.0
+                     release run, no  (+0.140               (+0.102 SO  (free
+                     DRC deck         SO)                   fast)       tracks)
 ==========  =======  ===============  ==========  ========  ==========  =========  =====  ==========  ================
