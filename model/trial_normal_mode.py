@@ -1,0 +1,187 @@
+# ------------------------------------------------------------------
+# trial_normal_mode.py  normal mode from 2.002 to 3 samples
+# ------------------------------------------------------------------
+
+import argparse
+import os
+import sys
+from concurrent.futures import ProcessPoolExecutor
+
+from check_timing import SYMBOL_LIMIT, SYMBOL_WORD, THREE_WORD, Stream, judge, make_stream
+
+# frequency word and samples per interval, nearest word to each rate
+WORDS = [
+    ("2_01", 0x7F5CF9A2),
+    ("2_10", 0x79E79E7A),
+    ("2_25", 0x71C71C72),
+    ("2_50", 0x66666666),
+    ("2_75", 0x5D1745D1),
+    ("2_99", 0x559E6508),
+]
+
+CONDITIONS = [
+    ("fast_100ppm", dict(offset=1e-4)),
+    ("slow_100ppm", dict(offset=-1e-4)),
+    ("half_interval", dict(phase=0.5)),
+]
+
+GAINS = [
+    ("reset", SYMBOL_WORD),
+    ("three", THREE_WORD),
+]
+
+FIGURES    = ["intervals", "slips", "stretches", "longest", "right", "lost", "signs", "expected"]
+SYMBOLS    = 20000
+FIRST_SEED = 101
+
+
+# ------------------------------------------------------------------
+# Points
+# ------------------------------------------------------------------
+
+# Both gain settings of a word and condition take the same seed, so that
+# they are compared on the same samples.
+def make_points():
+    points = []
+    seed = FIRST_SEED
+    for label, freq in WORDS:
+        for condition, settings in CONDITIONS:
+            for gains, word in GAINS:
+                name = f"rate_{label}_{condition}_{gains}"
+                points.append(Stream(name, seed, SYMBOLS, freq=freq, loop=word, **settings))
+            seed += 1
+    return points
+
+
+# ------------------------------------------------------------------
+# One point
+# ------------------------------------------------------------------
+
+def load_model(folder):
+    if folder:
+        sys.path.insert(0, folder)
+    global Loop, timing_loop
+    from registers import Loop
+    from timing import timing_loop
+
+
+def run_point(stream):
+    samples, symbol_index, bits, clean = make_stream(stream)
+    loop = Loop(stream.loop)
+    ends = []
+    prompts = timing_loop(samples.tolist(), stream.freq, loop, ends)
+    values = [max(-SYMBOL_LIMIT, min(SYMBOL_LIMIT, p >> loop.shift)) for p in prompts]
+    return judge(stream, symbol_index, bits, clean, ends, values, loop.shift)
+
+
+# ------------------------------------------------------------------
+# Table
+# ------------------------------------------------------------------
+
+HEADER = (f"{'point':34s} {'word':10s} {'samples':>7s} {'ppm':>5s} {'phase':>5s} {'gains':10s} "
+          f"{'intervals':>9s} {'slips':>5s} {'stretches':>9s} {'longest':>7s} {'right':>6s} "
+          f"{'lost':>4s} {'signs':>5s} {'expected':>8s}  verdict")
+
+
+def table_line(stream, figures, verdict):
+    samples = 2.0**32 / stream.freq
+    ppm = round(stream.offset * 1e6)
+    return (f"{stream.name:34s} 0x{stream.freq:08X} {samples:7.3f} {ppm:+5d} {stream.phase:5.1f} "
+            f"0x{stream.loop:08X} {figures['intervals']:9d} {figures['slips']:5d} "
+            f"{figures['stretches']:9d} {figures['longest']:7d} {figures['right']:>6s} "
+            f"{figures['lost']:4d} {figures['signs']:5d} {figures['expected']:8.1f}  {verdict}")
+
+
+# ------------------------------------------------------------------
+# Main
+# ------------------------------------------------------------------
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--model", help="folder of the timing model to run, before this one")
+    parser.add_argument("--expect-fail", default="", metavar="NAME,...",
+                        help="points that must fail, while every other point must pass")
+    parser.add_argument("--jobs", type=int, default=4, help="processes that run points")
+    args = parser.parse_args()
+
+    points = make_points()
+    names = [stream.name for stream in points]
+    listed = [name for name in args.expect_fail.split(",") if name]
+    unknown = [name for name in listed if name not in names]
+    if unknown:
+        print(f"ERROR: normal-mode trial, no point named {', '.join(unknown)}")
+        return 2
+
+    try:
+        load_model(args.model)
+    except Exception as error:
+        print(f"ERROR: normal-mode trial, timing model not loaded: {type(error).__name__}: {error}")
+        return 2
+    loaded = os.path.realpath(sys.modules["timing"].__file__)
+    if args.model and os.path.dirname(loaded) != os.path.realpath(args.model):
+        print(f"ERROR: normal-mode trial, no timing.py in {args.model}, {loaded} was found instead")
+        return 2
+    print(f"model: {loaded}")
+
+    # A point that raises is kept as its exception and reported as not
+    # judged, to avoid a traceback whose status 1 reads like failed points.
+    with ProcessPoolExecutor(max_workers=args.jobs, initializer=load_model,
+                             initargs=(args.model,)) as pool:
+        futures = [pool.submit(run_point, stream) for stream in points]
+        results = []
+        for future in futures:
+            try:
+                results.append(future.result())
+            except Exception as error:
+                results.append(error)
+    print(HEADER)
+
+    unjudged = []
+    failing = []
+    for stream, result in zip(points, results):
+        if isinstance(result, Exception):
+            unjudged.append(stream.name)
+            print(f"ERROR: {stream.name}: {type(result).__name__}: {result}")
+            continue
+        figures, failures = result
+        if list(figures) != FIGURES:
+            unjudged.append(stream.name)
+            print(f"ERROR: {stream.name}: not judged: {'; '.join(failures)}")
+            continue
+        verdict = "FAIL" if failures else "PASS"
+        if stream.name in listed:
+            verdict += " (listed)"
+        print(table_line(stream, figures, verdict))
+        for line in failures:
+            print(f"FAIL: {stream.name}: {line}")
+        if failures:
+            failing.append(stream.name)
+
+    # Verdicts against the listed misses
+    total = len(points)
+    if unjudged:
+        print(f"ERROR: normal-mode trial, {len(unjudged)} of {total} points not judged")
+        return 2
+    if not listed:
+        if failing:
+            print(f"FAIL: normal-mode trial, {len(failing)} of {total} points fail")
+            return 1
+        print(f"PASS: normal-mode trial, {total} of {total} points pass")
+        return 0
+
+    unlisted = [name for name in failing if name not in listed]
+    passing = [name for name in listed if name not in failing]
+    for name in unlisted:
+        print(f"FAIL: {name}: fails, but is not listed")
+    for name in passing:
+        print(f"FAIL: {name}: listed to fail, but passes")
+    if unlisted or passing:
+        print(f"FAIL: normal-mode trial, {len(failing)} of {total} points fail, "
+              f"unlisted failures {len(unlisted)}, listed passes {len(passing)}")
+        return 1
+    print(f"PASS: normal-mode trial, exactly the {len(listed)} listed of {total} points fail")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
