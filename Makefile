@@ -619,7 +619,7 @@ CI_LEVELS                    = evenlode_rxb evenlode_rxb_dual
 # run with the released one.
 CI_CHECKS = function place check_floorplan early route_check check_final check_start equivalence_final \
 	scan_shift reset_x loops
-CI_SHARED = model-check t4b-misses timing-check timing-check-bad timing_loop timing_loop_mutant ring_reset mutant_proof
+CI_SHARED = model-check t4b-misses timing-check timing-check-bad timing-normal-trial timing_loop timing_loop_mutant ring_reset mutant_proof
 
 .PHONY: ci ci-level $(CI_LEVELS:%=ci-%)
 

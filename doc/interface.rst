@@ -77,6 +77,9 @@ The received chip and symbol rates, each with its clock offset included,
 must not exceed half the sample rate. For a transmitter within +/-100 ppm
 of its nominal rate the highest nominal setting of CHIP_FREQ and
 SYMBOL_FREQ is therefore 0x7FF97247 (specification, sections 5.2 and 5.3).
+Settings from 0x79E79E7B to 0x7FDFFFFF (2.002 to 2.10 samples per
+interval) are not shown to hold the symbols, and at 0x7F5CF9A2 the model
+loses some (specification, section 5.1).
 
 1.3 Decoded stream
 ------------------

@@ -308,9 +308,22 @@ These rules act as follows:
   is 0, and h holds theta with an offset of about 16 x (2^31 - freq - integ)
   at kp = 14, 7 x 10^6 (0.6% of 2^30) at 0x7FF97247.
 - Below 0x7FE00000 every equation is that of the normal mode, so loops at
-  three or more samples per interval behave as before. Between 0x55555556
-  and 0x7FDFFFFF (2.002 to 3 samples per interval) the normal mode has not
-  been run.
+  three or more samples per interval behave as before.
+
+Between 0x55555556 and 0x7FDFFFFF (2.002 to 3 samples per interval) the
+normal mode was run only in the model (``make timing-normal-trial``), at six
+words from 2.01 to 2.99 samples per interval, each with the clock 100 ppm
+fast, 100 ppm slow and half an interval off, under the reset gains and
+under 0x07010211. Near two samples per interval it does not hold the
+symbols: at 0x7F5CF9A2 (2.01) each half sum holds about one sample, so E
+barely depends on the phase, the boundary wanders by up to a sample, and in
+five of the six points 2 to 131 symbols of 20,000 were lost or repeated.
+From 2.10 to 2.99 no symbol was lost and no sign was wrong. From 2.10 to
+2.75, 95.8% to 100% of the intervals were right, each wrong one ending a
+sample off at an edge that lies close to a sample, and at 2.99 only 85% to
+89% were right. Words above 0x79E79E7A (2.10) and
+below the border are therefore not shown to hold the symbols, and a link
+should not be set up there.
 
 At the border a clock at the nominal rate slips once in 512 intervals, and
 the model's check (``make timing-check``, case ``mode_edge``) groups 93% of

@@ -249,14 +249,22 @@ Open:
   signed off, and its views were not written. The release run from a clean
   clone (`make ci`, `make signoff` level after level with `record`
   comparing, `make handoff`, `make check_views`) is still to be made.
-- The timing loops' two-sample mode tracks a clock 100 ppm fast or slow of 0x7FF97247
-  and a start half an interval off, with the reset gains (bench runs
-  `tracking` and `corr`, `make timing_loop`). Between 2.002 and 3 samples
-  per interval the loops run in the normal mode, which has not been run
-  there. At three samples per symbol a trial of the model with the reset
-  gains and the symbol clock 100 ppm fast found only the first of two
-  frames, so the +/-100 ppm tolerance is shown only in the two-sample mode
-  (the case `tracking` runs its own gains and 0 ppm).
+- The timing loops' two-sample mode tracks a clock 100 ppm fast or slow of
+  0x7FF97247 and a start half an interval off, with the reset gains (bench
+  runs `tracking` and `corr`, `make timing_loop`). Between 2.002 and 3
+  samples per interval the loops run in the normal mode, which was run there
+  only in the model (`make timing-normal-trial`, in `make ci`; run record of
+  the normal-mode trial). At 2.01 samples per interval it lost or repeated 2
+  to 131 symbols of 20,000 in five of six points, since each half sum holds
+  about one sample (pending row `timing_normal_2_01`), so words above
+  0x79E79E7A (2.10) up to the two-sample border are not shown to hold the
+  symbols. From 2.10 to 2.99 no symbol was lost, and 16 points from 2.10 to
+  2.75 fail only the judge's cause rule, which was written for two samples
+  per interval (pending row `timing_normal_cause`). At three samples per
+  symbol a trial of the model with the reset gains and the symbol clock
+  100 ppm fast found only the first of two frames, so the +/-100 ppm
+  tolerance at the frame level is shown only in the two-sample mode (the
+  case `tracking` runs its own gains and 0 ppm).
 - The data channel shares the quadrature arm with the ranging chips, so at
   four symbols per chip the data dominates the prompt chips and the workload
   case's code phase decisions are not the transmitted phase.
@@ -303,7 +311,8 @@ check that the final DEF is the release's (`make check_start`), the
 equivalence check of the final netlist against the RTL that the layout was
 built from, the scan shift and reset checks and the loop report; with the
 released level also the model's self-checks (`make model-check`, `make
-t4b-misses`, `make timing-check`, `make timing-check-bad`), the timing
+t4b-misses`, `make timing-check`, `make timing-check-bad`, `make
+timing-normal-trial`), the timing
 loop's unit bench (`make timing_loop`), the ring reset sweep and the mutant
 proofs. `make signoff` rebuilds each level to
 GDS and runs its whole sign-off, one after the other, since two do not fit
