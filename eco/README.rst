@@ -20,9 +20,9 @@ The following table lists the patches.
 =================================  ============================================  ==========================
 Patch                              Change                                        Specification
 =================================  ============================================  ==========================
-``timing_loop_two_samples.patch``  two-sample mode of the timing loops: grouping  section 5.1
-                                   count, one-sample delay, hold of theta's own
-                                   phase, integrator held
+``timing_loop_two_samples.patch``  two-sample mode of the timing loops:           section 5.1
+                                   grouping count, one-sample delay, hold of
+                                   theta's own phase, integrator held
 =================================  ============================================  ==========================
 
 The ECO stage carries the patch into the routed layouts of both levels, from

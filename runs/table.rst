@@ -21,93 +21,98 @@ released one at 6 threads and the derivative at 9. On a clean clone of
 c784e80 (release 2.0) with an empty home folder it passed in 29.0 minutes:
 22.3 for the released level and 28.9 for the derivative.
 
-==========  =======  ===============  ==========  ========  ==========  =========  =====  ==========  ================
-Date        Commit   Stage reached    WNS (ns)    TNS (ns)  Hold (ns)   Overflow   DRC    Area (um2)  Record
-==========  =======  ===============  ==========  ========  ==========  =========  =====  ==========  ================
-2026-12-20  119998b  synthesis, 2     -1.24 est.  n/a       n/a         n/a        n/a    2,366,691   first synthesis
+==========  =======  ================  ==========  ========  ==========  =========  =====  ==========  ================
+Date        Commit   Stage reached     WNS (ns)    TNS (ns)  Hold (ns)   Overflow   DRC    Area (um2)  Record
+==========  =======  ================  ==========  ========  ==========  =========  =====  ==========  ================
+2026-12-20  119998b  synthesis, 2      -1.24 est.  n/a       n/a         n/a        n/a    2,366,691   first synthesis
                      engines
-2026-12-20  119998b  synthesis, 1     -1.24 est.  n/a       n/a         n/a        n/a    1,421,181   first synthesis
+2026-12-20  119998b  synthesis, 1      -1.24 est.  n/a       n/a         n/a        n/a    1,421,181   first synthesis
                      engine
-2026-12-20  97eb2b0  placement        +0.073      0.000     -0.596      n/a        n/a    1,682,646   trial placement
-2026-12-20  9da71d6  placement,       +0.198      0.000     -0.616      n/a        n/a    1,685,561   none
+2026-12-20  97eb2b0  placement         +0.073      0.000     -0.596      n/a        n/a    1,682,646   trial placement
+2026-12-20  9da71d6  placement,        +0.198      0.000     -0.616      n/a        n/a    1,685,561   none
                      frozen outline
-2026-12-20  9da71d6  global route     n/a         n/a       n/a         26 edges   n/a    n/a         notch routing
+2026-12-20  9da71d6  global route      n/a         n/a       n/a         26 edges   n/a    n/a         notch routing
                      (notch column
                      without tracks)
-2026-12-20  9da71d6  detailed route   +0.393 GR   0.000     +0.058 GR   4 edges    25     1,726,708   notch routing
-                     (sample pin                                        (free
-                     shorts)                                            tracks)
-2026-12-20  f6f81da  GDS, func        +0.309      0.000     +0.170      n/a        0      n/a         sign-off timing
-                     repaired only    (-0.153               (-0.064 SO
-                                      SO)                   shift)
-2026-12-20  27507f3  GDS, all modes   +0.176      0.000     +0.222      17 edges   0      1,732,144   sign-off timing,
-                     repaired         (+0.133               (+0.048 SO  (free                         full sign-off
-                                      SO)                   fast)       tracks)
-2026-12-20  03a9846  GDS, rebuilt     +0.176      0.000     +0.222      17 edges   0      1,732,144   closure
-                     as reference                           (+0.053     (free
-                                                            fast)       tracks)
-2026-12-20  6e6c184  GDS, bank gap,   +0.253      0.000     +0.244      15 edges   0      1,729,900   closure
-                     post-route       (+0.149               (+0.092 SO  (free
-                     repair           SO)                   fast)       tracks)
-2026-12-20  ac61401  GDS, release     +0.253      0.000     +0.244      15 edges   0      1,729,948   release 1.0
-                     1.0, signed      (+0.149               (+0.092 SO  (free
-                     off              SO)                   fast)       tracks)
-2026-12-20  eccac9c  synthesis,       -1.69       n/a       n/a         n/a        n/a    2,365,175   derivative trial
-                     derivative       est.                                                            placement
-2026-12-20  eccac9c  placement,       +0.327      0.000     -0.514      n/a        n/a    2,793,156   derivative trial
-                     derivative                                                                       placement
+2026-12-20  9da71d6  detailed route    +0.393 GR   0.000     +0.058 GR   4 edges    25     1,726,708   notch routing
+                     (sample pin                                         (free
+                     shorts)                                             tracks)
+2026-12-20  f6f81da  GDS, func         +0.309      0.000     +0.170      n/a        0      n/a         sign-off timing
+                     repaired only     (-0.153               (-0.064 SO
+                                       SO)                   shift)
+2026-12-20  27507f3  GDS, all modes    +0.176      0.000     +0.222      17 edges   0      1,732,144   sign-off timing,
+                     repaired          (+0.133               (+0.048 SO  (free                         full sign-off
+                                       SO)                   fast)       tracks)
+2026-12-20  03a9846  GDS, rebuilt      +0.176      0.000     +0.222      17 edges   0      1,732,144   closure
+                     as reference                            (+0.053     (free
+                                                             fast)       tracks)
+2026-12-20  6e6c184  GDS, bank gap,    +0.253      0.000     +0.244      15 edges   0      1,729,900   closure
+                     post-route        (+0.149               (+0.092 SO  (free
+                     repair            SO)                   fast)       tracks)
+2026-12-20  ac61401  GDS, release      +0.253      0.000     +0.244      15 edges   0      1,729,948   release 1.0
+                     1.0, signed       (+0.149               (+0.092 SO  (free
+                     off               SO)                   fast)       tracks)
+2026-12-20  eccac9c  synthesis,        -1.69       n/a       n/a         n/a        n/a    2,365,175   derivative trial
+                     derivative        est.                                                            placement
+2026-12-20  eccac9c  placement,        +0.327      0.000     -0.514      n/a        n/a    2,793,156   derivative trial
+                     derivative                                                                        placement
                      trial outline
-2026-12-20  058a1c8  placement,       -0.098      -0.173    -0.518      n/a        n/a    2,792,340   derivative trial
-                     derivative                                                                       placement
+2026-12-20  058a1c8  placement,        -0.098      -0.173    -0.518      n/a        n/a    2,792,340   derivative trial
+                     derivative                                                                        placement
                      frozen outline
-2026-12-20  058a1c8  GDS, derivative  +0.314      0.000     +0.075      136 edges  0      2,892,324   derivative first
-                     first full       (+0.189               (+0.108 SO  (free                         pass
-                     pass             SO)                   fast)       tracks)
-2026-12-20  b05c79e  GDS, released    +0.253      0.000     +0.244      15 edges   0      1,729,948   released rebuild
-                     rebuilt at 6                                       (free
-                     threads                                            tracks)
-2026-12-20  9afc352  GDS, derivative  +0.314      0.000     +0.075      136 edges  0      2,892,324   derivative first
-                     sign-off with    (+0.189               (+0.108 SO  (free                         pass
-                     --record, PASS   SO)                   fast)       tracks)
-2026-12-20  6ad2a11  GDS, released    +0.253      0.000     +0.244      15 edges   0      1,729,948   record 2.0
-                     sign-off with    (+0.149               (+0.092 SO  (free
-                     --record, PASS   SO)                   fast)       tracks)
-2026-12-21  6d179f0  testbench,       n/a         n/a       n/a         n/a        n/a    n/a         two-engine cases
+2026-12-20  058a1c8  GDS, derivative   +0.314      0.000     +0.075      136 edges  0      2,892,324   derivative first
+                     first full        (+0.189               (+0.108 SO  (free                         pass
+                     pass              SO)                   fast)       tracks)
+2026-12-20  b05c79e  GDS, released     +0.253      0.000     +0.244      15 edges   0      1,729,948   released rebuild
+                     rebuilt at 6                                        (free
+                     threads                                             tracks)
+2026-12-20  9afc352  GDS, derivative   +0.314      0.000     +0.075      136 edges  0      2,892,324   derivative first
+                     sign-off with     (+0.189               (+0.108 SO  (free                         pass
+                     --record, PASS    SO)                   fast)       tracks)
+2026-12-20  6ad2a11  GDS, released     +0.253      0.000     +0.244      15 edges   0      1,729,948   record 2.0
+                     sign-off with     (+0.149               (+0.092 SO  (free
+                     --record, PASS    SO)                   fast)       tracks)
+2026-12-21  6d179f0  testbench,        n/a         n/a       n/a         n/a        n/a    n/a         two-engine cases
                      derivative,
                      four new cases
-2026-12-21  1bbf01a  mutant proofs,   n/a         n/a       n/a         n/a        n/a    n/a         carrier mutants
+2026-12-21  1bbf01a  mutant proofs,    n/a         n/a       n/a         n/a        n/a    n/a         carrier mutants
                      carrier loop
-2026-12-21  d0f0e1c  GDS, derivative  +0.161      0.000     +0.082      13 edges   0      2,892,595   derivative
-                     row-end straps,  (-0.153                           (free                         routing, drop
-                     derived          SO)                               tracks)
+2026-12-21  d0f0e1c  GDS, derivative   +0.161      0.000     +0.082      13 edges   0      2,892,595   derivative
+                     row-end straps,   (-0.153                           (free                         routing, drop
+                     derived           SO)                               tracks)
                      adjustments
-2026-12-21  1bbf01a  GDS, derivative  +0.141      0.000     +0.051      3 edges    0      2,898,368   derivative
-            work     density 0.65,    (-0.221                           (free                         routing
-            tree     a22oi_1 spaced,  SO)                               tracks)
+2026-12-21  1bbf01a  GDS, derivative   +0.141      0.000     +0.051      3 edges    0      2,898,368   derivative
+            work     density 0.65,     (-0.221                           (free                         routing
+            tree     a22oi_1 spaced,   SO)                               tracks)
                      not kept
-2026-12-21  42a3bd3  GDS, derivative  +0.109      0.000     +0.067      13 edges   0      2,893,362   record 2.0
-                     repair at sign-  (+0.140               (+0.102 SO  (free
-                     off capacitance  SO)                   fast)       tracks)
-2026-12-21  c784e80  GDS, released,   +0.253      0.000     +0.244      15 edges   0      1,729,948   release 2.0
-                     release run,     (+0.149               (+0.092 SO  (free
-                     PASS, record     SO)                   fast)       tracks)
+2026-12-21  42a3bd3  GDS, derivative   +0.109      0.000     +0.067      13 edges   0      2,893,362   record 2.0
+                     repair at sign-   (+0.140               (+0.102 SO  (free
+                     off capacitance   SO)                   fast)       tracks)
+2026-12-21  c784e80  GDS, released,    +0.253      0.000     +0.244      15 edges   0      1,729,948   release 2.0
+                     release run,      (+0.149               (+0.092 SO  (free
+                     PASS, record      SO)                   fast)       tracks)
                      compared
-2026-12-21  c784e80  GDS, derivative, +0.109      0.000     +0.067      13 edges   0      2,893,362   release 2.0
-                     release run, no  (+0.140               (+0.102 SO  (free
-                     DRC deck         SO)                   fast)       tracks)
-2026-12-21  b38c41f  GDS, derivative, +0.109      0.000     +0.067      13 edges   0      2,893,362   release 2.0
-                     whole sign-off   (+0.140               (+0.102 SO  (free
-                     alone, PASS,     SO)                   fast)       tracks)
+2026-12-21  c784e80  GDS, derivative,  +0.109      0.000     +0.067      13 edges   0      2,893,362   release 2.0
+                     release run, no   (+0.140               (+0.102 SO  (free
+                     DRC deck          SO)                   fast)       tracks)
+2026-12-21  b38c41f  GDS, derivative,  +0.109      0.000     +0.067      13 edges   0      2,893,362   release 2.0
+                     whole sign-off    (+0.140               (+0.102 SO  (free
+                     alone, PASS,      SO)                   fast)       tracks)
                      0 DRC markers
-2026-12-21  4f8473a  GDS, released,   +0.258      0.000     +0.055      none on    0      1,738,511   timing loop ECO
-                     timing loop      (+0.127               (+0.092 SO  the
-                     ECO, whole sign- SO)                   fast)       touched
-                     off PASS,                                          nets
+2026-12-21  4f8473a  GDS, released,    +0.258      0.000     +0.055      none on    0      1,738,511   timing loop ECO
+                     timing loop       (+0.127               (+0.092 SO  the
+                     ECO, whole sign-  SO)                   fast)       touched
+                     off PASS,                                           nets
                      record written
-2026-12-21  4f8473a  GDS, derivative, +0.109      0.000     +0.067      none on    0      2,893,362   timing loop ECO
-                     timing loop      (+0.140               (+0.101 SO  the                   and 8,543
-                     ECO; whole sign- SO)                   fast)       touched               added
-                     off cut off in                                     nets
+2026-12-21  4f8473a  GDS, derivative,  +0.109      0.000     +0.067      none on    0      2,893,362   timing loop ECO
+                     timing loop       (+0.140               (+0.101 SO  the               and 8,543
+                     ECO; whole sign-  SO)                   fast)       touched           added
+                     off cut off in                                      nets
                      DRC, 24 checks
                      passed
-==========  =======  ===============  ==========  ========  ==========  =========  =====  ==========  ================
+2026-12-21  4f8473a  GDS, derivative,  +0.109      0.000     +0.067      none on    0      2,901,950   timing loop ECO
+                     timing loop       (+0.140               (+0.101 SO  the                   SO
+                     ECO, whole sign-  SO)                   fast)       touched
+                     off alone PASS,                                     nets
+                     record written
+==========  =======  ================  ==========  ========  ==========  =========  =====  ==========  ================

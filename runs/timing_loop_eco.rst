@@ -2,9 +2,9 @@
 .. timing_loop_eco.rst  ECO stage of the timing loops on both levels
 .. ------------------------------------------------------------------
 
-==================================================
+===================================================
 ECO stage: timing loops at two samples per interval
-==================================================
+===================================================
 
 The two-sample mode of the timing loops (specification, section 5.1) was
 carried into the routed layouts of both levels by the ECO stage
@@ -92,7 +92,7 @@ Cells added by the patch                    704 logic, 4      704 logic, 4
 Cells added by repair                       163               150
 Cells added in all, of the start's cells    883 of 102,621    870 of 169,356
                                             (0.86%)           (0.51%)
-Start cells removed, resized, moved         0, 0, 0          0, 0, 0
+Start cells removed, resized, moved         0, 0, 0           0, 0, 0
 Nets touched                                1,243             1,105
 Router violations, antenna violations       0, 0              0, 0
 Setup at slow, routed, sign-off's           +0.024            -0.058, +0.109
@@ -164,50 +164,55 @@ Sign-off of the derivative
 Before the whole run, ``signoff run`` with ``--only
 frozen,clocks,slack,electrical`` passed on the derivative's ECO'd layout,
 with setup +0.140 ns (release 2.0: +0.140) and hold +0.101 ns at the fast
-corner (+0.102). Its whole run, ``make LEVEL=evenlode_rxb_dual signoff-level
-SIGNOFF_ARGS=--record`` on the layout of commit 4f8473a, started while the
-released level's DRC deck still ran and passed the following checks in the 105
-minutes before it was stopped, at the end of the session that ran it::
+corner (+0.102). A first whole run, started while the released level's DRC
+deck still ran, passed 24 checks and was stopped after 105 minutes at the
+end of the session that ran it, with ``rtl``, ``ir``, ``routing``, ``lvs``,
+``drc`` and ``record`` unfinished.
 
-    PASS  lock         2 of 2 items passed, 0 s
-    PASS  design       14 of 14 items passed, 4 s
-    PASS  size         2 of 2 items passed, 66 s
-    PASS  bench        16 of 16 items passed, 99 s
-    PASS  placement    3 of 3 items passed, 152 s
-    PASS  structure    7 of 7 items passed, 320 s
-    PASS  coverage     4 of 4 items passed, 322 s
-    PASS  grid         7 of 7 items passed, 347 s
-    PASS  antenna      1 of 1 items passed, 418 s
-    PASS  mutants      2 of 2 items passed, 681 s
-    PASS  crossings    10 of 10 items passed, 957 s
-    PASS  equiv        6 of 6 items passed, 975 s
-    PASS  macros       11 of 11 items passed, 1408 s
-    PASS  parasitics   3 of 3 items passed, 1563 s
-    PASS  electrical   28 of 28 items passed, 1564 s
-    PASS  slack        57 of 57 items passed, 1629 s
-    PASS  corners      15 of 15 items passed, 1629 s
-    PASS  gatesim      24 of 24 items passed, 1742 s
-    PASS  exceptions   3 of 3 items passed, 2324 s
-    PASS  constrained  26 of 26 items passed, 2343 s
-    PASS  clocks       24 of 24 items passed, 2343 s
-    PASS  frozen       6 of 6 items passed, 2360 s
-    PASS  sdc          30 of 30 items passed, 2362 s
-    PASS  power        4 of 4 items passed, 2736 s
+The whole run was then made again alone on the machine, ``make
+LEVEL=evenlode_rxb_dual signoff-level SIGNOFF_ARGS=--record`` on the same
+layout (``final.def`` SHA-256 73eebfd4...), and gave SIGNOFF PASS with
+30 checks in 243.0 minutes, the DRC deck's 862 rules with 0 markers
+among them (14,544 s), at a peak of 44.7 GB in use of 47. It recorded its
+figures in ``runs/signoff.csv``. Its last lines were::
 
-The instance powers that its power check wrote sum to 137.9 mW on the
-workload (release 2.0: 137.7 mW). The run wrote no report and recorded no figure, so the derivative's ECO'd layout is
-not signed off; ``rtl``, ``ir``, ``routing``, ``lvs``, ``drc`` and
-``record`` are still to be run on it. Three of the DRC deck's extra rule
-files were still running after 59 minutes each. The routing check had run
-one strip of the layout three times (``tile37``), and the router's check in
-those runs reported 242, 326 and 274 Metal1 spacing markers, between x =
-1,966 and 2,024 um, on 706 nets, most of them in the engines and a few of
-them nets that the ECO routed again (``u_core.u_chipmf.u_symbol_loop.eco_net067``,
-``u_core.u_chipmf.u_chip_loop.prompt[13]``). The check's verdict on them is
-not known, the ECO's own routing reported no violation, and the released
-level's routing check passed; these markers are the first thing to read
-when the derivative's run is repeated. ``make scan_shift``,
-``make loops`` and ``make equivalence_final`` passed on it (table above).
+    PASS  rtl          7 of 7 items passed, 2862 s
+    PASS  lvs          11 of 11 items passed, 3550 s
+    PASS  routing      6 of 6 items passed, 3768 s
+    PASS  drc          3 of 3 items passed, 14544 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        5 of 5 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS evenlode_rxb_dual: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The figures against release 2.0's recorded ones are given in the following
+table.
+
+================================  ==============  ==============
+Figure                            Release 2.0     ECO'd layout
+================================  ==============  ==============
+Cells synthesized                 148,059         148,575
+Cells added, removed, resized,    none            870, 0, 0, 0
+moved
+Nets routed again                 none            1,530
+Setup, slow (ns)                  +0.140          +0.140
+Hold, fast (ns)                   +0.102          +0.101
+Power, workload (mW)              137.7           137.9
+Cell area (um2)                   2,893,360       2,901,950
+Wire length (um)                  8,828,350       8,902,879
+Bench simulation (s)              not recorded    51.6
+================================  ==============  ==============
+
+The routing check's first tiling had reported 842 markers from the router's
+checker (242, 326 and 274 in its three strips), most of them Metal1 spacing
+on engine nets whose wires and neighbours are those of release 2.0, bit for
+bit. Its second tiling reported 688, and only 3 stood in both, all at
+y = 1,068.8 um. A third tiling did not report them, and the check passed
+with no marker. The check leaves out the markers that its tiles' edges
+cause, so the counts of one tiling are not findings; the first whole run
+had been stopped during the first tiling, and its count was misread as
+three runs of one strip then.
 
 Clean clone
 ===========
@@ -227,12 +232,15 @@ derivative 73eebfd4...).
 Open
 ====
 
-- The derivative's whole sign-off on its ECO'd layout, with the routing
-  check's markers in the strip above read first, and its recorded figures.
 - Release 2.1: ``make ci`` and ``make signoff`` level after level from a
-  clean clone, with ``record`` comparing, then ``make handoff`` and ``make
-  check_views`` for both levels. The derivative's views have not been
-  written from its ECO'd layout.
+  clean clone of the commit with both levels' recorded figures, with
+  ``record`` comparing, then ``make handoff`` and ``make check_views`` for
+  both levels. The derivative's views have not been written from its
+  ECO'd layout.
 - On the released level the worst paths are the ECO's own (``grouping[2]``,
   whose flop sits 128 um from its logic because the nearer sites are full,
   and ``integral[17]`` through the new select), at +0.127 ns in sign-off.
+- The derivative's whole sign-off took 243.0 minutes alone, against
+  128 minutes for release 2.0's layout, nearly all of it in one part of the
+  DRC deck's extra rules (the first of them ran from 32 to 242 minutes into the run; the
+  others ended by 170 minutes). The cause was not found.

@@ -48,27 +48,28 @@ start layout's.
 |---|---|---|
 | Cells added (patch, inverters, flops, leaf buffers, repair) | 883 (704, 4, 10, 2, 163), 0.86% | 870 (704, 4, 10, 2, 150), 0.51% |
 | Start cells removed, resized, moved | 0, 0, 0 | 0, 0, 0 |
-| Nets routed again (sign-off's count) | 1,618 | not read, the run did not end |
+| Nets routed again (sign-off's count) | 1,618 | 1,530 |
 | Chip filter area's cell density | 39.6% to 40.9% | 62.2% to 65.9% |
 | Scan chains | 11 of 912 and 5 of 913 flops | 5 of 1,529 and 11 of 1,530 flops |
 | State-metric loop report | 528 endpoints, single cycle | 1,056 endpoints, single cycle |
 | Final netlist against `rtl/` | EQUIVALENT | EQUIVALENT |
-| Setup, slow corner (release 2.0) | +0.127 ns (+0.149), worst path through the integrator's new select | +0.140 ns (+0.140), from a run of frozen, clocks, slack and electrical |
-| Hold, fast corner (release 2.0) | +0.092 ns (+0.092) | +0.101 ns (+0.102), same run |
-| Power, workload (release 2.0) | 118.2 mW (118.0) | 137.9 mW (137.7), summed from the whole run's power check |
-| Cells synthesized from `rtl/` (release 2.0) | 90,169 (89,616) | 148,587 by the synthesis report (148,059) |
-| Whole sign-off of the ECO'd layout, `record` writing | **SIGNOFF PASS**, 30 checks, DRC 0 markers of 862 rules, 136.8 min beside other runs | **not signed off**: the whole run passed 24 checks, frozen, clocks, slack, gatesim and power among them, and was stopped after 105 min with rtl, ir, routing, LVS and DRC unfinished; its routing check had found Metal1 spacing markers in one strip that it had not yet judged (run record) |
+| Setup, slow corner (release 2.0) | +0.127 ns (+0.149), worst path through the integrator's new select | +0.140 ns (+0.140) |
+| Hold, fast corner (release 2.0) | +0.092 ns (+0.092) | +0.101 ns (+0.102) |
+| Power, workload (release 2.0) | 118.2 mW (118.0) | 137.9 mW (137.7) |
+| Cells synthesized from `rtl/` (release 2.0) | 90,169 (89,616) | 148,575 (148,059) |
+| Whole sign-off of the ECO'd layout, `record` writing | **SIGNOFF PASS**, 30 checks, DRC 0 markers of 862 rules, 136.8 min beside other runs | **SIGNOFF PASS**, 30 checks, DRC 0 markers of 862 rules, 243.0 min alone |
 
 The released level's whole sign-off ran on the layout that commit 4f8473a
 builds (`make signoff-level SIGNOFF_ARGS=--record`, in the working tree
 that later commits only documented), and wrote its figures into
 `runs/signoff.csv`; `make handoff` and `make check_views` then passed on
-that layout. The derivative's whole run on its ECO'd layout, from the same
-commit, was still in its DRC deck when the session that ran it ended, so
-the derivative's ECO'd layout is not signed off and its figures are not
-recorded. Both ECO'd layouts rebuild bit-identical from a clean clone (the
-same `final.def` SHA-256 at 4 and 8 threads). A run with `record` comparing
-the figures is part of release 2.1.
+that layout. The derivative's whole sign-off ran alone on the machine, on
+its ECO'd layout from the same commit (`final.def` SHA-256 73eebfd4...),
+and recorded its figures as well; its `make handoff`, `make check_views`
+and `make check_views_bad` then passed. Both ECO'd layouts rebuild bit-identical
+from a clean clone (the same `final.def` SHA-256 at 4 and 8 threads). A run
+with `record` comparing the figures, from a clean clone of the commit that
+holds them, is part of release 2.1.
 
 ## Release 2.0
 
@@ -242,13 +243,19 @@ Open:
   one defect and its budget, so the fix waits for a functional change of
   the code regenerator and correlators.
 - Release 2.1 is not made. The timing loop ECO is in both layouts of this
-  tree, and the released level's ECO'd layout is signed off, with its
-  views written and checked. The derivative's ECO'd layout passed every
-  check that its whole run reached (24 of them, frozen, clocks, slack,
-  gatesim and power among them) but the run did not end, so it is not
-  signed off, and its views were not written. The release run from a clean
-  clone (`make ci`, `make signoff` level after level with `record`
-  comparing, `make handoff`, `make check_views`) is still to be made.
+  tree, and both ECO'd layouts are signed off with their figures recorded,
+  their views written and checked. The derivative's whole sign-off took
+  243.0 minutes alone, against 128 for release 2.0's layout, nearly all of
+  the difference in one part of the DRC deck's extra rules, for a cause not
+  found (run record of the ECO stage). The release run from
+  a clean clone of the commit with the recorded figures (`make ci`, `make
+  signoff` level after level with `record` comparing, `make handoff` and
+  `make check_views` at both levels) is still to be made.
+- The derivative's bench runs take 51.6 s of simulation in its sign-off
+  (49 s in the first whole run of the ECO'd layout), over the 40 s
+  that finding E4 of the design review sets and over which the sign-off
+  notes that gatesim and mutants slow down. The released level's take
+  31.4 s.
 - The timing loops' two-sample mode tracks a clock 100 ppm fast or slow of
   0x7FF97247 and a start half an interval off, with the reset gains (bench
   runs `tracking` and `corr`, `make timing_loop`). Between 2.002 and 3
@@ -272,9 +279,10 @@ Open:
   fill. The SRAMs are black boxes in DRC and LVS, so no check sees their own
   layouts; the bank gap is sized from their layout by hand (specification,
   section 12.2).
-- Some registers of the sign-off's RTL check rest on 64 random runs of
-  20,000 cycles (`u_carrier.product_is`), not a proof: 39 of 14,586 on the
-  released level and 41 of 24,463 on the derivative.
+- Some compare points of the sign-off's RTL check rest on 20,000 random
+  cycles (`u_carrier.product_is`), not a proof: 42 of 45,421 on the
+  released level and 42 of 76,072 on the derivative, in the whole sign-offs
+  of the ECO'd layouts.
 - The ring reset sweep across a transfer (review finding R8) and the
   status-word case R15 are zero-delay simulations: they check the logic of
   the crossings, not metastability or skew between the bits.
@@ -317,8 +325,8 @@ loop's unit bench (`make timing_loop`), the ring reset sweep and the mutant
 proofs. `make signoff` rebuilds each level to
 GDS and runs its whole sign-off, one after the other, since two do not fit
 in the machine's 47 GB side by side (`make signoff-level` for the level
-that `LEVEL` names; the derivative's takes about 2.2 hours and up to 41 GB,
-tools notes), `make handoff` writes the views for the
+that `LEVEL` names; the derivative's took 2.2 hours on release 2.0's
+layout and 4.1 hours on the ECO'd one, with up to 45 GB in use), `make handoff` writes the views for the
 chip integrator and `make check_views` checks them. A stage is rebuilt when
 the content of its inputs changes. Every target takes
 `LEVEL=evenlode_rxb_dual` for the derivative. Other targets: `make model`,
