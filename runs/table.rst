@@ -19,7 +19,9 @@ derivative's synthesis row is its standard-cell area without macros.
 Continuous integration (``make ci``) runs both levels side by side, the
 released one at 6 threads and the derivative at 9. On a clean clone of
 c784e80 (release 2.0) with an empty home folder it passed in 29.0 minutes:
-22.3 for the released level and 28.9 for the derivative.
+22.3 for the released level and 28.9 for the derivative. With the ECO
+stage, on a clean clone of 39f1ee8, it passed in 47.7 minutes: 37.6 for the
+released level and 47.6 for the derivative.
 
 ==========  =======  ================  ==========  ========  ==========  =========  =====  ==========  ================
 Date        Commit   Stage reached     WNS (ns)    TNS (ns)  Hold (ns)   Overflow   DRC    Area (um2)  Record
@@ -111,8 +113,22 @@ Date        Commit   Stage reached     WNS (ns)    TNS (ns)  Hold (ns)   Overflo
                      DRC, 24 checks
                      passed
 2026-12-21  4f8473a  GDS, derivative,  +0.109      0.000     +0.067      none on    0      2,901,950   timing loop ECO
-                     timing loop       (+0.140               (+0.101 SO  the                   SO
+                     timing loop       (+0.140               (+0.101 SO  the               SO
                      ECO, whole sign-  SO)                   fast)       touched
                      off alone PASS,                                     nets
                      record written
+2026-12-21  39f1ee8  GDS, released,    +0.258      0.000     +0.055      none on    0      1,738,511   release 2.1
+                     release 2.1       (+0.127               (+0.092 SO  the
+                     run from a        SO)                   fast)       touched
+                     clean clone,                                        nets
+                     make ci PASS,
+                     sign-off not
+                     run yet
+2026-12-21  39f1ee8  GDS, derivative,  +0.109      0.000     +0.067      none on    0      2,901,950   release 2.1
+                     release 2.1       (+0.140               (+0.101 SO  the               SO
+                     run from a        SO)                   fast)       touched
+                     clean clone,                                        nets
+                     make ci PASS,
+                     sign-off not
+                     run yet
 ==========  =======  ================  ==========  ========  ==========  =========  =====  ==========  ================

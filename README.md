@@ -247,10 +247,12 @@ Open:
   their views written and checked. The derivative's whole sign-off took
   243.0 minutes alone, against 128 for release 2.0's layout, nearly all of
   the difference in one part of the DRC deck's extra rules, for a cause not
-  found (run record of the ECO stage). The release run from
-  a clean clone of the commit with the recorded figures (`make ci`, `make
-  signoff` level after level with `record` comparing, `make handoff` and
-  `make check_views` at both levels) is still to be made.
+  found (run record of the ECO stage). The release run from a clean clone
+  of 39f1ee8, the commit with both levels' recorded figures, has begun:
+  `make ci` passed there in 47.7 minutes and rebuilt all four layouts bit
+  for bit, and `make handoff` and `make check_views` passed at both levels
+  (run record of release 2.1). The two whole sign-offs with `record`
+  comparing, level after level, are still to be run.
 - The derivative's bench runs take 51.6 s of simulation in its sign-off
   (49 s in the first whole run of the ECO'd layout), over the 40 s
   that finding E4 of the design review sets and over which the sign-off
