@@ -191,7 +191,12 @@ Closed:
   crossings. Each was seen to fail on a bad input.
 - Continuous integration of both levels side by side.
 - The timing loop ECO in both routed layouts (section above; run record of
-  the ECO stage), with the final netlists proved equal to `rtl/`.
+  the ECO stage), with the final netlists proved equal to `rtl/`, and the
+  whole sign-off of each ECO'd layout (SIGNOFF PASS, 30 checks, figures
+  recorded in `runs/signoff.csv`).
+- The normal mode of the timing loops between 2.002 and 3 samples per
+  interval, run in the model (`make timing-normal-trial`); its misses are
+  listed under open.
 - Timing loops at two samples per interval, in the RTL: the received-rate
   limit (0x7FF97247 for +/-100 ppm), six cases at the ports judged against
   the transmitter, the model's symbol-level check and a unit bench of the
