@@ -470,8 +470,9 @@ $(HANDOFF_DIR)/$(LEVEL).lef $(HANDOFF_SDC) &: $(LAYOUT_DIR)/6_final.odb flow/han
 	python3 flow/abstract_lef.py $(HANDOFF_WORK)/abstract.lef $(HANDOFF_DIR)/$(LEVEL).lef
 	for file in $(HANDOFF_DIR)/$(LEVEL).lef $(HANDOFF_SDC); do test -s $$file || { echo "handoff: $$file not written"; exit 1; }; done
 
-# Sign-off's parasitics where that run left them
-$(HANDOFF_DIR)/spef/%.spef: $(LAYOUT_DIR)/6_final.odb
+# Sign-off's parasitics where that run left them; a later sign-off's
+# parasitics replace views that were extracted before it
+$(HANDOFF_DIR)/spef/%.spef: $(LAYOUT_DIR)/6_final.odb $(wildcard $(HANDOFF_SPEF)/*.spef)
 	mkdir -p $(@D) $(HANDOFF_WORK)
 	rm -f $@
 	if [ -f $(HANDOFF_SPEF)/$*.spef ]; then cp $(HANDOFF_SPEF)/$*.spef $@; \

@@ -7,9 +7,10 @@ Release 2.1
 
 Release 2.1 is to be commit 39f1ee8, the first commit that holds the
 recorded figures of both ECO'd layouts. A clean clone of it, beside the
-locked limits, ran the following steps on 2026-12-21. The two whole
-sign-offs with ``record`` comparing have not been run yet, so release 2.1
-is not made and release 2.0 stays the released design.
+locked limits, ran the following steps on 2026-12-21 and 2026-12-22. The
+released level's whole sign-off with ``record`` comparing gave SIGNOFF PASS
+there (section 3). The derivative's has not been run from the clone yet, so
+release 2.1 is not made and release 2.0 stays the released design.
 
 ==============================================================  ==========  =========
 Step                                                            Time        Exit
@@ -18,7 +19,9 @@ Step                                                            Time        Exit
 ``make handoff``, ``make -k check_views check_views_bad``       2.2 min        0
 ``make LEVEL=evenlode_rxb_dual handoff``, ``check_views``,      3.5 min        0
 ``check_views_bad``
-``make signoff-level`` (released level)                         not run
+``make signoff-level`` (released level), alone                  110.1 min   0, PASS
+``make handoff`` again, from the sign-off's parasitics,          3.5 min     0
+``make -k check_views check_views_bad current``
 ``make signoff-level LEVEL=evenlode_rxb_dual``                  not run
 ==============================================================  ==========  =========
 
@@ -60,12 +63,105 @@ obstruction and a shifted model)::
 The loop reports kept 528 and 1,056 endpoints, single-cycle, with no
 negative slack.
 
-3 Not run
+3 Released level's whole sign-off
+=================================
+
+``make signoff-level`` ran in the clone from 22:01 to 23:51 UTC under
+``/usr/bin/time -v``, with the machine's memory in use sampled every 10 s.
+It synthesized the fixed RTL for the equivalence check (the ECO'd layout
+was already built by ``make ci`` and was not built again) and ran the
+sign-off at its default jobs. Beside it ran only two bench-only sign-offs
+of 4 jobs (about one minute each, section 5) and, in its last 13 minutes,
+a DRC run of 4 jobs on release 2.0's layout (section 5). The sign-off's
+process reached 11.4 GB, and the machine 29.6 GB in use of 47. The lines of
+the longest checks and the verdict were::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  frozen       6 of 6 items passed, 1010 s
+    PASS  power        4 of 4 items passed, 1324 s
+    PASS  ir           2 of 2 items passed, 1523 s
+    PASS  rtl          7 of 7 items passed, 1597 s
+    PASS  routing      6 of 6 items passed, 1853 s
+    PASS  lvs          11 of 11 items passed, 1973 s
+    PASS  drc          3 of 3 items passed, 6555 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS evenlode_rxb: 31 passed; not applicable: rebuilt, levels, faults
+
+Every one of the 19 recorded figures was measured again equal to its
+record (runs/signoff.csv at 39f1ee8): setup +0.127 ns at the slow corner,
+hold +0.092 ns at the fast corner, 118.2 mW on the workload, 90,169 cells
+synthesized, 1,738,511 um2 of cells, 5,582,638 um of wire, 628,218 bench
+cycles, 31,214 frame cycles, 7.286 Mbit/s and 1 dropped frame of 20. Other
+figures of the run:
+
+- DRC: the deck's 862 rules with 0 markers. Its longest part, the first of
+  the extra rules, ran 5,350 s alone at one thread (6,895 s in the ECO
+  stage's run beside other runs); the other eight parts ended within
+  2,809 s each. Density was not checked and the SRAMs were black boxes, as
+  in every earlier sign-off.
+- LVS compared 232,016 instances, 102,887 nets and 120 ports with no
+  fault, the SRAMs as black boxes.
+- Frozen: pins, pin order, outline, placement and clock tree against
+  release 2.0's layout with 0 changes outside the listed exceptions.
+- The RTL check proved 45 of 45 outputs and 14,554 of 14,596 registers'
+  next states equal to ``rtl/``, and left 42 to 64 random runs of 20,000
+  cycles with no difference; the netlist check proved all 14,597 against
+  the synthesized netlist.
+- Drop 0.101% on VDD and 0.105% on VSS, against the 1.5% share.
+- Coverage 100% of 1,183 lines and 537 branches. Mutants 28 of 30 (all)
+  and 20 of 20 (control); the survivors are mutant 8 (pending row
+  ``mutant_8``) and the loader's mutant 12, which ``make mutant_proof``
+  proves unobservable.
+- The bench's runs took 25.4 s of simulation together (E4: 40 s).
+
+The sign-off's ``--release`` bars were not run: they allow nothing open,
+and ``signoff/pending`` holds six open rows (mutants 8 and 103, the T4B
+checks and the normal-mode trial), so that run could not pass. Releases 1.0
+and 2.0 were made by the same whole sign-off without them.
+
+4 Hand-off views again
+======================
+
+The views of section 2 had been written before the sign-off, from the
+clone's own extraction, and ``make handoff`` did not take the sign-off's
+parasitics afterwards, since its rule for them depended only on the routed
+database. The clone's parasitic files, Liberty models and loop report were
+removed and written again from the sign-off's parasitics (``make handoff``,
+25 s); ``make check_views`` passed, ``make check_views_bad`` saw each
+planted fault fail, and ``make current`` read the worst current density at
+0.188 of the LEF limit. The loop report keeps 528 endpoints, worst
++0.246 ns, with no exception on a loop path. After this release run the
+rule also depends on the sign-off's parasitic files, so that a later
+sign-off's parasitics replace views written before it.
+
+5 Runs beside it
+================
+
+Two bench-only sign-offs (``make bench`` at 4 jobs, from the working tree
+at a16b85e, the same bench) read the bench's simulation time with the
+machine lightly loaded: 25.1 s for the released level and 39.3 s for the
+derivative, against 31.4 s and 51.6 s in the ECO stage's whole sign-offs,
+where every check ran beside them. The derivative's bench thus stays under
+the 40 s of finding E4 only on a lightly loaded machine.
+
+A DRC run of 4 jobs on release 2.0's released layout (``signoff run
+... --only drc`` from a scratch tree whose ECO'd layout paths led to the
+start layout), to compare the time of the extra rules' first part, was
+stopped after 22 minutes, before that part ended, so that the derivative's
+sign-off could start alone; it gave no figure. The released level's first
+part of the extra rules ran 5,350 s in section 3, against 4,269 s for the
+whole DRC check of release 2.0's layout in its release run (run record of
+release 2.0), so the ECO'd layout's longer DRC holds at the released level
+too; its cause is still not found.
+
+6 Not run
 =========
 
-The whole sign-off of each level with ``record`` comparing, one after the
-other, has not been run from this clone. The derivative's takes about four
-hours alone on its ECO'd layout (one part of the DRC deck's extra rules ran
-210 minutes), and the released level's took 2.3 hours beside other runs,
-which did not fit in the working session after the derivative's recording
-run.
+The derivative's whole sign-off with ``record`` comparing has not been run
+from this clone. It takes about four hours alone on its ECO'd layout (one
+part of the DRC deck's extra rules ran 210 minutes in the ECO stage's run),
+which did not fit in the working session after the released level's
+110 minutes.

@@ -122,8 +122,9 @@ Date        Commit   Stage reached     WNS (ns)    TNS (ns)  Hold (ns)   Overflo
                      run from a        SO)                   fast)       touched
                      clean clone,                                        nets
                      make ci PASS,
-                     sign-off not
-                     run yet
+                     whole sign-off
+                     PASS, record
+                     compared
 2026-12-21  39f1ee8  GDS, derivative,  +0.109      0.000     +0.067      none on    0      2,901,950   release 2.1
                      release 2.1       (+0.140               (+0.101 SO  the               SO
                      run from a        SO)                   fast)       touched

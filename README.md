@@ -67,9 +67,14 @@ that layout. The derivative's whole sign-off ran alone on the machine, on
 its ECO'd layout from the same commit (`final.def` SHA-256 73eebfd4...),
 and recorded its figures as well; its `make handoff`, `make check_views`
 and `make check_views_bad` then passed. Both ECO'd layouts rebuild bit-identical
-from a clean clone (the same `final.def` SHA-256 at 4 and 8 threads). A run
-with `record` comparing the figures, from a clean clone of the commit that
-holds them, is part of release 2.1.
+from a clean clone (the same `final.def` SHA-256 at 4 and 8 threads).
+
+From a clean clone of 39f1ee8, the commit that holds both levels' recorded
+figures, beside the locked limits, `make ci` passed in 47.7 minutes and the
+released level's whole sign-off gave **SIGNOFF PASS** with 31 checks in
+110.1 minutes alone, `lock` and `record` comparing all 19 recorded figures
+among them (run record of release 2.1). The derivative's whole sign-off
+from that clone has not been run yet, so release 2.1 is not made.
 
 ## Release 2.0
 
@@ -252,17 +257,24 @@ Open:
   their views written and checked. The derivative's whole sign-off took
   243.0 minutes alone, against 128 for release 2.0's layout, nearly all of
   the difference in one part of the DRC deck's extra rules, for a cause not
-  found (run record of the ECO stage). The release run from a clean clone
+  found (run record of the ECO stage). At the released level that part ran
+  5,350 s alone in the release clone, against 4,269 s for the whole DRC
+  check of release 2.0's layout, so the longer DRC holds at both levels.
+  The release run from a clean clone
   of 39f1ee8, the commit with both levels' recorded figures, has begun:
   `make ci` passed there in 47.7 minutes and rebuilt all four layouts bit
   for bit, and `make handoff` and `make check_views` passed at both levels
-  (run record of release 2.1). The two whole sign-offs with `record`
-  comparing, level after level, are still to be run.
+  (run record of release 2.1). There the released level's whole sign-off
+  with `record` comparing gave SIGNOFF PASS (31 checks, 110.1 minutes
+  alone); the derivative's, about four hours alone, is still to be run.
 - The derivative's bench runs take 51.6 s of simulation in its sign-off
   (49 s in the first whole run of the ECO'd layout), over the 40 s
   that finding E4 of the design review sets and over which the sign-off
   notes that gatesim and mutants slow down. The released level's take
-  31.4 s.
+  31.4 s. With the machine lightly loaded, bench-only sign-offs at 4 jobs
+  read 39.3 s and 25.1 s (a16b85e, run record of release 2.1, section 5),
+  so the derivative's bench keeps E4's 40 s only then; the released
+  level's whole sign-off from the release clone read 25.4 s.
 - The timing loops' two-sample mode tracks a clock 100 ppm fast or slow of
   0x7FF97247 and a start half an interval off, with the reset gains (bench
   runs `tracking` and `corr`, `make timing_loop`). Between 2.002 and 3
