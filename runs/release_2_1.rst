@@ -152,10 +152,10 @@ A DRC run of 4 jobs on release 2.0's released layout (``signoff run
 start layout), to compare the time of the extra rules' first part, was
 stopped after 22 minutes, before that part ended, so that the derivative's
 sign-off could start alone; it gave no figure. The released level's first
-part of the extra rules ran 5,350 s in section 3, against 4,269 s for the
-whole DRC check of release 2.0's layout in its release run (run record of
-release 2.0), so the ECO'd layout's longer DRC holds at the released level
-too; its cause is still not found.
+part of the extra rules ran 5,350 s in section 3 by itself, while release
+2.0's whole DRC check on its layout had ended 4,269 s into that release's
+sign-off (run record of release 2.0), so the ECO'd layout's longer DRC
+holds at the released level too; its cause is still not found.
 
 6 Not run
 =========

@@ -258,8 +258,9 @@ Open:
   243.0 minutes alone, against 128 for release 2.0's layout, nearly all of
   the difference in one part of the DRC deck's extra rules, for a cause not
   found (run record of the ECO stage). At the released level that part ran
-  5,350 s alone in the release clone, against 4,269 s for the whole DRC
-  check of release 2.0's layout, so the longer DRC holds at both levels.
+  5,350 s alone in the release clone, while release 2.0's whole DRC check
+  had ended 4,269 s into its sign-off, so the longer DRC holds at both
+  levels.
   The release run from a clean clone
   of 39f1ee8, the commit with both levels' recorded figures, has begun:
   `make ci` passed there in 47.7 minutes and rebuilt all four layouts bit
