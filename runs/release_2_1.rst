@@ -5,12 +5,13 @@
 Release 2.1
 ===========
 
-Release 2.1 is to be commit 39f1ee8, the first commit that holds the
-recorded figures of both ECO'd layouts. A clean clone of it, beside the
-locked limits, ran the following steps on 2026-12-21 and 2026-12-22. The
-released level's whole sign-off with ``record`` comparing gave SIGNOFF PASS
-there (section 3). The derivative's has not been run from the clone yet, so
-release 2.1 is not made and release 2.0 stays the released design.
+Release 2.1 is commit 39f1ee8, the first commit that holds the recorded
+figures of both ECO'd layouts. A clean clone of it, beside the locked
+limits, ran the following steps on 2026-12-21 and 2026-12-22. Both levels'
+whole sign-offs with ``record`` comparing gave SIGNOFF PASS there, one after
+the other, each alone on the machine (sections 3 and 6), and the views of
+both levels were written from their sign-offs' parasitics and passed their
+checks (sections 4 and 7). Release 2.1 is made.
 
 ==============================================================  ==========  =========
 Step                                                            Time        Exit
@@ -22,7 +23,9 @@ Step                                                            Time        Exit
 ``make signoff-level`` (released level), alone                  110.1 min   0, PASS
 ``make handoff`` again, from the sign-off's parasitics,          3.5 min     0
 ``make -k check_views check_views_bad current``
-``make signoff-level LEVEL=evenlode_rxb_dual``                  not run
+``make LEVEL=evenlode_rxb_dual signoff-level``, alone           198.6 min   0, PASS
+``make LEVEL=evenlode_rxb_dual handoff``, from the sign-off's   7.0 min     0
+parasitics, ``check_views``, ``check_views_bad``, ``current``
 ==============================================================  ==========  =========
 
 1 Continuous integration
@@ -145,7 +148,8 @@ at a16b85e, the same bench) read the bench's simulation time with the
 machine lightly loaded: 25.1 s for the released level and 39.3 s for the
 derivative, against 31.4 s and 51.6 s in the ECO stage's whole sign-offs,
 where every check ran beside them. The derivative's bench thus stays under
-the 40 s of finding E4 only on a lightly loaded machine.
+the 40 s of finding E4 only in a bench-only run; in its whole sign-off
+alone it took 45.0 s (section 6).
 
 A DRC run of 4 jobs on release 2.0's released layout (``signoff run
 ... --only drc`` from a scratch tree whose ECO'd layout paths led to the
@@ -157,11 +161,59 @@ part of the extra rules ran 5,350 s in section 3 by itself, while release
 sign-off (run record of release 2.0), so the ECO'd layout's longer DRC
 holds at the released level too; its cause is still not found.
 
-6 Not run
-=========
+6 Derivative's whole sign-off
+=============================
 
-The derivative's whole sign-off with ``record`` comparing has not been run
-from this clone. It takes about four hours alone on its ECO'd layout (one
-part of the DRC deck's extra rules ran 210 minutes in the ECO stage's run),
-which did not fit in the working session after the released level's
-110 minutes.
+``make LEVEL=evenlode_rxb_dual signoff-level`` ran in the clone from 00:00
+to 03:18 UTC, alone on the machine, under ``/usr/bin/time -v`` and with
+the machine's memory in use sampled every 10 s. It synthesized the fixed
+RTL for the equivalence check and ran the sign-off at its default jobs. The
+sign-off's process reached 17.2 GB, and the machine 43.4 GB in use of
+47. The lines of the longest checks and the verdict were::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  frozen       6 of 6 items passed, 1332 s
+    PASS  power        4 of 4 items passed, 1837 s
+    PASS  ir           2 of 2 items passed, 2229 s
+    PASS  rtl          7 of 7 items passed, 2355 s
+    PASS  lvs          11 of 11 items passed, 2930 s
+    PASS  routing      6 of 6 items passed, 3067 s
+    PASS  drc          3 of 3 items passed, 11868 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        5 of 5 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS evenlode_rxb_dual: 31 passed; not applicable: rebuilt, levels, faults
+
+Every one of the 19 recorded figures was measured again within its
+tolerance of the record (runs/signoff.csv at 39f1ee8): setup +0.140 ns
+at the slow corner, hold +0.101 ns at the fast corner and +0.341 ns at
+the slow, 137.9 mW on the workload, 148,575 cells synthesized, 619,587
+bench cycles, 31,214 frame cycles, 7.810 Mbit/s and no dropped frame.
+Other figures of the run:
+
+- DRC: the deck's 862 rules with 0 markers. Its longest part, the first of
+  the extra rules, ran 10,227 s at one thread, against 12,592 s in the ECO
+  stage's recording run; the other parts ran 11 to 22% faster than there,
+  but for the wells part, 5% slower. The cause of the difference between
+  the two runs was not found either.
+- LVS compared 380,608 instances, 169,281 nets and 120 ports with no fault, the SRAMs as black boxes.
+- Frozen: pins, pin order, outline, placement and clock tree against
+  release 2.0's layout with 0 changes outside the listed exceptions.
+- The RTL check proved 45 of 45 outputs and 24,431 of 24,473 registers' next states equal to ``rtl/``; the rest rests on 64 random runs of 20,000
+  cycles with no difference.
+- Drop 0.088% on VDD and 0.086% on VSS, against the 1.5% share.
+- Coverage 100% of 1,193 lines and 543 branches. Mutants 30 of 30, 18 of 20; 95 proved equal, 103 listed.
+- The bench's runs took 45.0 s of simulation together, over the 40 s of
+  finding E4 (51.6 s in the ECO stage's recording run).
+
+7 Derivative's hand-off views again
+===================================
+
+The derivative's parasitic files, Liberty models and loop report from
+section 2 were removed from the clone while its sign-off ran, so that
+``make LEVEL=evenlode_rxb_dual handoff`` wrote them from the sign-off's
+parasitics after it. ``make check_views`` passed, ``make check_views_bad``
+saw each planted fault fail, and ``make current`` read the worst current
+density at 0.275 of the LEF limit. The loop report keeps 1,056
+endpoints, worst +0.660 ns, with no exception on a loop path.

@@ -130,6 +130,7 @@ Date        Commit   Stage reached     WNS (ns)    TNS (ns)  Hold (ns)   Overflo
                      run from a        SO)                   fast)       touched
                      clean clone,                                        nets
                      make ci PASS,
-                     sign-off not
-                     run yet
+                     whole sign-off
+                     PASS, record
+                     compared
 ==========  =======  ================  ==========  ========  ==========  =========  =====  ==========  ================

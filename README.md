@@ -26,7 +26,7 @@ northeast for the receive ADC): engine 0's banks and parity memory against
 the north edge, engine 1's mirrored against the south edge, the ping-pong
 buffers at the southeast and the front end under the notch.
 
-## The timing loop ECO, toward release 2.1
+## The timing loop ECO
 
 The RTL, model and testbench of this tree carry the timing loops'
 two-sample mode, the first functional change after release 2.0
@@ -36,9 +36,8 @@ which `eco/` holds as a patch (`make check_start`), and the ECO stage
 (`make eco_gds`, `eco/README.rst`) carries the change into both of them
 with every start cell locked in place. The layouts, checks, views and
 sign-off of this tree are those of the ECO stage (`build/timing_loop_eco`,
-`build/dual/timing_loop_eco`). Release 2.1, the run from a clean clone of a
-commit with recorded figures, has not been made yet, so release 2.0
-(c784e80) stays the released design.
+`build/dual/timing_loop_eco`). Release 2.1 (commit 39f1ee8, next section)
+is this change, signed off at both levels.
 
 The ECO's figures are given in the following table (run record of the ECO
 stage). Cells count every added standard cell without fill, against the
@@ -69,17 +68,60 @@ and recorded its figures as well; its `make handoff`, `make check_views`
 and `make check_views_bad` then passed. Both ECO'd layouts rebuild bit-identical
 from a clean clone (the same `final.def` SHA-256 at 4 and 8 threads).
 
-From a clean clone of 39f1ee8, the commit that holds both levels' recorded
-figures, beside the locked limits, `make ci` passed in 47.7 minutes and the
-released level's whole sign-off gave **SIGNOFF PASS** with 31 checks in
-110.1 minutes alone, `lock` and `record` comparing all 19 recorded figures
-among them (run record of release 2.1). The derivative's whole sign-off
-from that clone has not been run yet, so release 2.1 is not made.
+## Release 2.1
+
+Release 2.1 is commit 39f1ee8 and holds both levels with the timing loop
+ECO, both **signed off** (run record of release 2.1). A clean clone of it,
+beside the locked limits, ran every step below on 2026-12-21 and
+2026-12-22.
+
+- `make ci` passed at both levels in 47.7 minutes with an empty home
+  folder, and rebuilt all four layouts bit for bit: release 2.0's
+  (`final.def` SHA-256 a444e7bc... and f8eb2702...) and the ECO'd ones
+  (0e5db490... and 73eebfd4...).
+- `evenlode_rxb`: the whole sign-off, alone on the machine, gave SIGNOFF
+  PASS with 31 checks in 110.1 minutes, `lock` and `record` comparing all
+  19 recorded figures among them.
+- `evenlode_rxb_dual`: the whole sign-off, alone on the machine, gave
+  SIGNOFF PASS with 31 checks in 198.6 minutes, `lock` and `record`
+  comparing all 19 recorded figures among them.
+- `make handoff` wrote each level's views from its sign-off's parasitics,
+  and `make check_views`, `make check_views_bad` and `make current` passed
+  at both levels.
+
+The figures in the following table come from these runs, unless a row
+names another.
+
+| Target | Specification | evenlode_rxb | evenlode_rxb_dual | Run |
+|---|---|---|---|---|
+| Core clock at slow, 1.08 V, 125 C, 5% OCV, 235 ps | 7.843 ns | setup +0.127 ns | setup +0.140 ns | sign-off |
+| Hold at slow and fast, 50 ps | met | +0.092 ns fast, +0.288 ns slow | +0.101 ns fast, +0.341 ns slow | sign-off |
+| Ring clock | 50 ns, asynchronous | met, crossings listed and checked | met, crossings listed and checked | sign-off |
+| Scan shift | 40 ns on 16 chains | setup +18.4 ns, hold +0.105 ns; chains of 912 or 913 flops | setup +17.97 ns, hold +0.101 ns; chains of 1,529 or 1,530 flops | sign-off |
+| Port budgets | 2.75, 3.14, 3.92 ns, 45% of ring period | met | met | sign-off |
+| Timing loops at two samples per interval | +/-100 ppm at 0x7FF97247, start half an interval off | tracked | tracked | bench runs `tracking` and `corr`, `make timing_loop` |
+| Frame cycles per engine | at most 31,700 | 31,214 | 31,214 | bench `workload` |
+| Decoded rate at the port's ceiling | derivative at least 7.7 Mbit/s | 7.286 Mbit/s (one engine) | 7.810 Mbit/s | bench `workload` |
+| Dropped frames at the port's ceiling | derivative 0 | 1 of 20 | 0 of 20 | bench `workload` |
+| State-metric loops, slow, no exception | closed | 528 endpoints, worst +0.246 ns | 1,056 endpoints, worst +0.660 ns | `make handoff` (loop report) |
+| Die area, frozen L | 4,775,200 to 4,775,300 and 7,809,300 to 7,809,400 um2 | 4,775,269 um2 | 7,809,366 um2 | sign-off |
+| Static IR drop | 1.5% per rail, the block's share | 0.105% | 0.088% | sign-off |
+| DC current density | technology LEF limits | worst 0.188 of the limit | worst 0.275 of the limit | `make current` |
+| DRC, LVS | clean | 0 markers of 862 rules, extra rules in; LVS clean (SRAMs as black boxes) | 0 markers of 862 rules, extra rules in; LVS clean (SRAMs as black boxes) | sign-off |
+| Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | sign-off |
+| Mutants | 26 of 30 and 14 of 20 | 28 of 30, 20 of 20 | 30 of 30, 18 of 20; 95 proved equal, 103 listed | sign-off |
+| Equivalence, final netlist against the RTL | proved | proved | proved | sign-off (`rtl`, `equiv`), `make equivalence_final` in `make ci` |
+| Frozen against release 2.0's layout | pins, pin order, outline, placement, clock tree | 0 changes outside the listed ECO cells | 0 changes outside the listed ECO cells | sign-off |
+| Cells | planned 102,000 and 172,000 | 90,169 synthesized; 883 added by the ECO | 148,575 synthesized; 870 added by the ECO | sign-off, ECO stage |
+| Power, workload at 127.5 MHz | | 118.2 mW | 137.9 mW | sign-off |
+| Bench simulation | 40 s for all runs (finding E4) | 25.4 s | 45.0 s | sign-off |
+| Sign-off run time | | 110.1 min alone; peak 29.6 GB in use | 198.6 min alone; peak 43.4 GB in use | sign-off |
 
 ## Release 2.0
 
 Release 2.0 is commit c784e80 and holds both levels, both **signed off**
-(run record of release 2.0).
+(run record of release 2.0). It was the released design until release 2.1,
+and its layouts are the start of release 2.1's ECO.
 
 - `evenlode_rxb`: from a clean clone of c784e80, `make ci` passed at both
   levels in 29.0 minutes, and the released level's whole sign-off gave
@@ -202,6 +244,9 @@ Closed:
 - The normal mode of the timing loops between 2.002 and 3 samples per
   interval, run in the model (`make timing-normal-trial`); its misses are
   listed under open.
+- Release 2.1 (39f1ee8): `make ci`, both whole sign-offs with `record`
+  comparing (SIGNOFF PASS, 31 checks each, alone on the machine) and both
+  levels' views from a clean clone (run record of release 2.1).
 - Timing loops at two samples per interval, in the RTL: the received-rate
   limit (0x7FF97247 for +/-100 ppm), six cases at the ports judged against
   the transmitter, the model's symbol-level check and a unit bench of the
@@ -252,30 +297,24 @@ Open:
   open (specification, section 6.1). The timing loop ECO was kept to its
   one defect and its budget, so the fix waits for a functional change of
   the code regenerator and correlators.
-- Release 2.1 is not made. The timing loop ECO is in both layouts of this
-  tree, and both ECO'd layouts are signed off with their figures recorded,
-  their views written and checked. The derivative's whole sign-off took
-  243.0 minutes alone, against 128 for release 2.0's layout, nearly all of
-  the difference in one part of the DRC deck's extra rules, for a cause not
-  found (run record of the ECO stage). At the released level that part ran
-  5,350 s alone in the release clone, while release 2.0's whole DRC check
-  had ended 4,269 s into its sign-off, so the longer DRC holds at both
-  levels.
-  The release run from a clean clone
-  of 39f1ee8, the commit with both levels' recorded figures, has begun:
-  `make ci` passed there in 47.7 minutes and rebuilt all four layouts bit
-  for bit, and `make handoff` and `make check_views` passed at both levels
-  (run record of release 2.1). There the released level's whole sign-off
-  with `record` comparing gave SIGNOFF PASS (31 checks, 110.1 minutes
-  alone); the derivative's, about four hours alone, is still to be run.
+- The ECO'd layouts take longer in the DRC deck than release 2.0's, for a
+  cause not found: the first part of the extra rules ran 10,227 s for the
+  derivative and 5,350 s for the released level in release 2.1's
+  sign-offs, each alone on the machine, while release 2.0's whole DRC
+  checks had ended 7,698 s and 4,269 s into their sign-offs (run records
+  of release 2.0 and 2.1). The derivative's whole sign-off takes about 3.3 hours
+  alone.
+- The sign-off's `--release` bars were not run for any release: they allow
+  nothing open, and `signoff/pending` holds six open rows.
 - The derivative's bench runs take 51.6 s of simulation in its sign-off
   (49 s in the first whole run of the ECO'd layout), over the 40 s
   that finding E4 of the design review sets and over which the sign-off
   notes that gatesim and mutants slow down. The released level's take
   31.4 s. With the machine lightly loaded, bench-only sign-offs at 4 jobs
   read 39.3 s and 25.1 s (a16b85e, run record of release 2.1, section 5),
-  so the derivative's bench keeps E4's 40 s only then; the released
-  level's whole sign-off from the release clone read 25.4 s.
+  and the whole sign-offs of release 2.1, each alone on the machine,
+  45.0 s and 25.4 s, so the derivative's bench keeps E4's 40 s only in a
+  bench-only run.
 - The timing loops' two-sample mode tracks a clock 100 ppm fast or slow of
   0x7FF97247 and a start half an interval off, with the reset gains (bench
   runs `tracking` and `corr`, `make timing_loop`). Between 2.002 and 3
