@@ -39,6 +39,7 @@ include tools/reset_x.mk
 include tools/checks.mk
 include tools/handoff.mk
 include tests/timing_loop/timing_loop.mk
+include tests/ring_status/ring_status.mk
 
 # ------------------------------------------------------------------
 # Layout stages
@@ -46,127 +47,15 @@ include tests/timing_loop/timing_loop.mk
 
 RTL_FILES     ?= $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))")
 FLOW_SETTINGS  = flow/settings.tcl flow/levels/$(LEVEL).tcl
-EQCHECK_RTL    = $(START_RTL_FILES)
+EQCHECK_RTL    = $(RTL_FILES)
 FLOW_SDC       = $(wildcard constraints/*.sdc)
 
-# The layouts of releases 1.0 and 2.0 are built from the RTL that they were
-# frozen with: rtl/ with the functional ECO patches of eco/series taken
-# back, last first. Their netlists are checked against that RTL.
-ECO_PATCHES     = $(addprefix eco/,$(shell cat eco/series))
-START_RTL_DIR   = $(BUILD_DIR)/start_rtl
-START_RTL_FILES = $(addprefix $(START_RTL_DIR)/,$(RTL_FILES))
-
-$(START_RTL_FILES) &: $(RTL_FILES) $(ECO_PATCHES) eco/series
-	rm -rf $(START_RTL_DIR)
-	mkdir -p $(START_RTL_DIR)
-	cp --parents $(RTL_FILES) $(START_RTL_DIR)
-	for patch in $$(tac eco/series); do \
-	    patch -s -R -p1 -d $(START_RTL_DIR) < eco/$$patch || exit 1; \
-	done
-
-start_rtl: $(START_RTL_FILES)
-
-# Size of the functional ECO: the changed unit synthesized alone from the
-# start RTL and from rtl/, with the level's synthesis rules
-ECO_UNIT       = rxb_chipmf
-ECO_UNIT_FILES = rtl/rxb_timing_loop.sv rtl/rxb_chipmf.sv
-ECO_SIZE_DIR   = $(BUILD_DIR)/eco_size
-
-eco_size: $(START_RTL_FILES)
-	mkdir -p $(ECO_SIZE_DIR)/start $(ECO_SIZE_DIR)/changed
-	$(UNIT_SYNTH_CMD) $(ECO_SIZE_DIR)/start $(ECO_UNIT) $(addprefix $(START_RTL_DIR)/,$(ECO_UNIT_FILES)) \
-		> $(ECO_SIZE_DIR)/start/synth.log 2>&1 || { tail -n 30 $(ECO_SIZE_DIR)/start/synth.log; exit 1; }
-	$(UNIT_SYNTH_CMD) $(ECO_SIZE_DIR)/changed $(ECO_UNIT) $(ECO_UNIT_FILES) \
-		> $(ECO_SIZE_DIR)/changed/synth.log 2>&1 || { tail -n 30 $(ECO_SIZE_DIR)/changed/synth.log; exit 1; }
-	grep -H -E '^(cells|registers|area|worst slack) ' $(ECO_SIZE_DIR)/start/synth_results.rpt \
-		$(ECO_SIZE_DIR)/changed/synth_results.rpt
-
-# The patch of the functional ECO: the changed RTL synthesized with the
-# release's settings, and the cones of the registers whose function changed,
-# taken from that netlist into the start netlist and proved against rtl/
-ECO_DIR     = $(BUILD_DIR)/eco
-ECO_LIBERTY = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-	$(foreach cell,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x16_c2_bm_bist, \
-		$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(cell)_slow_1p08V_125C.lib)
-
-$(ECO_DIR)/1_synth.v: $(RTL_FILES) tools/synth.tcl $(FLOW_SETTINGS) $(FLOW_SDC)
-	$(call synthesize,$(ECO_DIR),$(RTL_FILES))
-
-eco_cones: $(ECO_DIR)/1_synth.v $(FLOW_DIR)/1_synth.v $(FLOW_DIR)/final.v
-	python3 flow/eco_cones.py $(FLOW_DIR)/1_synth.v $(ECO_DIR)/1_synth.v \
-		$(addprefix --liberty ,$(ECO_LIBERTY)) --routed $(FLOW_DIR)/final.v \
-		--report $(ECO_DIR)/cones.rpt --json $(ECO_DIR)/cones.json --patched $(ECO_DIR)/patched.v
-
-eco_patch_proof: EQCHECK_RTL = $(RTL_FILES)
-eco_patch_proof: eco_cones
-	$(call equivalence_check,$(ECO_DIR)/proof,$(ECO_DIR)/patched.v,$(ECO_DIR)/stages)
-
-# ------------------------------------------------------------------
-# ECO stage: timing loop at two samples per interval
-# ------------------------------------------------------------------
-
-# The patch logic of eco/ is synthesized with the level's cell rules,
-# then inserted into the routed layout of the release, placed and
-# routed there with every start cell locked, and finished by the
-# flow's last stage in a folder of its own.
-ECO_FLOW_DIR   = $(BUILD_DIR)/timing_loop_eco
-ECO_PATCH_DIR  = $(ECO_FLOW_DIR)/patch
-ECO_PATCH_RTL  = eco/timing_loop_two_samples_gates.sv
-ECO_PATCH_SDC  = eco/timing_loop_two_samples_gates.sdc
-ECO_INPUTS_DIR = $(ECO_FLOW_DIR)/inputs
-ECO_ENV        = ECO_START_DIR=$(FLOW_DIR) ECO_FLOW_DIR=$(ECO_FLOW_DIR) ECO_PATCH_NETLIST=$(ECO_PATCH_DIR)/1_synth.v
-
-$(ECO_INPUTS_DIR)/%.sha: FORCE
-	@mkdir -p $(@D)
-	@cat $(filter-out FORCE,$^) | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-
-$(ECO_INPUTS_DIR)/patch.sha: $(ECO_PATCH_RTL) $(ECO_PATCH_SDC) tools/synth_eco.tcl $(FLOW_SETTINGS)
-$(ECO_INPUTS_DIR)/insert.sha: flow/eco_timing_loop.tcl flow/corners.tcl flow/modes.tcl $(FLOW_SETTINGS) $(FLOW_SDC)
-$(ECO_INPUTS_DIR)/route.sha: flow/eco_timing_loop_route.tcl flow/corners.tcl flow/extracted.tcl flow/scale_spef.py \
-	flow/modes.tcl $(FLOW_SETTINGS) $(FLOW_SDC)
-
-$(ECO_PATCH_DIR)/1_synth.v: $(ECO_INPUTS_DIR)/patch.sha
-	mkdir -p $(ECO_PATCH_DIR)
-	$(ECO_SYNTH_CMD) $(ECO_PATCH_DIR) timing_loop_two_samples_gates $(ECO_PATCH_SDC) $(ECO_PATCH_RTL) \
-		> $(ECO_PATCH_DIR)/synth.log 2>&1 || { tail -n 30 $(ECO_PATCH_DIR)/synth.log; exit 1; }
-
-$(ECO_FLOW_DIR)/5_1_grt.odb $(ECO_FLOW_DIR)/scan_chains.txt &: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/scan_chains.txt \
-		$(ECO_PATCH_DIR)/1_synth.v $(ECO_INPUTS_DIR)/insert.sha
-	$(ECO_ENV) $(call layout,flow/eco_timing_loop.tcl,$(ECO_FLOW_DIR)/5_1_grt.log)
-
-$(ECO_FLOW_DIR)/5_2_eco.odb: $(ECO_FLOW_DIR)/5_1_grt.odb $(ECO_INPUTS_DIR)/route.sha
-	$(ECO_ENV) $(call layout,flow/eco_timing_loop_route.tcl,$(ECO_FLOW_DIR)/5_2_eco.log)
-
-$(ECO_FLOW_DIR)/6_final.odb $(ECO_FLOW_DIR)/final.def $(ECO_FLOW_DIR)/final.v &: $(ECO_FLOW_DIR)/5_2_eco.odb \
-		$(FLOW_DIR)/inputs/final.sha
-	FLOW_DIR=$(ECO_FLOW_DIR) $(call layout,flow/final.tcl,$(ECO_FLOW_DIR)/6_final.log)
-
-$(ECO_FLOW_DIR)/final.gds: $(ECO_FLOW_DIR)/final.def $(FLOW_DIR)/inputs/gds.sha
-	FLOW_DIR=$(ECO_FLOW_DIR) klayout -zz -r flow/gds.py > $(ECO_FLOW_DIR)/gds.log 2>&1 \
-		|| { tail -n 20 $(ECO_FLOW_DIR)/gds.log; exit 1; }
-
-.PHONY: eco_patch eco_insert eco_route eco_final eco_gds
-eco_patch: $(ECO_PATCH_DIR)/1_synth.v
-eco_insert: $(ECO_FLOW_DIR)/5_1_grt.odb
-eco_route: $(ECO_FLOW_DIR)/5_2_eco.odb
-eco_final: $(ECO_FLOW_DIR)/final.def
-eco_gds: $(ECO_FLOW_DIR)/final.gds
-
-# The layout of this tree is the ECO stage's. The checks, views and
-# sign-off below read it, and run the flow's scripts with it as their
-# build folder.
-LAYOUT_DIR = $(ECO_FLOW_DIR)
+# The checks, views and sign-off read the flow's own layout, and run the
+# flow's scripts with its folder as their build folder.
+LAYOUT_DIR = $(FLOW_DIR)
 LAYOUT_ENV = FLOW_DIR=$(LAYOUT_DIR)
 
-# The routed layouts of the releases, from which the ECO stage starts
-START_DEF_SHA256_evenlode_rxb      = a444e7bc8f957fdb17300d266f4bedc138766b40fa90abe6b1a84b315ecb1988
-START_DEF_SHA256_evenlode_rxb_dual = f8eb27022a1c60e7db17b3ca7564004ac5636a4d2809e30ff63972a089b95bfa
-
-check_start: $(FLOW_DIR)/final.def
-	echo "$(START_DEF_SHA256_$(LEVEL))  $(FLOW_DIR)/final.def" | sha256sum --check --strict
-
-.PHONY: start_rtl check_start eco_size eco_cones eco_patch_proof synth floorplan place cts grt route eco final gds picture placed_paths report_path check_floorplan check_final \
+.PHONY: synth floorplan place cts grt route eco final gds picture placed_paths report_path check_floorplan check_final \
 	report_clocks route_check redo-cts redo-grt redo-route redo-eco redo-final
 
 synth: $(FLOW_DIR)/1_synth.v
@@ -193,7 +82,7 @@ $(INPUTS_DIR)/%.sha: FORCE
 .PHONY: FORCE
 FORCE:
 
-$(INPUTS_DIR)/synth.sha: $(START_RTL_FILES) tools/synth.tcl $(FLOW_SETTINGS) $(FLOW_SDC)
+$(INPUTS_DIR)/synth.sha: $(RTL_FILES) tools/synth.tcl $(FLOW_SETTINGS) $(FLOW_SDC)
 $(INPUTS_DIR)/floorplan.sha: flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/scan_swap.tcl flow/pdn.tcl \
 	$(FLOW_SETTINGS)
 $(INPUTS_DIR)/place.sha: flow/place.tcl flow/scan_stitch.tcl flow/report_regions.tcl $(FLOW_SETTINGS) $(FLOW_SDC)
@@ -206,7 +95,7 @@ $(INPUTS_DIR)/final.sha: flow/final.tcl flow/report_apriori.tcl flow/corners.tcl
 $(INPUTS_DIR)/gds.sha: flow/gds.py $(FLOW_SETTINGS)
 
 $(FLOW_DIR)/1_synth.v: $(INPUTS_DIR)/synth.sha
-	$(call synthesize,$(FLOW_DIR),$(START_RTL_FILES))
+	$(call synthesize,$(FLOW_DIR),$(RTL_FILES))
 
 $(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/1_synth.v $(INPUTS_DIR)/floorplan.sha
 	$(call layout,flow/floorplan.tcl,$(FLOW_DIR)/2_floorplan.log)
@@ -285,12 +174,8 @@ report_clocks: $(CLOCK_DB) flow/report_clocks.tcl
 	CLOCK_DB=$(CLOCK_DB) CLOCK_CORNER=slow $(call layout,flow/report_clocks.tcl,$(FLOW_DIR)/clocks_slow.log)
 	CLOCK_DB=$(CLOCK_DB) CLOCK_CORNER=fast $(call layout,flow/report_clocks.tcl,$(FLOW_DIR)/clocks_fast.log)
 
-# The release's stages, then the ECO stage's with its own logs and router
-# reports
-route_check: $(FLOW_DIR)/6_final.odb $(LAYOUT_DIR)/6_final.odb flow/route_check.py
+route_check: $(FLOW_DIR)/6_final.odb flow/route_check.py
 	python3 flow/route_check.py $(FLOW_DIR) signoff/pending
-	python3 flow/route_check.py $(LAYOUT_DIR) signoff/pending --logs 5_1_grt.log 5_2_eco.log 6_final.log \
-		--drc '5_route_*_drc.rpt' 6_final_drc.rpt
 
 # Share of each layer's tracks that the routes fill, from which the
 # derivative's global-routing adjustments are derived
@@ -585,9 +470,6 @@ equivalence:
 	$(call equivalence_check,$(EQUIVALENCE_DIR)/run,$(NETLIST),$(FLOW_DIR)/stages)
 
 # The last netlist of the flow against the RTL
-# The ECO'd layout's netlist against rtl/, with the start synthesis's
-# stages as hints
-equivalence_final: EQCHECK_RTL = $(RTL_FILES)
 equivalence_final: $(LAYOUT_DIR)/final.v
 	$(call equivalence_check,$(EQUIVALENCE_DIR)/final,$(LAYOUT_DIR)/final.v,$(FLOW_DIR)/stages)
 
@@ -601,7 +483,7 @@ SIGNOFF_LEVELS ?= evenlode_rxb evenlode_rxb_dual
 signoff:
 	for level in $(SIGNOFF_LEVELS); do $(MAKE) LEVEL=$$level signoff-level || exit 1; done
 
-signoff-level: $(LAYOUT_DIR)/final.gds $(ECO_DIR)/1_synth.v
+signoff-level: $(LAYOUT_DIR)/final.gds
 	$(SIGNOFF_RUN) --out $(SIGNOFF_OUT)/full $(SIGNOFF_ARGS)
 
 # ------------------------------------------------------------------
@@ -618,9 +500,9 @@ CI_LEVELS                    = evenlode_rxb evenlode_rxb_dual
 # The checks of one level; the model's checks, the timing loop's unit bench,
 # ring_reset and mutant_proof are of units that both levels share, so they
 # run with the released one.
-CI_CHECKS = function place check_floorplan early route_check check_final check_start equivalence_final \
+CI_CHECKS = function place check_floorplan early route_check check_final equivalence_final \
 	scan_shift reset_x loops
-CI_SHARED = model-check t4b-misses timing-check timing-check-bad timing-normal-trial timing_loop timing_loop_mutant ring_reset mutant_proof
+CI_SHARED = model-check t4b-check t4b-check-bad timing-check timing-check-bad timing-crossing-trial timing_loop timing_loop_mutant ring_reset ring_status ring_status_bad ring_status_mutant timing_loop_mutant_98 mutant_proof
 
 .PHONY: ci ci-level $(CI_LEVELS:%=ci-%)
 

@@ -6,14 +6,14 @@
 Functional ECOs
 ===================
 
-``rtl/`` holds the RTL of the design as it is specified now. The layouts of
-releases 1.0 and 2.0 were frozen with an earlier RTL, and each change made
-since then stands here as a patch against it, in the order of ``series``.
-``make start_rtl`` takes the patches back, last first, from a copy of
-``rtl/`` into ``build/start_rtl`` (``build/dual/start_rtl``), and the flow
-synthesizes that copy, so that both released layouts rebuild bit-identical
-(``make check_start`` in CI compares each ``final.def`` with its release's
-SHA-256).
+The layouts of releases 1.0 and 2.0 were frozen with an earlier RTL, and
+release 2.1 carried its change of the timing loops into both of them as a
+functional ECO. The patch and the scripts of that ECO are kept here as its
+record. They are not part of the build or of continuous integration, since
+the layouts of this tree come from a new run of the flow on ``rtl/``. They
+run at commit 39f1ee8 (release 2.1), where ``make start_rtl`` takes the patch
+back from a copy of ``rtl/``, ``make check_start`` compares both start
+layouts with their releases' SHA-256, and ``make eco_gds`` runs the stage.
 
 The following table lists the patches.
 
@@ -25,9 +25,8 @@ Patch                              Change                                       
                                    theta's own phase, integrator held
 =================================  ============================================  ==========================
 
-The ECO stage carries the patch into the routed layouts of both levels, from
-the start layouts that ``make check_start`` holds to their releases. The
-files of the stage are listed in the following table.
+At commit 39f1ee8 the ECO stage carried the patch into the routed layouts of
+both levels. The files of the stage are listed in the following table.
 
 =========================================  ==========================================
 File                                       Content
@@ -50,11 +49,11 @@ registers' D pins, and it holds the five new flops of each loop. A copy of
 the changed registers' whole fan-in cones from a synthesis of ``rtl/``
 would add about 1,671 gates and leave 1,054 start gates dead, above the ECO
 budget of 1% of the level's cells (run record of the gate-level patch), so
-the stage adds the difference only. The final netlist of each level is
-proved equal to ``rtl/`` by the equivalence checker
+the stage adds the difference only. The final netlist of each level was
+proved equal to the RTL of that commit by the equivalence checker
 (``make equivalence_final``).
 
-``make eco_gds`` runs the stage into ``build/timing_loop_eco``
+At that commit ``make eco_gds`` runs the stage into ``build/timing_loop_eco``
 (``build/dual/timing_loop_eco``), where the flow's last stage then writes the
 DEF, netlist, parasitics and GDS that the checks, the views and the sign-off
 read. Start cells are locked through every step and the repairs may touch

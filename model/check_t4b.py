@@ -46,6 +46,11 @@ def check(components):
         if values[0] != len(pattern) or off_peak != [-1]:
             failures.append(f"C{number} is not a PN sequence: off-peak autocorrelation {off_peak}")
 
+    # C5 from element 4 of the Legendre sequence of length 19
+    c5 = "".join("1" if value > 0 else "0" for value in np.roll(legendre(19), -4))
+    if components[3][0] != c5:
+        failures.append(f"C5 {components[3][0]} is not the Legendre sequence of length 19 from its element 4, {c5}")
+
     # component signs, through the clock coefficient of the T2B code
     coefficient = clock_correlation(components, 2)
     if round(coefficient, 5) != T2B_CLOCK_COEFFICIENT:
@@ -55,15 +60,20 @@ def check(components):
     return failures
 
 
+# A spoilt set for the check's own test: C5 that is not a PN sequence
+# (off-peak autocorrelation -9, -1 and +3) and C6 added
+SPOILT_C5 = "1111010110010000110"
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--legendre", action="store_true",
-                        help="replace C5 by the Legendre sequence of length 19 and negate C6")
+    parser.add_argument("--spoilt", action="store_true",
+                        help="check a spoilt copy of the components, which must fail")
     args = parser.parse_args()
 
     components = list(COMPONENTS)
-    if args.legendre:
-        components[3] = ("".join("1" if v > 0 else "0" for v in legendre(19)), components[3][1])
+    if args.spoilt:
+        components[3] = (SPOILT_C5, components[3][1])
         components[4] = (components[4][0], -components[4][1])
 
     failures = check(components)

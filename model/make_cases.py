@@ -12,7 +12,7 @@ import registers as reg
 from casefiles import write_case, write_hex
 from channel import Signal, chip_index, frame_bits, modulate, random_info, symbol_index
 from loader import CODE_SYMBOLS, FRAME_SYMBOLS, MARKER, MARKER_LENGTH
-from ranging import COMPONENTS, SKIPPED_CHIPS, code_phase_word, t4b_chips
+from ranging import CLOCK, COMPONENTS, SKIPPED_CHIPS, bipolar, code_phase_word, t4b_chips
 from receiver import FRAME_WORDS, output_words, receive
 from turbo import interleaver, turbo_encode
 
@@ -36,7 +36,8 @@ TRANSMITTER  = "the transmitter's figures"
 
 class Case:
     def __init__(self, name, seed, signal, writes=(), frames=(), lead=200, spacing=4,
-                 expected=None, exact=True, tail_errors=False, quiet=0, judge=0, first_frame=0):
+                 expected=None, exact=True, tail_errors=False, quiet=0, judge=0, first_frame=0,
+                 ranging_chips=0):
         self.name = name
         self.seed = seed
         self.signal = signal
@@ -50,6 +51,7 @@ class Case:
         self.quiet = quiet
         self.judge = judge
         self.first_frame = first_frame
+        self.ranging_chips = ranging_chips
 
 
 # ------------------------------------------------------------------
@@ -186,6 +188,105 @@ CASES += [
 
 
 # ------------------------------------------------------------------
+# 2.01 samples per interval
+# ------------------------------------------------------------------
+
+# The same clocks at 0x7F5CF9A2 (2.01 samples per interval), where both
+# loops run in the normal mode. The symbol cases start with 3,000 symbols,
+# because the model's normal mode took 2,800 symbols to pull in from half a
+# symbol off at 2.25 samples per symbol. The chip cases hold about 6,000
+# chips, five decisions of 1,000.
+NEAR_TWO_FREQ    = 0x7F5CF9A2
+SYMBOL_NEAR_TWO  = [(reg.SYMBOL_FREQ, NEAR_TWO_FREQ), (reg.SYMBOL_LOOP, 0x0601040E)]
+CHIP_NEAR_TWO    = [(reg.CHIP_FREQ, NEAR_TWO_FREQ), (reg.CHIP_LOOP, 0x0401040E),
+                    (reg.CORR_LENGTH, 1000)]
+
+CASES += [
+    Case("symbol_fast_2_01", 1031,
+         Signal(symbol_freq=NEAR_TWO_FREQ, symbol_clock_offset=1e-4, noise=150.0,
+                carrier_freq=2e-5, carrier_phase=0.4, code_phase=1000, chip_offset=2),
+         writes=SYMBOL_NEAR_TWO, frames=["normal"] * 2, lead=3000,
+         judge=JUDGE_FRAMES, first_frame=0),
+    Case("symbol_slow_2_01", 1032,
+         Signal(symbol_freq=NEAR_TWO_FREQ, symbol_clock_offset=-1e-4, noise=150.0,
+                carrier_freq=-2e-5, carrier_phase=-0.7, code_phase=2000, chip_offset=5),
+         writes=SYMBOL_NEAR_TWO, frames=["normal"] * 2, lead=3000,
+         judge=JUDGE_FRAMES, first_frame=0),
+    Case("symbol_half_2_01", 1033,
+         Signal(symbol_freq=NEAR_TWO_FREQ, symbol_phase=0.5, noise=150.0,
+                carrier_freq=1e-5, carrier_phase=1.1, code_phase=3000, chip_offset=1),
+         writes=SYMBOL_NEAR_TWO, frames=["normal"] * 2, lead=3000,
+         judge=JUDGE_FRAMES, first_frame=0),
+    Case("chip_fast_2_01", 1041,
+         Signal(chip_freq=NEAR_TWO_FREQ, chip_clock_offset=1e-4, noise=150.0,
+                data_index=0.15, ranging_index=0.90,
+                carrier_freq=-2e-5, carrier_phase=-0.5, code_phase=123457),
+         writes=CHIP_NEAR_TWO, lead=6000, judge=JUDGE_CHIPS),
+    Case("chip_slow_2_01", 1042,
+         Signal(chip_freq=NEAR_TWO_FREQ, chip_clock_offset=-1e-4, noise=150.0,
+                data_index=0.15, ranging_index=0.90,
+                carrier_freq=2e-5, carrier_phase=0.9, code_phase=4321),
+         writes=CHIP_NEAR_TWO, lead=6000, judge=JUDGE_CHIPS),
+    Case("chip_half_2_01", 1043,
+         Signal(chip_freq=NEAR_TWO_FREQ, chip_phase=0.5, noise=150.0,
+                data_index=0.15, ranging_index=0.90,
+                carrier_freq=1e-5, carrier_phase=0.3, code_phase=77777),
+         writes=CHIP_NEAR_TWO, lead=6000, judge=JUDGE_CHIPS),
+]
+
+
+# ------------------------------------------------------------------
+# CCSDS T4B code
+# ------------------------------------------------------------------
+
+# The code of the CCSDS recommended standard on PN ranging systems, as the
+# Cortex CRT Quantum User's Manual (section 3.6.12.3) gives it. It is kept
+# apart from the block's own table in ranging.py, so that the case does not
+# follow that table. C5 is element (k + 4) mod 19 of the Legendre sequence
+# of length 19, and C6 is subtracted.
+CCSDS_COMPONENTS = [
+    ("1110010",                 +1),
+    ("11100010110",             -1),
+    ("111100010011010",         -1),
+    ("1111010100001101100",     +1),
+    ("11111010110011001010000", -1),
+]
+
+
+def ccsds_t4b_chips(index):
+    index = np.asarray(index, dtype=np.int64)
+    total = 4 * bipolar(CLOCK)[index % 2]
+    for pattern, weight in CCSDS_COMPONENTS:
+        sequence = bipolar(pattern)
+        total = total + weight * sequence[index % len(sequence)]
+    return (total > 0).astype(np.int64)
+
+
+# Bare code on the quadrature arm, four samples a chip with the carrier
+# and chip loops open. q of +41 and -40 leaves y at +40 and -40 after the
+# mixer's rounding.
+T4B_HIGH_Q = 41
+T4B_LOW_Q  = -40
+
+CASES += [
+    Case("t4b", 1051,
+         Signal(samples_per_chip=4, code_phase=934113),
+         writes=[(reg.CARRIER_FREQ, 0x00000000),
+                 (reg.CARRIER_LOOP, 0x00000000),
+                 (reg.CHIP_FREQ, 0x40000000),
+                 (reg.CHIP_LOOP, 0x0000040E),
+                 (reg.CORR_LENGTH, 2000)],
+         judge=JUDGE_CHIPS, ranging_chips=2500),
+]
+
+
+def t4b_samples(case):
+    count = case.ranging_chips * case.signal.samples_per_chip
+    chips = ccsds_t4b_chips(chip_index(np.arange(count), case.signal) + case.signal.code_phase)
+    return [(0, T4B_HIGH_Q if chip else T4B_LOW_Q) for chip in chips.tolist()]
+
+
+# ------------------------------------------------------------------
 # Transmit stream
 # ------------------------------------------------------------------
 
@@ -284,7 +385,8 @@ def transmitted_chips(case, count):
     whole = int(index[-1]) - first
     length = reg.Config(case.writes).corr_length
     span = np.arange(first + length + SKIPPED_CHIPS, first + whole)
-    regenerated = t4b_chips(span + signal.code_phase)
+    code = ccsds_t4b_chips if case.ranging_chips else t4b_chips
+    regenerated = code(span + signal.code_phase)
     decisions = (whole + SKIPPED_CHIPS) // (length + SKIPPED_CHIPS)
     margin = whole - ((decisions - 1) * (length + SKIPPED_CHIPS) + length - 1)
     return regenerated.tolist(), code_phase_of(first + signal.code_phase), margin
@@ -360,6 +462,9 @@ def build_judged(case, out, infos, samples):
 # ------------------------------------------------------------------
 
 def build(case, out):
+    if case.ranging_chips:
+        build_judged(case, out, [], t4b_samples(case))
+        return
     rng = np.random.default_rng(case.seed)
     perm = interleaver()
     bits, infos = transmit_stream(case, rng, perm)

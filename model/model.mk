@@ -24,44 +24,45 @@ model-traces:
 # T4B components
 # ------------------------------------------------------------------
 
-# The check fails on the frozen components (specification, section 6.1).
-# t4b-misses passes while its failures are exactly the listed misses, and
-# while the same check passes on a Legendre C5 with C6 negated.
-T4B_MISSES := tests/t4b/listed_misses.txt
+# The check passes on the components of the specification (section 6.1),
+# and t4b-check-bad runs it on a spoilt copy, which must fail with exactly
+# the lines of T4B_SPOILT.
+T4B_SPOILT := tests/t4b/spoilt_failures.txt
 
-.PHONY: t4b-check t4b-misses
+.PHONY: t4b-check t4b-check-bad
 
 t4b-check:
 	$(PYTHON) $(MODEL_DIR)/check_t4b.py
 
-t4b-misses:
+t4b-check-bad:
 	mkdir -p $(BUILD_DIR)/t4b
-	$(PYTHON) $(MODEL_DIR)/check_t4b.py > $(BUILD_DIR)/t4b/frozen.log; test $$? -eq 1
-	grep '^FAIL' $(BUILD_DIR)/t4b/frozen.log | diff $(T4B_MISSES) -
-	$(PYTHON) $(MODEL_DIR)/check_t4b.py --legendre
+	$(PYTHON) $(MODEL_DIR)/check_t4b.py --spoilt > $(BUILD_DIR)/t4b/spoilt.log; test $$? -eq 1
+	grep '^FAIL' $(BUILD_DIR)/t4b/spoilt.log | diff $(T4B_SPOILT) -
 
 # ------------------------------------------------------------------
-# Timing loop, normal mode from 2.002 to 3 samples
+# Timing loops from 2.004 to 3 samples
 # ------------------------------------------------------------------
 
 # The target passes while exactly the points of TIMING_TRIAL_MISSES fail
-# and every other point passes. An empty list asks for every point to
+# and every other point passes. The listed points lie within 0.0005 of
+# three samples an interval, or at sigma 750 (pending rows
+# timing_near_three and timing_sigma_750). An empty list asks for every point to
 # pass. A crash or a point that cannot be judged fails it in both cases.
-TIMING_TRIAL_DIR    ?= $(BUILD_DIR)/timing_normal_trial
+TIMING_TRIAL_DIR    ?= $(BUILD_DIR)/timing_crossing_trial
 TIMING_TRIAL_JOBS   ?= 4
 TIMING_TRIAL_MISSES ?= \
-	rate_2_01_fast_100ppm_reset rate_2_01_fast_100ppm_three \
-	rate_2_01_slow_100ppm_reset rate_2_01_slow_100ppm_three \
-	rate_2_01_half_interval_reset rate_2_01_half_interval_three \
-	rate_2_10_fast_100ppm_reset rate_2_10_fast_100ppm_three \
-	rate_2_10_slow_100ppm_reset rate_2_10_slow_100ppm_three \
-	rate_2_10_half_interval_reset rate_2_10_half_interval_three \
-	rate_2_25_fast_100ppm_reset rate_2_25_fast_100ppm_three \
-	rate_2_25_slow_100ppm_three \
-	rate_2_25_half_interval_reset rate_2_25_half_interval_three \
-	rate_2_75_fast_100ppm_three \
-	rate_2_75_slow_100ppm_reset rate_2_75_slow_100ppm_three \
-	rate_2_75_half_interval_reset rate_2_75_half_interval_three
+	rate_2_004_slow_100ppm_reset_sigma_750 rate_2_50_fast_100ppm_reset_sigma_750 \
+	rate_2_50_slow_100ppm_reset_sigma_750 rate_2_9995_fast_100ppm_reset \
+	rate_2_9995_fast_100ppm_reset_sigma_400 rate_2_9995_fast_100ppm_chip_sigma_400 \
+	rate_2_9995_fast_100ppm_reset_sigma_750 rate_2_9995_slow_100ppm_reset \
+	rate_2_9995_slow_100ppm_reset_sigma_400 rate_2_9995_slow_100ppm_chip_sigma_400 \
+	rate_2_9995_slow_100ppm_reset_sigma_750 rate_2_9995_half_interval_reset \
+	rate_2_9995_half_interval_reset_sigma_400 rate_2_9995_half_interval_chip_sigma_400 \
+	rate_2_9995_half_interval_reset_sigma_750 rate_3_00_fast_100ppm_reset \
+	rate_3_00_fast_100ppm_reset_sigma_400 rate_3_00_fast_100ppm_chip_sigma_400 \
+	rate_3_00_fast_100ppm_reset_sigma_750 rate_3_00_slow_100ppm_reset \
+	rate_3_00_slow_100ppm_reset_sigma_400 rate_3_00_slow_100ppm_chip_sigma_400 \
+	rate_3_00_slow_100ppm_reset_sigma_750
 
 # names joined by commas for --expect-fail
 TIMING_TRIAL_EMPTY :=
@@ -69,11 +70,11 @@ TIMING_TRIAL_SPACE := $(TIMING_TRIAL_EMPTY) $(TIMING_TRIAL_EMPTY)
 TIMING_TRIAL_COMMA := ,
 TIMING_TRIAL_LIST   = $(subst $(TIMING_TRIAL_SPACE),$(TIMING_TRIAL_COMMA),$(strip $(TIMING_TRIAL_MISSES)))
 
-.PHONY: timing-normal-trial
+.PHONY: timing-crossing-trial
 
-timing-normal-trial:
+timing-crossing-trial:
 	mkdir -p $(TIMING_TRIAL_DIR)
 	OMP_NUM_THREADS=1 OPENBLAS_NUM_THREADS=1 MKL_NUM_THREADS=1 \
-	$(PYTHON) $(MODEL_DIR)/trial_normal_mode.py $(TIMING_MODEL_OPTION) --jobs $(TIMING_TRIAL_JOBS) \
+	$(PYTHON) $(MODEL_DIR)/trial_crossing.py $(TIMING_MODEL_OPTION) --jobs $(TIMING_TRIAL_JOBS) \
 	    $(if $(TIMING_TRIAL_LIST),--expect-fail $(TIMING_TRIAL_LIST)) > $(TIMING_TRIAL_DIR)/table.txt; \
 	status=$$?; cat $(TIMING_TRIAL_DIR)/table.txt; exit $$status

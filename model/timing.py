@@ -6,9 +6,12 @@ from fixed import MASK24, MASK32, clamp, signed
 
 BIT31 = 1 << 31
 
-# Two-sample mode: frequency words from 0x7FE00000 up
-TWO_SAMPLE_FREQ = 0x7FE00000
+# Two-sample mode: frequency words from 0x7FC00000 up
+TWO_SAMPLE_FREQ = 0x7FC00000
 GROUPING_LIMIT  = 15
+
+# Crossing mode: more than two and less than three samples an interval
+CROSSING_FREQ = 0x55555556
 
 
 def transition(previous, current):
@@ -30,7 +33,10 @@ def timing_loop(stream, freq, loop, boundaries=None, states=None):
     half_1 = 0
     half_2 = 0
     grouping = 0
+    step = 0
+    negative = False
     two_sample = freq >= TWO_SAMPLE_FREQ
+    crossing = CROSSING_FREQ <= freq < TWO_SAMPLE_FREQ
     previous = None
     prompts = []
     for n, y in enumerate(stream):
@@ -39,10 +45,18 @@ def timing_loop(stream, freq, loop, boundaries=None, states=None):
             half_2 = (half_2 + y) & MASK24
         else:
             half_1 = (half_1 + y) & MASK24
+        lead = signed((step >> 1) - theta, 32)
         step = (freq + integ + corr) & MASK32
         following = (theta + step) & MASK32
         corr = 0
         boundary = theta & BIT31 and not following & BIT31
+
+        # A sign change between two samples puts a symbol edge halfway
+        # between them, where the phase should be 0.
+        if crossing and loop.enable and n > 0 and (y < 0) != negative:
+            integ = (integ + ((lead >> 24) << loop.ki)) & MASK32
+            corr = ((lead >> 22) << loop.kp) & MASK32
+        negative = y < 0
         theta = following
         if not boundary:
             continue
@@ -54,7 +68,15 @@ def timing_loop(stream, freq, loop, boundaries=None, states=None):
             # error t * E always fits in 25 bits.
             last_prompt, last_half_2 = previous
             boundary_sum = signed(last_half_2 + half_1, 24)
-            if two_sample:
+            if crossing:
+                up = magnitude(boundary_sum) > 2 * magnitude(prompt)
+                down = magnitude(prompt) > 2 * magnitude(boundary_sum)
+                if up and grouping == GROUPING_LIMIT:
+                    grouping = 0
+                    corr = (corr + BIT31) & MASK32
+                else:
+                    grouping += up - (down and grouping > 0)
+            elif two_sample:
                 up = magnitude(boundary_sum) > 2 * magnitude(prompt)
                 down = magnitude(prompt) > 2 * magnitude(boundary_sum)
                 if up and grouping == GROUPING_LIMIT:

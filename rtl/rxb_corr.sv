@@ -171,7 +171,7 @@ module rxb_corr (
     rxb_corr_component #(
         .LENGTH      (19),
         .INDEX_WIDTH (5),
-        .SEQUENCE    (19'b0110000100110101111),
+        .SEQUENCE    (19'b0011011000010101111),
         .NEGATIVE    (1'b0)
     ) u_c5 (
         .clk          (clk),
@@ -191,7 +191,7 @@ module rxb_corr (
         .LENGTH      (23),
         .INDEX_WIDTH (5),
         .SEQUENCE    (23'b00001010011001101011111),
-        .NEGATIVE    (1'b0)
+        .NEGATIVE    (1'b1)
     ) u_c6 (
         .clk          (clk),
         .rst_n        (rst_n),

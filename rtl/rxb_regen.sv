@@ -26,7 +26,7 @@ module rxb_regen (
     localparam logic [6:0]  C2_SEQUENCE = 7'b0100111;
     localparam logic [10:0] C3_SEQUENCE = 11'b01101000111;
     localparam logic [14:0] C4_SEQUENCE = 15'b010110010001111;
-    localparam logic [18:0] C5_SEQUENCE = 19'b0110000100110101111;
+    localparam logic [18:0] C5_SEQUENCE = 19'b0011011000010101111;
     localparam logic [22:0] C6_SEQUENCE = 23'b00001010011001101011111;
 
     // Tables padded to a power of two
@@ -109,7 +109,7 @@ module rxb_regen (
     // Recombination
     // ------------------------------------------------------------------
 
-    // Weight -1 for C3 and C4
+    // Weight -1 for C3, C4 and C6
     logic signed [4:0] code_sum;
 
     always_comb begin
@@ -118,7 +118,7 @@ module rxb_regen (
         code_sum = code_sum + (element_c3 ? -5'sd1 : 5'sd1);
         code_sum = code_sum + (element_c4 ? -5'sd1 : 5'sd1);
         code_sum = code_sum + (element_c5 ? 5'sd1 : -5'sd1);
-        code_sum = code_sum + (element_c6 ? 5'sd1 : -5'sd1);
+        code_sum = code_sum + (element_c6 ? -5'sd1 : 5'sd1);
     end
 
     always_ff @(posedge clk or negedge rst_n) begin

@@ -25,6 +25,8 @@ module rxb_ring_status (
     // Core side
     logic        ring_ready_sync;
     logic        acknowledge_sync;
+    logic [4:0]  quiet_count;
+    logic        quiet;
     logic        start;
     logic        request;
     logic [2:0]  next_index;
@@ -60,7 +62,21 @@ module rxb_ring_status (
         .sync_out (acknowledge_sync)
     );
 
-    assign start = !request && !acknowledge_sync && ring_ready_sync;
+    // A core reset clears the request while the ring side may still hold
+    // it in its synchronizer. The first transfer after the reset waits 32
+    // cycles (251 ns), by which time that request has left the ring side
+    // and its acknowledge has fallen, which takes at most four ring periods.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            quiet_count <= '0;
+            quiet       <= 1'b0;
+        end else if (!quiet) begin
+            quiet_count <= quiet_count + 5'd1;
+            quiet       <= quiet_count == 5'd31;
+        end
+    end
+
+    assign start = !request && !acknowledge_sync && ring_ready_sync && quiet;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

@@ -44,6 +44,7 @@ module rxb_timing_loop #(
     logic signed [23:0] half_early;
     logic signed [23:0] half_late;
     logic signed [23:0] sample;
+    logic               two_sample;
 
     assign sample     = 24'(mix_q);
     assign theta_next = theta + step;
@@ -79,6 +80,46 @@ module rxb_timing_loop #(
     end
 
     // ------------------------------------------------------------------
+    // Zero crossings
+    // ------------------------------------------------------------------
+
+    // Between two and three samples an interval, a sign change between two
+    // samples puts a symbol edge halfway between them, where theta should
+    // wrap. lead is the phase by which that point lies before the wrap,
+    // from theta of the second sample and the step that led to it.
+    logic               crossing_mode;
+    logic               sampled;
+    logic               negative;
+    logic               crossing;
+    logic        [31:0] lead;
+    logic signed [9:0]  lead_proportional;
+    logic signed [7:0]  lead_integral;
+
+    assign crossing_mode = !two_sample && cfg_freq > 32'h55555555;
+    assign lead          = {1'b0, step[31:1]} - theta;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            sampled  <= 1'b0;
+            negative <= 1'b0;
+            crossing <= 1'b0;
+        end else if (mix_valid) begin
+            sampled  <= 1'b1;
+            negative <= mix_q[12];
+            crossing <= crossing_mode && cfg_en && sampled && mix_q[12] != negative;
+        end else begin
+            crossing <= 1'b0;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (mix_valid) begin
+            lead_proportional <= lead[31:22];
+            lead_integral     <= lead[31:24];
+        end
+    end
+
+    // ------------------------------------------------------------------
     // Interval sums and error
     // ------------------------------------------------------------------
 
@@ -91,7 +132,6 @@ module rxb_timing_loop #(
     logic signed [24:0] error;
     logic               rising;
     logic               falling;
-    logic               two_sample;
     logic        [22:0] prompt_magnitude;
     logic        [22:0] boundary_magnitude;
     logic               grouping_up;
@@ -113,7 +153,7 @@ module rxb_timing_loop #(
     assign prompt_shifted = prompt >>> cfg_shift;
 
     // Two-sample mode
-    assign two_sample         = cfg_freq[31] || &cfg_freq[30:21];
+    assign two_sample         = cfg_freq[31] || &cfg_freq[30:22];
     assign prompt_magnitude   = prompt[23] ? ~prompt[22:0] : prompt[22:0];
     assign boundary_magnitude = boundary_sum[23] ? ~boundary_sum[22:0] : boundary_sum[22:0];
     assign grouping_up        = {1'b0, boundary_magnitude} > {prompt_magnitude, 1'b0};
@@ -136,8 +176,8 @@ module rxb_timing_loop #(
             previous_negative <= prompt[23];
             late_previous     <= half_late;
             grouping_slip     <= 1'b0;
-            if (two_sample) begin
-                error <= (have_previous && !(cfg_en && grouping_full)) ? 25'(hold) : '0;
+            if (two_sample || crossing_mode) begin
+                error <= (two_sample && have_previous && !(cfg_en && grouping_full)) ? 25'(hold) : '0;
                 if (have_previous && cfg_en) begin
                     if (grouping_full) begin
                         grouping      <= '0;
@@ -196,14 +236,22 @@ module rxb_timing_loop #(
             if (mix_valid) begin
                 correction <= '0;
             end
+            if (stage[0] && crossing) begin
+                integral   <= integral + (32'(lead_integral) << cfg_ki);
+                correction <= 32'(lead_proportional) << cfg_kp;
+            end
             // The integrator holds in two-sample mode, and a grouping slip
             // (error 0) adds 2^31 to one step, which delays the next
             // interval by one sample.
-            if (stage[2] && boundary && cfg_en && !two_sample) begin
+            if (stage[2] && boundary && cfg_en && !two_sample && !crossing_mode) begin
                 integral <= integral + (error_wide << cfg_ki);
             end
             if (stage[2] && boundary && cfg_en) begin
-                correction <= (error_wide << cfg_kp) | {grouping_slip, 31'b0};
+                if (crossing_mode) begin
+                    correction <= correction + {grouping_slip, 31'b0};
+                end else begin
+                    correction <= (error_wide << cfg_kp) | {grouping_slip, 31'b0};
+                end
             end
         end
     end

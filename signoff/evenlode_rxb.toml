@@ -6,19 +6,10 @@ include = "signoff/evenlode_rxb.limits.toml"
 design  = "design.json"
 patience = 4
 
-# The layout is release 1.0's with the ECO of the timing loops at two
-# samples per interval, and synth is rtl/ synthesized with the release's
-# settings.
 [files]
-synth = "build/eco/1_synth.v"
-def   = "build/timing_loop_eco/final.def"
-gds   = "build/timing_loop_eco/final.gds"
-
-[frozen]
-start  = "build/flow/final.def"
-keep   = ["pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_chipmf.u_chip_loop.grouping*", "u_chipmf.u_symbol_loop.grouping*"]
-reason = "the ECO adds five flops to each timing loop (grouping[3:0], grouping_slip), which join the clock tree as sinks on the chip filter's own clk leaves; the other new cells (the loops' eco_* logic, eco_timing_loop_* repair buffers, fill placed again) move and remove no start cell, so no kept item names them"
+synth = "build/flow/1_synth.v"
+def   = "build/flow/final.def"
+gds   = "build/flow/final.gds"
 
 # ------------------------------------------------------------------
 # Modes

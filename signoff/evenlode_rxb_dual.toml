@@ -9,19 +9,10 @@ design  = "designs/evenlode_rxb_dual.json"
 # up to 121 minutes at a patience of 4
 patience = 8
 
-# The layout is release 2.0's with the ECO of the timing loops at two
-# samples per interval, and synth is rtl/ synthesized with the release's
-# settings.
 [files]
-synth = "build/dual/eco/1_synth.v"
-def   = "build/dual/timing_loop_eco/final.def"
-gds   = "build/dual/timing_loop_eco/final.gds"
-
-[frozen]
-start  = "build/dual/flow/final.def"
-keep   = ["pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_core.u_chipmf.u_chip_loop.grouping*", "u_core.u_chipmf.u_symbol_loop.grouping*"]
-reason = "the ECO adds five flops to each timing loop (grouping[3:0], grouping_slip), which join the clock tree as sinks on the chip filter's own clk leaves; the other new cells (the loops' eco_* logic, eco_timing_loop_* repair buffers, fill placed again) move and remove no start cell, so no kept item names them"
+synth = "build/dual/flow/1_synth.v"
+def   = "build/dual/flow/final.def"
+gds   = "build/dual/flow/final.gds"
 
 # ------------------------------------------------------------------
 # Modes

@@ -654,6 +654,7 @@ module evenlode_rxb_tb;
     int          output_frames;
     int          found;
     int          wrong;
+    int          wrong_bits;
     int          latest;
     logic [31:0] status;
     logic [31:0] received;
@@ -662,26 +663,34 @@ module evenlode_rxb_tb;
     output_frames = (word_count < MAX_WORDS ? word_count : MAX_WORDS) / FRAME_WORDS;
     found_frame   = '{default: 1'b0};
     wrong         = 0;
+    wrong_bits    = 0;
     latest        = -1;
     for (int o = 0; o < output_frames; o++) begin
       int nearest;
       int fewest;
-      nearest = -1;
-      fewest  = FRAME_WORDS + 1;
+      int fewest_bits;
+      nearest     = -1;
+      fewest      = FRAME_WORDS + 1;
+      fewest_bits = 0;
       for (int f = 0; f < frame_total; f++) begin
         int differ;
-        differ = 0;
+        int differ_bits;
+        differ      = 0;
+        differ_bits = 0;
         for (int w = 0; w < FRAME_WORDS; w++) begin
           if (words_out[o * FRAME_WORDS + w] !== words_expected[f * FRAME_WORDS + w])
             differ++;
+          differ_bits += $countones(words_out[o * FRAME_WORDS + w] ^ words_expected[f * FRAME_WORDS + w]);
         end
         if (differ < fewest) begin
-          fewest  = differ;
-          nearest = f;
+          fewest      = differ;
+          fewest_bits = differ_bits;
+          nearest     = f;
         end
       end
       if (nearest >= first) begin
-        wrong += fewest;
+        wrong      += fewest;
+        wrong_bits += fewest_bits;
         if (fewest == 0 && nearest <= latest)
           fail($sformatf("%s: output frame %0d is transmitted frame %0d, which came out after frame %0d",
                          case_name, o, nearest, latest));
@@ -697,8 +706,8 @@ module evenlode_rxb_tb;
 
     ring.read(ADDR_SYNC_STATUS, status);
     ring.read(ADDR_FRAMES_RECEIVED, received);
-    $display("%s: frames found %0d of %0d from frame %0d on, %0d output frames, %0d words wrong, %s",
-             case_name, found, frame_total - first, first, output_frames, wrong,
+    $display("%s: frames found %0d of %0d from frame %0d on, %0d output frames, %0d words (%0d bits) wrong, %s",
+             case_name, found, frame_total - first, first, output_frames, wrong, wrong_bits,
              $sformatf("SYNC_STATUS 0x%08h, FRAMES_RECEIVED %0d", status, received));
 
     if (found != frame_total - first)
@@ -755,20 +764,28 @@ module evenlode_rxb_tb;
   endtask
 
   // The symbol loop at two samples per symbol, 100 ppm fast, 100 ppm slow,
-  // and half a symbol off over four frames
+  // and half a symbol off over four frames, then the same clocks at 2.01
+  // samples per symbol
   task automatic test_tracking();
     test_case("tracking");
     judge_case("symbol_fast");
     judge_case("symbol_slow");
     judge_case("symbol_half");
+    judge_case("symbol_fast_2_01");
+    judge_case("symbol_slow_2_01");
+    judge_case("symbol_half_2_01");
   endtask
 
-  // The chip loop at two samples per chip, with the same three clocks
+  // The chip loop at two samples per chip and at 2.01, with the same three
+  // clocks
   task automatic test_corr();
     test_case("corr");
     judge_case("chip_fast");
     judge_case("chip_slow");
     judge_case("chip_half");
+    judge_case("chip_fast_2_01");
+    judge_case("chip_slow_2_01");
+    judge_case("chip_half_2_01");
   endtask
 
   // Two engines or more keep up with the sample port. One engine falls
@@ -1735,6 +1752,9 @@ module evenlode_rxb_tb;
     // Idle ring
     repeat (40) @(posedge ring_clk);
     ring.drain("registers");
+
+    // CCSDS T4B code
+    judge_case("t4b");
   endtask
 
   // ----------------------------------------------------------------

@@ -70,15 +70,17 @@ package rxb_tb_pkg;
     return code[index % code.len()] == "1" ? 1 : -1;
   endfunction
 
-  // Regenerated chip m with every decided phase at 0
+  // Regenerated chip m with every decided phase at 0. The code is the
+  // CCSDS T4B code, so C5 is the Legendre sequence of length 19 from its
+  // element 4, and C6 is subtracted.
   function automatic logic t4b_chip(input int m);
     int r;
     r = 4 * component("10", m)
       + component("1110010", m)
       - component("11100010110", m)
       - component("111100010011010", m)
-      + component("1111010110010000110", m)
-      + component("11111010110011001010000", m);
+      + component("1111010100001101100", m)
+      - component("11111010110011001010000", m);
     return r > 0;
   endfunction
 

@@ -83,7 +83,7 @@ def write(args):
         (folder / "phase.hex").write_text("".join(f"{theta:08x} {integ:08x} {corr:08x}\n"
                                                   for theta, integ, corr in states))
         names.append(case.name)
-        print(f"{case.name:22s} {len(samples):7d} samples {len(prompts):6d} intervals")
+        print(f"{case.name:26s} {len(samples):7d} samples {len(prompts):6d} intervals")
     (out / "cases.txt").write_text("".join(f"{name}\n" for name in names))
     return 0
 
@@ -107,25 +107,29 @@ def check(args):
     check_timing, Loop, _ = load(args.model)
     out = Path(args.out)
     names = out.joinpath("cases.txt").read_text().split()
-    failed = 0
-    judged = {case.name for case in check_timing.CASES}
-    for case in selected(check_timing, names):
-        if case.name not in judged:
-            continue
+    judged = [case for case in selected(check_timing, names) if case.name in
+              {stream.name for stream in check_timing.CASES}]
+    listed = check_timing.listed_names(args.expect_fail, [case.name for case in judged])
+
+    # Missing outputs fail the target whatever the list holds.
+    broken = 0
+    failing = []
+    for case in judged:
         samples, symbol_index, bits, clean = check_timing.make_stream(case)
         loop = Loop(case.loop)
         folder = out / case.name
         first_end = int(folder.joinpath("expected.hex").read_text().split()[0], 16) >> 8
+        mark = " (listed)" if case.name in listed else ""
         for unit in UNITS:
             path = folder / f"rtl_{unit}.txt"
             if not path.exists():
                 print(f"FAIL: {case.name} {unit}: no outputs")
-                failed += 1
+                broken += 1
                 continue
             taken, values = read_outputs(path)
             if len(taken) == 0:
                 print(f"FAIL: {case.name} {unit}: no soft values")
-                failed += 1
+                broken += 1
                 continue
 
             # The first interval holds no correction, so its end places the
@@ -134,15 +138,16 @@ def check(args):
             ends = taken - delay - 1
             figures, failures = check_timing.judge(case, symbol_index, bits, clean, ends, values,
                                                    loop.shift)
-            print(f"{case.name:22s} {unit:6s} {check_timing.figure_text(figures)}")
+            print(f"{case.name:26s} {unit:6s} {check_timing.figure_text(figures)}{mark}")
             for line in failures:
                 print(f"FAIL: {case.name} {unit}: {line}")
-            failed += bool(failures)
-    if failed:
-        print(f"FAIL: timing loop outputs, {failed} of them fail at symbol level")
+            if failures and case.name not in failing:
+                failing.append(case.name)
+    if broken:
+        print(f"FAIL: timing loop outputs, {broken} outputs missing or empty, "
+              f"{len(failing)} cases fail at symbol level")
         return 1
-    print("PASS: timing loop outputs at symbol level")
-    return 0
+    return check_timing.verdict(failing, listed, len(judged), "timing loop outputs")
 
 
 def main():
@@ -151,6 +156,8 @@ def main():
     parser.add_argument("--out", required=True, help="folder of the bench's files")
     parser.add_argument("--model", help="folder of the timing model, before the project's")
     parser.add_argument("--case", action="append", help="only the named cases")
+    parser.add_argument("--expect-fail", default="", metavar="NAME,...",
+                        help="judged cases that must fail, while every other one must pass")
     args = parser.parse_args()
     return write(args) if args.command == "write" else check(args)
 

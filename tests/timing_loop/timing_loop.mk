@@ -15,6 +15,23 @@ TIMING_MUTANT_RTL  = $(TIMING_MUTANT_DIR)/rxb_timing_loop.sv
 # TIMING_MODEL names another model folder to take the timing loop from
 TIMING_MODEL_OPTION = $(if $(TIMING_MODEL),--model $(TIMING_MODEL))
 
+# Cases that the normal mode fails at symbol level where the crossing mode
+# is taken out, as in release 2.1. timing-check and timing_loop pass while
+# exactly the cases of TIMING_LOOP_MISSES fail, and an empty list asks for
+# every case to pass.
+TIMING_BAND_CASES   = fast_100ppm_2_01 slow_100ppm_2_01 half_interval_2_01 \
+	fast_100ppm_low_snr_2_01 slow_100ppm_low_snr_2_01 half_interval_low_snr_2_01 chip_word_2_01
+TIMING_NORMAL_MISSES = $(TIMING_BAND_CASES) slow_100ppm_below_border half_interval_2_05 \
+	half_interval_2_10
+TIMING_LOOP_MISSES ?=
+
+# names joined by commas for --expect-fail
+TIMING_LOOP_EMPTY :=
+TIMING_LOOP_SPACE := $(TIMING_LOOP_EMPTY) $(TIMING_LOOP_EMPTY)
+TIMING_LOOP_COMMA := ,
+timing_list = $(subst $(TIMING_LOOP_SPACE),$(TIMING_LOOP_COMMA),$(strip $(1)))
+TIMING_MISSES_OPTION = $(if $(strip $(TIMING_LOOP_MISSES)),--expect-fail $(call timing_list,$(TIMING_LOOP_MISSES)))
+
 .PHONY: timing-check timing-check-bad timing_loop timing_loop_mutant
 
 # ------------------------------------------------------------------
@@ -22,41 +39,59 @@ TIMING_MODEL_OPTION = $(if $(TIMING_MODEL),--model $(TIMING_MODEL))
 # ------------------------------------------------------------------
 
 timing-check:
-	$(PYTHON) model/check_timing.py $(TIMING_MODEL_OPTION)
+	$(PYTHON) model/check_timing.py $(TIMING_MODEL_OPTION) $(TIMING_MISSES_OPTION)
 
-# The model with its two-sample mode taken out, which is the loop of
-# the normal mode at every frequency word, must fail every case at two
-# samples per interval and pass the others. The model with its prompt
-# sums negated on the way out keeps its grouping and must fail on the
-# signs alone.
+# The model with its two-sample and crossing modes taken out, which is the
+# loop of the normal mode at every frequency word, must fail the check and
+# pass open_loop and three_samples. The model with its prompt sums negated on
+# the way out keeps its grouping, so it must fail on the signs and give
+# exactly the grouping failures of the model itself. The model with its
+# crossing mode alone taken out, whose normal mode loses symbols near two
+# samples per interval, must fail exactly TIMING_NORMAL_MISSES, with symbols
+# lost or repeated in each case at 2.01 samples per interval.
 timing-check-bad:
-	mkdir -p $(TIMING_BAD_MODEL)/normal $(TIMING_BAD_MODEL)/negated
-	sed 's/^TWO_SAMPLE_FREQ *= .*/TWO_SAMPLE_FREQ = 1 << 32/' model/timing.py > $(TIMING_BAD_MODEL)/normal/timing.py
+	mkdir -p $(TIMING_BAD_MODEL)/normal $(TIMING_BAD_MODEL)/negated $(TIMING_BAD_MODEL)/no_crossing
+	sed 's/^TWO_SAMPLE_FREQ *= .*/TWO_SAMPLE_FREQ = 1 << 32/; s/^CROSSING_FREQ *= .*/CROSSING_FREQ = 1 << 32/' \
+	    model/timing.py > $(TIMING_BAD_MODEL)/normal/timing.py
 	grep -q '^TWO_SAMPLE_FREQ = 1 << 32$$' $(TIMING_BAD_MODEL)/normal/timing.py
+	grep -q '^CROSSING_FREQ = 1 << 32$$' $(TIMING_BAD_MODEL)/normal/timing.py
 	$(PYTHON) model/check_timing.py --model $(TIMING_BAD_MODEL)/normal > $(TIMING_BAD_MODEL)/normal.log; test $$? -eq 1
 	grep '^FAIL: timing loop' $(TIMING_BAD_MODEL)/normal.log
 	! grep -E '^FAIL: (open_loop|three_samples):' $(TIMING_BAD_MODEL)/normal.log
+	$(PYTHON) model/check_timing.py $(TIMING_MODEL_OPTION) > $(TIMING_BAD_MODEL)/plain.log; test $$? -le 1
+	grep -E '^(PASS|FAIL): timing loop' $(TIMING_BAD_MODEL)/plain.log
 	sed 's/prompts.append(prompt)/prompts.append(-prompt)/' model/timing.py > $(TIMING_BAD_MODEL)/negated/timing.py
 	grep -q 'prompts.append(-prompt)' $(TIMING_BAD_MODEL)/negated/timing.py
 	$(PYTHON) model/check_timing.py --model $(TIMING_BAD_MODEL)/negated > $(TIMING_BAD_MODEL)/negated.log; test $$? -eq 1
 	grep '^FAIL: timing loop' $(TIMING_BAD_MODEL)/negated.log
-	! grep -E 'wrong grouping|lost or repeated' $(TIMING_BAD_MODEL)/negated.log
 	grep -q 'sigma from 0' $(TIMING_BAD_MODEL)/negated.log
+	grep -E 'wrong grouping|lost or repeated|nearest the edge' $(TIMING_BAD_MODEL)/plain.log > $(TIMING_BAD_MODEL)/plain_grouping.txt; test $$? -le 1
+	grep -E 'wrong grouping|lost or repeated|nearest the edge' $(TIMING_BAD_MODEL)/negated.log > $(TIMING_BAD_MODEL)/negated_grouping.txt; test $$? -le 1
+	diff $(TIMING_BAD_MODEL)/plain_grouping.txt $(TIMING_BAD_MODEL)/negated_grouping.txt
+	sed 's/^CROSSING_FREQ *= .*/CROSSING_FREQ = 1 << 32/' model/timing.py > $(TIMING_BAD_MODEL)/no_crossing/timing.py
+	grep -q '^CROSSING_FREQ = 1 << 32$$' $(TIMING_BAD_MODEL)/no_crossing/timing.py
+	$(PYTHON) model/check_timing.py --model $(TIMING_BAD_MODEL)/no_crossing \
+	    --expect-fail $(call timing_list,$(TIMING_NORMAL_MISSES)) > $(TIMING_BAD_MODEL)/no_crossing.log
+	grep '^PASS: timing loop' $(TIMING_BAD_MODEL)/no_crossing.log
+	for name in $(TIMING_BAND_CASES); do \
+	    grep "^FAIL: $$name: .* symbols lost or repeated" $(TIMING_BAD_MODEL)/no_crossing.log || exit 1; \
+	done
 
 # ------------------------------------------------------------------
 # Unit bench
 # ------------------------------------------------------------------
 
 # The outputs are judged at symbol level also when the bench fails, so
-# that both verdicts are seen. Old outputs are removed first, so that a
-# bench that stops early leaves none behind to be judged.
+# that both verdicts are seen, against the listed misses of the model's
+# check. Old outputs are removed first, so that a bench that stops early
+# leaves none behind to be judged.
 timing_loop:
 	mkdir -p $(TIMING_LOOP_DIR)
 	rm -f $(TIMING_LOOP_DIR)/cases.txt $(TIMING_LOOP_DIR)/*/rtl_*.txt
 	$(TIMING_STIMULUS) write --out $(TIMING_LOOP_DIR) $(TIMING_MODEL_OPTION) > $(TIMING_LOOP_DIR)/write.log
 	( $(call unit_sim,timing_loop_tb,$(TIMING_LOOP_RTL) $(TIMING_LOOP_BENCH) +cases=$(TIMING_LOOP_DIR),$(TIMING_LOOP_DIR)/bench.log) ); \
 	bench=$$?; \
-	$(TIMING_STIMULUS) check --out $(TIMING_LOOP_DIR) $(TIMING_MODEL_OPTION); \
+	$(TIMING_STIMULUS) check --out $(TIMING_LOOP_DIR) $(TIMING_MODEL_OPTION) $(TIMING_MISSES_OPTION); \
 	outputs=$$?; \
 	test $$bench -eq 0 -a $$outputs -eq 0
 
@@ -81,3 +116,25 @@ timing_loop_mutant:
 	grep '^FAIL: fast_100ppm symbol, phase state differs' $(TIMING_MUTANT_DIR)/bench.log
 	! grep '^FAIL: fast_100ppm symbol, .* soft values' $(TIMING_MUTANT_DIR)/bench.log
 	@echo "PASS: the timing loop bench fails on the correction mutant by its phase state"
+
+# Mutant 98 of the default draw clears bit 2 of the correction while the
+# register holds, so a crossing's or a boundary's correction loses it
+# before the next step. The top-level bench cannot see 4 / 2^32 of an
+# interval, and this bench must fail on it by its phase state.
+TIMING_HOLD_MUTANT_DIR ?= $(BUILD_DIR)/timing_loop_mutant_98
+TIMING_HOLD_MUTANT_RTL  = $(TIMING_HOLD_MUTANT_DIR)/rxb_timing_loop.sv
+
+.PHONY: timing_loop_mutant_98
+
+timing_loop_mutant_98: TIMING_LOOP_RTL = $(TIMING_HOLD_MUTANT_RTL)
+timing_loop_mutant_98:
+	mkdir -p $(TIMING_HOLD_MUTANT_DIR)
+	rm -f $(TIMING_HOLD_MUTANT_DIR)/cases.txt $(TIMING_HOLD_MUTANT_DIR)/bench.log $(TIMING_HOLD_MUTANT_DIR)/*/rtl_*.txt
+	sed -f tests/timing_loop/correction_hold_bit2.sed rtl/rxb_timing_loop.sv > $(TIMING_HOLD_MUTANT_RTL)
+	grep -q "correction\[2\] <= 1'b0;" $(TIMING_HOLD_MUTANT_RTL)
+	test $$(diff rtl/rxb_timing_loop.sv $(TIMING_HOLD_MUTANT_RTL) | grep -c '^[<>]') -eq 2
+	$(TIMING_STIMULUS) write --out $(TIMING_HOLD_MUTANT_DIR) $(TIMING_MODEL_OPTION) > $(TIMING_HOLD_MUTANT_DIR)/write.log
+	( $(call unit_sim,timing_loop_tb,$(TIMING_LOOP_RTL) $(TIMING_LOOP_BENCH) +cases=$(TIMING_HOLD_MUTANT_DIR),$(TIMING_HOLD_MUTANT_DIR)/bench.log) ) > /dev/null; \
+	test $$? -eq 1
+	grep '^FAIL: .* phase state differs' $(TIMING_HOLD_MUTANT_DIR)/bench.log | head -n 3
+	@echo "PASS: the timing loop bench fails on mutant 98 by its phase state"

@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# trial_normal_mode.py  normal mode from 2.002 to 3 samples
+# trial_crossing.py  timing loops from 2.004 to 3 samples
 # ------------------------------------------------------------------
 
 import argparse
@@ -7,16 +7,26 @@ import os
 import sys
 from concurrent.futures import ProcessPoolExecutor
 
-from check_timing import SYMBOL_LIMIT, SYMBOL_WORD, THREE_WORD, Stream, judge, make_stream
+from check_timing import CHIP_WORD, SYMBOL_LIMIT, SYMBOL_WORD, THREE_WORD, Stream, judge, make_stream
 
 # frequency word and samples per interval, nearest word to each rate
 WORDS = [
+    ("2_004", 0x7FBE9845),
+    ("2_006", 0x7F9DFD73),
     ("2_01", 0x7F5CF9A2),
+    ("2_05", 0x7CE0C7CE),
     ("2_10", 0x79E79E7A),
+    ("2_20", 0x745D1746),
     ("2_25", 0x71C71C72),
+    ("2_30", 0x6F4DE9BD),
+    ("2_40", 0x6AAAAAAB),
     ("2_50", 0x66666666),
+    ("2_60", 0x62762762),
     ("2_75", 0x5D1745D1),
+    ("2_90", 0x58469EE6),
     ("2_99", 0x559E6508),
+    ("2_9995", 0x5558F98E),
+    ("3_00", 0x55555556),
 ]
 
 CONDITIONS = [
@@ -25,12 +35,17 @@ CONDITIONS = [
     ("half_interval", dict(phase=0.5)),
 ]
 
-GAINS = [
-    ("reset", SYMBOL_WORD),
-    ("three", THREE_WORD),
+# loop word and noise, with the judge's bounds for that noise
+SETTINGS = [
+    ("reset", SYMBOL_WORD, dict()),
+    ("three", THREE_WORD, dict()),
+    ("reset_sigma_400", SYMBOL_WORD, dict(noise=400.0, stretch_limit=240)),
+    ("chip_sigma_400", CHIP_WORD, dict(noise=400.0, stretch_limit=240)),
+    ("reset_sigma_750", SYMBOL_WORD, dict(noise=750.0, acquisition=400, stretch_limit=480)),
 ]
 
-FIGURES    = ["intervals", "slips", "stretches", "longest", "right", "lost", "signs", "expected"]
+FIGURES    = ["intervals", "slips", "stretches", "longest", "right", "lost", "offedge", "stray", "signs",
+              "expected"]
 SYMBOLS    = 20000
 FIRST_SEED = 101
 
@@ -39,16 +54,16 @@ FIRST_SEED = 101
 # Points
 # ------------------------------------------------------------------
 
-# Both gain settings of a word and condition take the same seed, so that
-# they are compared on the same samples.
+# Every setting of a word and condition takes the same seed, so that the
+# settings are compared on the same symbols.
 def make_points():
     points = []
     seed = FIRST_SEED
     for label, freq in WORDS:
         for condition, settings in CONDITIONS:
-            for gains, word in GAINS:
-                name = f"rate_{label}_{condition}_{gains}"
-                points.append(Stream(name, seed, SYMBOLS, freq=freq, loop=word, **settings))
+            for setting, word, bounds in SETTINGS:
+                name = f"rate_{label}_{condition}_{setting}"
+                points.append(Stream(name, seed, SYMBOLS, freq=freq, loop=word, **settings, **bounds))
             seed += 1
     return points
 
@@ -80,7 +95,7 @@ def run_point(stream):
 
 HEADER = (f"{'point':34s} {'word':10s} {'samples':>7s} {'ppm':>5s} {'phase':>5s} {'gains':10s} "
           f"{'intervals':>9s} {'slips':>5s} {'stretches':>9s} {'longest':>7s} {'right':>6s} "
-          f"{'lost':>4s} {'signs':>5s} {'expected':>8s}  verdict")
+          f"{'lost':>4s} {'offedge':>7s} {'stray':>5s} {'signs':>5s} {'expected':>8s}  verdict")
 
 
 def table_line(stream, figures, verdict):
@@ -89,7 +104,8 @@ def table_line(stream, figures, verdict):
     return (f"{stream.name:34s} 0x{stream.freq:08X} {samples:7.3f} {ppm:+5d} {stream.phase:5.1f} "
             f"0x{stream.loop:08X} {figures['intervals']:9d} {figures['slips']:5d} "
             f"{figures['stretches']:9d} {figures['longest']:7d} {figures['right']:>6s} "
-            f"{figures['lost']:4d} {figures['signs']:5d} {figures['expected']:8.1f}  {verdict}")
+            f"{figures['lost']:4d} {figures['offedge']:7d} {figures['stray']:5.2f} {figures['signs']:5d} "
+            f"{figures['expected']:8.1f}  {verdict}")
 
 
 # ------------------------------------------------------------------
@@ -109,17 +125,17 @@ def main():
     listed = [name for name in args.expect_fail.split(",") if name]
     unknown = [name for name in listed if name not in names]
     if unknown:
-        print(f"ERROR: normal-mode trial, no point named {', '.join(unknown)}")
+        print(f"ERROR: timing trial, no point named {', '.join(unknown)}")
         return 2
 
     try:
         load_model(args.model)
     except Exception as error:
-        print(f"ERROR: normal-mode trial, timing model not loaded: {type(error).__name__}: {error}")
+        print(f"ERROR: timing trial, timing model not loaded: {type(error).__name__}: {error}")
         return 2
     loaded = os.path.realpath(sys.modules["timing"].__file__)
     if args.model and os.path.dirname(loaded) != os.path.realpath(args.model):
-        print(f"ERROR: normal-mode trial, no timing.py in {args.model}, {loaded} was found instead")
+        print(f"ERROR: timing trial, no timing.py in {args.model}, {loaded} was found instead")
         return 2
     print(f"model: {loaded}")
 
@@ -160,13 +176,13 @@ def main():
     # Verdicts against the listed misses
     total = len(points)
     if unjudged:
-        print(f"ERROR: normal-mode trial, {len(unjudged)} of {total} points not judged")
+        print(f"ERROR: timing trial, {len(unjudged)} of {total} points not judged")
         return 2
     if not listed:
         if failing:
-            print(f"FAIL: normal-mode trial, {len(failing)} of {total} points fail")
+            print(f"FAIL: timing trial, {len(failing)} of {total} points fail")
             return 1
-        print(f"PASS: normal-mode trial, {total} of {total} points pass")
+        print(f"PASS: timing trial, {total} of {total} points pass")
         return 0
 
     unlisted = [name for name in failing if name not in listed]
@@ -176,10 +192,10 @@ def main():
     for name in passing:
         print(f"FAIL: {name}: listed to fail, but passes")
     if unlisted or passing:
-        print(f"FAIL: normal-mode trial, {len(failing)} of {total} points fail, "
+        print(f"FAIL: timing trial, {len(failing)} of {total} points fail, "
               f"unlisted failures {len(unlisted)}, listed passes {len(passing)}")
         return 1
-    print(f"PASS: normal-mode trial, exactly the {len(listed)} listed of {total} points fail")
+    print(f"PASS: timing trial, exactly the {len(listed)} listed of {total} points fail")
     return 0
 
 
