@@ -72,6 +72,32 @@ repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin
 
+# Hold buffers on the SRAM enables and addresses can leave a long last
+# wire to the macro pin, so the slew repair runs again after them.
+repair_design -slew_margin $slew_margin
+
+# A macro input that the repair still leaves over its slew limit, behind a
+# driver with no stronger size, gets a buffer beside the pin.
+with_output_to_variable limits_text {report_check_types -max_slew -violators}
+set slew_fix_buffer sg13g2_buf_4
+set slew_fixes 0
+foreach line [split $limits_text \n] {
+    if {![regexp {^(\S+/\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
+        continue
+    }
+    set iterm [$block findITerm $pin_name]
+    if {$iterm eq "NULL" || ![[[$iterm getInst] getMaster] isBlock]} {
+        continue
+    }
+    set micron [$block getDbUnitsPerMicron]
+    lassign [$iterm getAvgXY] found x y
+    insert_buffer -buffer_cell $slew_fix_buffer -load_pins [get_pins $pin_name] \
+        -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
+        -buffer_name slew_fix_$slew_fixes -net_name slew_fix_net_$slew_fixes
+    incr slew_fixes
+}
+puts "eco: $slew_fixes macro pins buffered for slew"
+
 set masters_after [cell_masters]
 set added {}
 set removed {}
