@@ -6,8 +6,6 @@ THREADS    ?= 8
 FLOW_DIR   ?= build/flow
 
 SYNTH_CMD   = gatesyn tools/synth.tcl
-UNIT_SYNTH_CMD = gatesyn tools/synth_unit.tcl
-ECO_SYNTH_CMD  = gatesyn tools/synth_eco.tcl
 LAYOUT_CMD  = laypnr -threads $(THREADS) -no_splash -exit
 
 # $(call synthesize,OUT_DIR,FILES)
