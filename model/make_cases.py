@@ -37,7 +37,7 @@ TRANSMITTER  = "the transmitter's figures"
 class Case:
     def __init__(self, name, seed, signal, writes=(), frames=(), lead=200, spacing=4,
                  expected=None, exact=True, tail_errors=False, quiet=0, judge=0, first_frame=0,
-                 ranging_chips=0):
+                 ranging_chips=0, residual=False):
         self.name = name
         self.seed = seed
         self.signal = signal
@@ -52,6 +52,7 @@ class Case:
         self.judge = judge
         self.first_frame = first_frame
         self.ranging_chips = ranging_chips
+        self.residual = residual
 
 
 # ------------------------------------------------------------------
@@ -99,6 +100,15 @@ CASES = [
                 carrier_freq=2e-5, carrier_phase=0.3, code_phase=4242),
          writes=[SYMBOL_LOOP_OFF, (reg.SYNC, 0x0000020C)],
          frames=["normal"] * 2, lead=500, exact=False, tail_errors=True),
+    # One frame past the decoder's threshold, which keeps bit errors after
+    # the last half-iteration. Every metric of the last iterations then
+    # reaches the decoded bits, while a frame that converges hides an error
+    # of a few units in a single state.
+    Case("residual", 1102,
+         Signal(noise=800.0,
+                carrier_freq=-1e-5, carrier_phase=0.7, code_phase=5151),
+         writes=[SYMBOL_LOOP_OFF, (reg.SYNC, 0x0000020C)],
+         frames=["normal"], lead=300, exact=False, residual=True),
     # The chip loop is off and its NCO runs 0.4% fast, so the chip count
     # follows CHIP_FREQ alone. The second marker is corrupt and is missed
     # within the loss limit.
@@ -356,6 +366,10 @@ def check_case(case, result, infos, code_bits, config):
             tail = np.array(result.symbols)[first + np.array(TAIL_ERROR_SYMBOLS)]
             if np.all((tail >= 0) == code[TAIL_ERROR_SYMBOLS]):
                 problems.append("no channel error in a frame tail")
+    if case.residual:
+        for bits, index in zip(result.frames, case.expected):
+            if np.array_equal(bits, infos[index]):
+                problems.append(f"frame {index} decoded without bit errors")
     if case.name == "corr" and len(result.decisions) < 3:
         problems.append("fewer than 3 decisions")
     return problems

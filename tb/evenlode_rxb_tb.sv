@@ -1092,22 +1092,28 @@ module evenlode_rxb_tb;
   endtask
 
   // Each engine decodes the frames with channel errors alone. A core reset
-  // between the passes starts the receiver again from sample 0.
+  // between the passes starts the receiver again from sample 0. The residual
+  // case follows with a frame that keeps bit errors after the last
+  // half-iteration, so that a small metric error shows in its decoded words.
   task automatic test_low_snr();
-    load_case("low_snr");
-    start_run();
-    write_case_config();
-    for (int engine = 0; engine < ENGINES; engine++) begin
-      if (engine > 0) begin
-        @(negedge clk);
-        rst_n = 1'b0;
-        @(negedge clk);
-        rst_n = 1'b1;
+    string names [2];
+    names = '{"low_snr", "residual"};
+    foreach (names[n]) begin
+      load_case(names[n]);
+      start_run();
+      write_case_config();
+      for (int engine = 0; engine < ENGINES; engine++) begin
+        if (engine > 0) begin
+          @(negedge clk);
+          rst_n = 1'b0;
+          @(negedge clk);
+          rst_n = 1'b1;
+        end
+        ring.write(ADDR_ENGINE_MASK, 32'h1 << engine);
+        wait_config();
+        $display("%s: engine %0d alone", case_name, engine);
+        run_pass();
       end
-      ring.write(ADDR_ENGINE_MASK, 32'h1 << engine);
-      wait_config();
-      $display("low_snr: engine %0d alone", engine);
-      run_pass();
     end
   endtask
 
