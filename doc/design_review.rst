@@ -138,3 +138,48 @@ E5     moderate    A setting for the change would add a ring_clk   The change ad
                    logic, which the change would place and chain                                                   sign-off's crossings check run as before.
                    as chip filter logic in the wrong domain.
 =====  ==========  ==============================================  ==============================================  ==========================================
+
+4 Release 2.2
+=============
+
+Findings F1 to F8 concern the crossing mode of the timing loops, the T4B
+components and the status handshake after a short core reset, reviewed by
+reading the changed specification and interface and by simulating the
+equations of section 5.1 as written. The findings, their fixes and the test
+or run that covers each are given in the following table.
+
+=====  ==========  ==============================================  ==============================================  ==========================================
+ID     Severity    Failing case                                    Fix                                             Covered by
+=====  ==========  ==============================================  ==============================================  ==========================================
+F1     serious     With the crossing mode up to 0x7FDFFFFF, a      The two-sample mode starts at 0x7FC00000        The model's check, cases ``mode_edge``
+                   clock at 0x7FDFFFFF and 0 ppm reaches the       (2.0039 samples an interval), below which the   (0x7FC00000) and
+                   grouping limit once a sweep, and the            edges sweep fast enough for the crossings.      ``slow_100ppm_below_border``
+                   integrator settles at exactly two samples an                                                    (0x7FBFFFFF); ``make
+                   interval: 21 symbols lost in 20,000, and 51 at                                                  timing-crossing-trial`` at 2.004 and
+                   2.003 samples an interval 100 ppm slow.                                                         2.006.
+F2     serious     Near a whole number of samples an interval      None in this release: within 0.0005 of three    ``make timing-crossing-trial``, points
+                   the edges hardly sweep the sample gap. At       samples an interval the points fail and are     at 0x5558F98E and 0x55555556 (listed
+                   0x55555556 with +/-100 ppm the loop leaves      listed misses. At 2.5 the model keeps 95.4% or  misses) and at 2.50.
+                   runs of hundreds of wrong intervals and loses   more right with no stretch over 1 interval at
+                   symbols at sigma 400. At 2.5 samples an         sigma 150 and 400. The sweep period is 1 / d
+                   interval runs of 244 to 266 were reported.      with d the distance from the nearest whole
+                                                                   number, as corrected in section 5.1.
+F3     moderate    A crossing and the grouping limit on one        Section 5.1 states the sum, as the model and    The unit bench, bit-exact with the phase
+                   sample: if the crossing's correction replaced   the RTL compute it.                             state, in cases ``half_interval_2_01``,
+                   the 2^31, pull-in took up to 1,961 wrong                                                        ``half_interval_2_05``, ``chip_word_2_01``
+                   intervals.                                                                                      and ``below_border``, which hold such
+                                                                                                                   samples.
+F4     moderate    At 2.0041 samples an interval, +100 ppm and     None: the model lost no symbol at 2.004         ``make timing-crossing-trial`` at 2.004
+                   sigma 400, the reviewer's simulation lost one   samples an interval at sigma 150 and 400 (one   and sigma 400.
+                   symbol in 3 of 10 streams during pull-in.       stream of each condition), so the case is not
+                                                                   reproduced.
+F5     minor       The gains quoted for the crossing mode were     Corrected: a crossing corrects 1/256 of its     Section 5.1.
+                   twice too high, and the integrator's pull-in    lead; the pull-in time is no longer quoted.
+                   time was not reached.
+F6     minor       The 32-cycle wait after a core reset holds      The interface states ring_clk at 20 MHz, a      Interface, section 1.
+                   only for a ring clock of 15.9 MHz or more.      period of at most 50 ns.
+F7     minor       Within 3 us of a core reset a status read can   The interface states this exception.            Interface, section 3.1.
+                   return a value older than 3 us.
+F8     minor       The Legendre sequence's element 0 and the T4B   Section 6.1 states element 0 as +1 and keeps    ``make t4b-check``; bench run
+                   coefficient against Table 2-15 were left out.   the T4B coefficient 0.93868 against 0.9368.     ``registers`` (case ``t4b``).
+=====  ==========  ==============================================  ==============================================  ==========================================

@@ -46,16 +46,16 @@ the core follows them.
 ``clk`` and ``ring_clk`` are asynchronous. The port budgets are counted from
 the mean clock arrival at the block's registers, so the integrator balances
 the chip's clock to that arrival. The following table gives the insertion
-delays from the clock ports of the signed-off layout, with extracted wires
+delays from the clock ports of the routed layout, with extracted wires
 (``make report_clocks CLOCK_DB=build/flow/6_final.odb``).
 
 ==========  ======  =========  =========  =========  =========
 Clock       Corner  Minimum    Mean       Maximum    Skew
 ==========  ======  =========  =========  =========  =========
-clk         slow    2.519 ns   2.615 ns   2.734 ns   0.215 ns
-clk         fast    1.079 ns   1.118 ns   1.170 ns   0.091 ns
-ring_clk    slow    2.754 ns   2.788 ns   2.814 ns   0.060 ns
-ring_clk    fast    1.170 ns   1.185 ns   1.192 ns   0.022 ns
+clk         slow    2.493 ns   2.586 ns   2.842 ns   0.349 ns
+clk         fast    1.090 ns   1.129 ns   1.209 ns   0.119 ns
+ring_clk    slow    2.577 ns   2.588 ns   2.596 ns   0.020 ns
+ring_clk    fast    1.097 ns   1.103 ns   1.106 ns   0.009 ns
 ==========  ======  =========  =========  =========  =========
 
 The Liberty models carry this latency in their clock arcs. In shift both
@@ -101,7 +101,7 @@ README.
 The tester uses the three modes of the specification, section 2.3. In shift
 ``test_mode`` and ``scan_en`` are high and both clocks are driven in phase
 at 40 ns or slower. The 16 chains run from ``scan_in[n]`` to ``scan_out[n]``,
-911 or 912 flops each, and ``build/flow/scan_chains.txt`` lists their flops
+915 or 916 flops each, and ``build/flow/scan_chains.txt`` lists their flops
 in shift order. Three chains pass from ``ring_clk`` flops to ``clk`` flops
 through a lockup latch. In capture ``test_mode`` is high and ``scan_en`` low,
 the reset synchronizers are bypassed, and ``rst_n`` and ``ring_rst_n`` must
@@ -202,10 +202,10 @@ LEVEL=evenlode_rxb_dual report_clocks CLOCK_DB=build/dual/flow/6_final.odb``).
 ==========  ======  =========  =========  =========  =========
 Clock       Corner  Minimum    Mean       Maximum    Skew
 ==========  ======  =========  =========  =========  =========
-clk         slow    2.242 ns   2.400 ns   2.514 ns   0.272 ns
-clk         fast    1.006 ns   1.067 ns   1.150 ns   0.144 ns
-ring_clk    slow    2.560 ns   2.575 ns   2.582 ns   0.022 ns
-ring_clk    fast    1.095 ns   1.104 ns   1.108 ns   0.013 ns
+clk         slow    2.100 ns   2.225 ns   2.328 ns   0.228 ns
+clk         fast    0.936 ns   0.990 ns   1.045 ns   0.109 ns
+ring_clk    slow    2.425 ns   2.448 ns   2.458 ns   0.032 ns
+ring_clk    fast    1.043 ns   1.052 ns   1.057 ns   0.014 ns
 ==========  ======  =========  =========  =========  =========
 
 9.3 Supply
@@ -224,8 +224,8 @@ LEVEL=evenlode_rxb_dual ir_crossings``).
 9.4 Test
 --------
 
-The 16 chains hold 1,529 or 1,530 flops each, listed in
-``build/dual/flow/scan_chains.txt``. Four chains pass from ``ring_clk`` flops
+The 16 chains hold 1,532 or 1,533 flops each, listed in
+``build/dual/flow/scan_chains.txt``. Three chains pass from ``ring_clk`` flops
 to ``clk`` flops through a lockup latch. The twelve SRAMs are tied off as in
 section 6, and their 20 enables stay low in shift.
 

@@ -41,6 +41,10 @@ scan_in          in     16     clk         scan chain inputs
 scan_out         out    16     clk         scan chain outputs
 ===============  =====  =====  ==========  ===========================================
 
+``clk`` runs at up to 127.5 MHz and ``ring_clk`` at 20 MHz, with periods of
+at least 7.843 ns and at most 50 ns. The core's reset waits of section 4
+are counted in clk cycles and hold only for a ring period of 50 ns or less.
+
 1.1 Reset values and first cycles
 ---------------------------------
 
@@ -77,9 +81,6 @@ The received chip and symbol rates, each with its clock offset included,
 must not exceed half the sample rate. For a transmitter within +/-100 ppm
 of its nominal rate the highest nominal setting of CHIP_FREQ and
 SYMBOL_FREQ is therefore 0x7FF97247 (specification, sections 5.2 and 5.3).
-Settings from 0x79E79E7B to 0x7FDFFFFF (2.002 to 2.10 samples per
-interval) are not shown to hold the symbols, and at 0x7F5CF9A2 the model
-loses some (specification, section 5.1).
 
 1.3 Decoded stream
 ------------------
@@ -96,14 +97,17 @@ must be reset with ``rst_n``.
 
 ``chip_strobe`` is high for one cycle with each new ``chip_out`` value. The
 chips follow the chip loop's timing, so two strobes are at least eight cycles
-apart at the highest sample rate and two samples per chip.
+apart at the highest sample rate and two samples per chip. ``chip_strobe``
+rises at the eighth rising clk edge after the edge that takes the last sample
+of its chip.
 
 2 Ring protocol
 ===============
 
 The ring carries messages of six flits on six consecutive ring_clk cycles,
 with ``ring_in_valid`` high on each. A cycle with ``ring_in_valid`` low ends
-any message. A message of fewer than six flits is discarded by every node,
+any message. Messages may follow one another on consecutive cycles, and the
+flit after flit 5 is the header of the next message. A message of fewer than six flits is discarded by every node,
 which is how the ring recovers from a reset in mid-message. A source that
 stops in mid-message abandons that message, and the next flit that it sends
 after the gap is a header. The flits are given in the following table.
@@ -176,12 +180,13 @@ specification, sections 4 to 8.
 3.1 Timing of register effects
 ------------------------------
 
-A configuration write reaches the core within 3 us of its last flit,
-provided that no other configuration write arrives in that time. Its
-effect on the sample processing starts at a sample that depends on the clock
-phases, so a test that compares samples bit-exactly writes the configuration
+Configuration writes reach the core within 3 us of the last flit of the
+last write. The effect of a write on the sample processing starts at a sample
+that depends on the clock phases, so a test that compares samples bit-exactly writes the configuration
 first and waits 3 us before the first sample. A status register that is read
-shows a value that the core held at most 3 us before.
+shows a value that the core held at most 3 us before, except within 3 us of
+the end of a core reset, when it may still show the value from before the
+reset.
 
 4 Concurrent requests
 =====================
@@ -212,7 +217,9 @@ Engine mask bit cleared while the engine loads or   The frame finishes and leave
 decodes                                             dispatched to that engine.
 Core reset while a status word is captured by the   The ring keeps the old or the new word, never
 ring                                                a mix, since the core's holding register is
-                                                    not reset.
+                                                    not reset and is loaded again only 32 clk
+                                                    cycles after the reset, once the ring side
+                                                    has let go of the cleared request.
 Ring reset while the core captures a                The core takes the old or the new word, never
 configuration word                                  a mix, since the ring's holding register is
                                                     not reset.

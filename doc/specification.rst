@@ -127,7 +127,10 @@ While the core is in reset, ``smp_valid`` is ignored, ``dec_valid`` and
 partial decoded frame on ``dec_*``. The ring node keeps forwarding flits, and
 a register read returns the ring-side copy. Once the core leaves reset, its
 configuration copy holds the reset values until the ring side has sent the
-whole configuration again (section 10.1), which takes at most 3 us.
+whole configuration again (section 10.1), which takes at most 3 us. The
+core's status handshake waits 32 clk cycles after the reset before its first
+transfer, so that the ring side has let go of a request that the reset
+cleared (section 10.1).
 
 While the ring node is in reset, ``ring_out_valid`` is low and flits on
 ``ring_in_*`` are lost. The ring is broken while any node is in reset. The
@@ -268,8 +271,8 @@ These new values first enter the step of sample n+1. A late local boundary
 gives a positive error and speeds the phase up. The interval m = 0 gives no
 error. Intervals are counted from reset.
 
-With a frequency word of 0x7FE00000 or more (freq[31] set, or freq[30:21]
-all ones), an interval holds two samples and at most 2.002 on average. Each
+With a frequency word of 0x7FC00000 or more (freq[31] set, or freq[30:22]
+all ones), an interval holds two samples and at most 2.004 on average. Each
 half sum then holds one sample, so E(m) no longer depends on theta's
 fraction, and t has no steady sign where each interval straddles a symbol
 boundary. In this two-sample mode the boundary of interval m >= 1 uses a
@@ -307,28 +310,67 @@ These rules act as follows:
 - integ does not change, so a correction leaves no bias in it. From reset it
   is 0, and h holds theta with an offset of about 16 x (2^31 - freq - integ)
   at kp = 14, 7 x 10^6 (0.6% of 2^30) at 0x7FF97247.
-- Below 0x7FE00000 every equation is that of the normal mode, so loops at
-  three or more samples per interval behave as before.
+- Below 0x7FC00000 the two-sample mode is off.
 
-Between 0x55555556 and 0x7FDFFFFF (2.002 to 3 samples per interval) the
-normal mode was run only in the model (``make timing-normal-trial``), at six
-words from 2.01 to 2.99 samples per interval, each with the clock 100 ppm
-fast, 100 ppm slow and half an interval off, under the reset gains and
-under 0x07010211. Near two samples per interval it does not hold the
-symbols: at 0x7F5CF9A2 (2.01) each half sum holds about one sample, so E
-barely depends on the phase, the boundary wanders by up to a sample, and in
-five of the six points 2 to 131 symbols of 20,000 were lost or repeated.
-From 2.10 to 2.99 no symbol was lost and no sign was wrong. From 2.10 to
-2.75, 95.8% to 100% of the intervals were right, each wrong one ending a
-sample off at an edge that lies close to a sample, and at 2.99 only 85% to
-89% were right. Words above 0x79E79E7A (2.10) and
-below the border are therefore not shown to hold the symbols, and a link
-should not be set up there.
+From 0x55555556 to 0x7FBFFFFF (more than two and fewer than three samples an
+interval) each half sum holds one or two samples, so E(m) barely depends on
+theta's fraction either. In this crossing mode the loop takes its error from
+the samples themselves. A sign change between y(n-1) and y(n) puts a symbol
+edge halfway between them, where theta should wrap, and the phase by which
+that point lies before the wrap is::
 
-At the border a clock at the nominal rate slips once in 512 intervals, and
-the model's check (``make timing-check``, case ``mode_edge``) groups 93% of
-the intervals right there. A border at 0x7F000000 gave 48%, with a slip
-every 63 intervals.
+    lead = (step(n-1) >> 1) - theta(n)     (32 bits, wrapping, signed)
+
+with step(n-1) the step that led to sample n (reset 0). When the loop is
+enabled, each sample n >= 1 whose sign (y < 0) differs from that of y(n-1)
+sets, before the step of sample n+1::
+
+    integ = integ + ((lead >>> 24) << ki)
+    corr  = (lead >>> 22) << kp
+
+A late local boundary gives a positive lead, as in the normal mode. The
+boundaries use neither e(m) nor h. They keep the grouping count g of the
+two-sample mode, with its rules for up, down and the limit, and a sixteenth
+net rise adds 2^31 to the correction of that sample, so that a loop that
+starts in the wrong grouping, where the crossings pull it to neither side,
+moves one sample. integ is not changed at a boundary.
+
+A crossing and a sixteenth net rise on the same sample give
+corr = ((lead >>> 22) << kp) + 2^31.
+
+These rules act as follows:
+
+- The edge lies anywhere in the sample gap in which the sign changes. A rate
+  that is not a whole number of samples an interval sweeps it through that
+  gap once in every 1 / d symbols, with d the rate's distance from the
+  nearest whole number. Over a sweep the gap's centre is the edge's mean
+  position, so lead is the loop's phase error on average, with no bias
+  towards a whole number of samples an interval.
+- At the reset gains (kp 14, ki 4) a crossing corrects 1/256 of its lead, so
+  the loop averages over several sweeps where d is 0.004 or more.
+- Noise that flips one sample's sign adds crossings whose lead is spread
+  over the whole interval, which the loop averages out.
+
+``make timing-crossing-trial`` runs the model at 16 words from 2.004 to 3
+samples per interval, each with the clock 100 ppm fast, 100 ppm slow and
+half an interval off, over 20,000 symbols of +/-720. From 2.004 to 2.99, at
+noise sigma 150 and 400 and with the SYMBOL_LOOP and CHIP_LOOP reset gains
+(126 points), no symbol was lost or repeated, no stretch of wrong intervals
+was longer than 25, and 95.4% or more of the intervals were right. With
+0x07010211 the worst point was 91.2% right. Within 0.0005 of three samples
+an interval (0x5558F98E and 0x55555556), where d is 0.0005 or less and the
+edges hardly sweep, 15 of 18 points at sigma 150 and 400 failed the unit
+bench's rules, with stretches of up to 2,375 wrong intervals and up to 3
+symbols lost in a point. At sigma 750, where a sample's sign is wrong one
+time in six, 3 of 42 points from 2.004 to 2.99 lost 1 or 2 symbols. These
+points are the trial's listed misses.
+
+At the border of the two-sample mode a clock at the nominal rate slips once
+in 256 intervals, and the model's check (``make timing-check``, case
+``mode_edge``) groups 87.1% of the intervals right there. The border lies
+at 0x7FC00000 because the crossing mode loses symbols closer to two samples
+an interval, where d is below 0.0035 and the edges sweep too slowly for the
+loop.
 
 5.2 Chips
 ---------
@@ -372,14 +414,14 @@ slower.
 -------------------
 
 The T4B code combines the clock component C1 and five component codes C2 to
-C6 as::
+C6 as in the CCSDS recommended standard on pseudo-noise (PN) ranging
+systems::
 
-    r(k) = 4*C1(k) + C2(k) - C3(k) - C4(k) + C5(k) + C6(k)
+    r(k) = 4*C1(k) + C2(k) - C3(k) - C4(k) + C5(k) - C6(k)
     chip = 1 if r(k) > 0 else 0
 
-r(k) is odd and never zero. The component sequences that this block uses are
-given in the following table, as +1 (written 1) and -1 (written 0) from
-element 0.
+r(k) is odd and never zero. The component sequences are given in the
+following table, as +1 (written 1) and -1 (written 0) from element 0.
 
 =========  ======  ============================
 Component  Length  Sequence
@@ -388,38 +430,25 @@ C1         2       10
 C2         7       1110010
 C3         11      11100010110
 C4         15      111100010011010
-C5         19      1111010110010000110
+C5         19      1111010100001101100
 C6         23      11111010110011001010000
 =========  ======  ============================
 
-The weight w(j) of component j is +1 for C2, C5 and C6 and -1 for C3 and C4.
+The weight w(j) of component j is +1 for C2 and C5 and -1 for C3, C4 and C6.
+C5(k) is element (k + 4) mod 19 of the Legendre sequence of length 19, whose
+element 0 is +1 and whose element i is +1 where i is a square modulo 19, as a
+ground station's user manual that states conformance to the recommendation
+gives it (Cortex CRT Quantum User's Manual, section 3.6.12.3).
 
-The sequences and weights are to be checked against the CCSDS recommended
-standard on pseudo-noise (PN) ranging systems, section 2. The stored public
-pages searched for this release hold only its front matter, so that check is
-still open. Two checks that do
-not need it fail, and ``make t4b-check`` runs both (``make t4b-misses`` in
-CI holds them as listed misses):
-
-- C5 is not a PN sequence. Its periodic autocorrelation takes the off-peak
-  values -9, -1 and +3, where every other component, and the Legendre
-  sequence of length 19, gives -1 at every shift.
-- The code built from these components with clock weight 2 (T2B) correlates
-  with C1 at 0.62695 over one period. The CCSDS informational report on
-  pseudo-noise ranging systems, section 2, Table 2-15, gives 0.62736 in
-  magnitude (its sign convention was not found), which these components
-  reach only with C6 subtracted (w = -1). For T4B the two signs give 0.93847 and 0.93868, against 0.9368
-  in the same table, so that row does not decide.
-
-A ground station's user manual that states conformance to the
-recommendation (Cortex CRT Quantum User's Manual, section 3.6.12.3) gives
-C5(k) as element (k + 4) mod 19 of the Legendre sequence of length 19 and
-subtracts C6, in agreement with both checks. The correlator bank and the
-regenerator share this table and these weights, so the block locks to the
-code of its own model, but its C5 and C6 decisions would not hold against
-such a T4B code. The fix waits for a functional change of the correlator
-bank and the regenerator, since the timing loop ECO of section 5.1 was kept
-to its own defect.
+``make t4b-check`` holds the table and weights to three properties. Each of
+C2 to C6 is a PN sequence, with periodic autocorrelation -1 at every shift
+but 0. C5 is the Legendre sequence above. The code built with clock weight 2
+(T2B) correlates with C1 at 0.62736 over one period, as the CCSDS
+informational report on pseudo-noise ranging systems gives it (section 2,
+Table 2-15), which needs C6 subtracted. For T4B these components give
+0.93868, against 0.9368 in the same table, which is not explained. The
+recommendation's own section 2 was not read, since the stored public pages
+hold only its front matter.
 
 6.2 Integration
 ---------------
@@ -432,7 +461,10 @@ clock::
     clk_acc   = clk_acc + C1(m mod 2) * chip(m)
 
 with 24-bit accumulators that start at 0. CORR_LENGTH is at most 65,535, so
-no accumulator can overflow. After the last chip of an integration the
+no accumulator can overflow. CORR_LENGTH is read at every chip. An
+integration ends with the first chip at which it holds at least CORR_LENGTH
+chips, so a lower value that arrives during an integration ends it at the
+next chip. After the last chip of an integration the
 decision is made, the four following chips are not integrated, and the next
 integration starts with the fifth chip after the last one, with every
 accumulator at 0.
@@ -720,9 +752,15 @@ sees the request, and acknowledges.
 
 The core sends its status registers in turn, one per handshake, without
 pause, while the ring's ready level is high. Its holding register is loaded
-only when a transfer starts and is not cleared by ``rst_n``. After a core
-reset the first transfer starts only once the acknowledge of the previous one
-has fallen, so the ring never captures a word that is changing.
+only when a transfer starts and is not cleared by ``rst_n``. A core reset
+clears the request, which the ring side may still hold in its request
+synchronizer and capture. The first transfer after a core reset therefore
+starts no earlier than 32 clk cycles (251 ns) after the reset ends, and only
+once the acknowledge has fallen. By then the cleared request has left the
+ring side and its acknowledge has fallen, which takes at most four ring
+periods (200 ns) from the reset, so the holding register never changes while
+the ring can capture it, and the transfers return to one word per
+handshake.
 
 11 Memories
 ===========
@@ -968,7 +1006,7 @@ other register.
 12.6 Scan chains
 ----------------
 
-The 14,587 scan flops form 16 chains of 911 or 912 flops, stitched by their
+The 14,645 scan flops form 16 chains of 915 or 916 flops, stitched by their
 placement after the first global placement. The chains are cut out of the
 die by location, so each chain covers a compact area and runs in bands from
 south to north. A chain that holds ``ring_clk`` flops starts with them at
@@ -1043,7 +1081,10 @@ ring_reset        both           ring reset alone in mid-frame, first flit at th
 backpressure      both           random ``dec_ready`` (seed 1 on both levels, seed 2
                                  on the released one), stream rules asserted
 registers         both           every register read and written, hop counts, cut
-                                 messages, CORR_LENGTH of 0, ENGINE_MASK reset value
+                                 messages, CORR_LENGTH of 0, ENGINE_MASK reset value;
+                                 then the CCSDS T4B code from chip 934,113 at four
+                                 samples per chip with both loops open (``t4b``):
+                                 CODE_PHASE 0x801D034B and every regenerated chip
 sync              both           inverted frame, loss of lock and reacquisition, a
                                  carrier loop write after SYNC reaches the core
 corr              both           correlator decisions and regenerated chips; then
@@ -1053,9 +1094,14 @@ corr              both           correlator decisions and regenerated chips; the
                                  half a chip off over eleven decisions
                                  (``chip_half``), judged against the transmitted
                                  code: strobe count, every regenerated chip and
-                                 CODE_PHASE
-low_snr           both           frames with channel errors in the tail steps; on
-                                 the derivative decoded on each engine alone
+                                 CODE_PHASE; the same three clocks at 2.01 samples
+                                 per chip (0x7F5CF9A2), about 6,000 chips each
+                                 (``chip_fast_2_01``, ``chip_slow_2_01``,
+                                 ``chip_half_2_01``)
+low_snr           both           frames with channel errors in the tail steps,
+                                 then a frame that the decoder leaves with bit
+                                 errors (``residual``); on the derivative each
+                                 case decoded on each engine alone
 mask_clear        released       engine mask cleared while a frame is decoded
 tracking          both           three samples per symbol with both timing loops
                                  on, a corrupt marker within the loss limit, chip
@@ -1066,7 +1112,11 @@ tracking          both           three samples per symbol with both timing loops
                                  over four frames (``symbol_half``), judged against
                                  the transmitter from frame 0: every frame found
                                  bit-exact and in order, SYNC_STATUS locked with
-                                 miss count 0, FRAMES_RECEIVED
+                                 miss count 0, FRAMES_RECEIVED; the same three
+                                 clocks at 2.01 samples per symbol (0x7F5CF9A2),
+                                 two frames after 3,000 symbols each
+                                 (``symbol_fast_2_01``, ``symbol_slow_2_01``,
+                                 ``symbol_half_2_01``)
 ================  =============  ====================================================
 
 The cases ``sustained`` (20 frames), ``engines`` (10 frames) and ``quiet``
@@ -1111,20 +1161,49 @@ mutant_proof`` proves the frame loader with the mutant equal to the original
 from reset, with every input of the loader free. The same run refuses a
 mutant that inverts the dispatched engine (``make mutant_proof_bad``).
 
-On the released level, mutant 8 of the default draw survives every run of
-the top-level testbench since the timing loop's two-sample change. It holds
-bit 2 of the timing loop's correction at 1, so every loop update adds 4 to
-one step, which is 4/2^32 of an interval per interval. With the loop open,
-moving the grouping by one interval would take 2^30 intervals (67 s at the
-highest sample rate), and with the loop closed the error takes the offset
-out. A copy of the model with the mutation keeps theta within 39,992/2^32
-(under 10^-5 of an interval) of the original in every two-sample case at kp
-14 or 0, and no interval end moves, so no port shows it. The timing loop's
-unit bench compares theta, the integrator and the correction with the model
-bit-exactly after every boundary, and ``make timing_loop_mutant`` shows that
-bench failing on the mutant in 19 of its 20 cases from the first interval.
-The mutant stays listed in ``signoff/pending``, because the sign-off's
-mutants check runs the top-level testbench alone.
+The low_snr run also decodes the case ``residual``, one frame at a noise of
+800 with 506 channel errors in its 3,576 code symbols, which the decoder
+leaves with 260 bit errors after its 16 half-iterations, and its decoded
+words must match the model bit-exactly on each engine alone. A frame that
+converges hides a small metric error, because the smallest LLR magnitude of
+the last half-iteration is 32 and 60 in the two low_snr frames, while some
+mutants of the SISO move an LLR by at most 9 in a half-iteration. The case
+generator refuses the case if its frame decodes without bit errors.
+
+On the released level two more mutants of the default draw survive the
+top-level testbench, and a unit bench catches each. Mutant 18 inverts
+``quiet`` where the status handshake reads it, which takes out the wait
+after a core reset (section 10.1), and no run resets the core just before a
+status capture. ``make ring_status_mutant`` shows the handshake's unit bench
+failing on it. Mutant 98 clears bit 2 of the symbol loop's correction while
+the register holds. Every correction is an error shifted left by kp, so the
+mutant changes nothing at kp 3 or more, and the testbench runs the symbol
+loop at kp 14 and 17. ``make timing_loop_mutant_98`` shows the timing loop's
+unit bench failing on it by its phase state at kp 0. Both stay listed in
+``signoff/pending``, because the sign-off's mutants check runs the top-level
+testbench alone.
+
+Three unit benches check what the top-level testbench can reach only by
+chance. The timing loop's unit bench compares both loop widths bit-exactly
+with the model, phase state included, in 32 cases, and judges the soft
+values at symbol level by the rules of the model's check (``make
+timing-check``). At every frequency word no symbol may be lost or repeated,
+a stretch of wrong intervals is at most 120 intervals at sigma 150 and 240
+at 400, and each end of a wrong interval may move across only the sample
+nearest the symbol edge. From 0x7FC00000 up a stretch must also begin within
+two symbols after a rate slip. Twelve cases run the crossing mode, seven of
+them at 2.01 samples per interval with the clock 100 ppm fast, 100 ppm slow
+or half an interval off. The status handshake's unit bench (``make
+ring_status``) holds ``rxb_ring_status`` behind the core's reset
+synchronizer and sweeps core resets of 1, 2, 3, 5 and 8 clk cycles and of
+200 ns across two handshakes in 5 ns steps, at 16 phases of clk against
+ring_clk, with an access in the first cycle after each short reset. A point
+fails when the holding register changes while the ring's synchronized
+request is high and not yet acknowledged or while its acknowledge is high,
+when the captures from 1 us after the reset are not one word per handshake
+at the pace of 300 ns, or when the ring captures a word that the core never
+loaded. ``make ring_status_bad``, ``make timing-check-bad`` and ``make
+t4b-check-bad`` show each check failing on a spoilt copy.
 
 14 Two-engine derivative
 ========================
@@ -1411,8 +1490,8 @@ released tree of section 12.4 has 24 to 30 levels.
 14.7 Scan chains
 ----------------
 
-The 24,465 scan flops form 16 chains of 1,529 or 1,530 flops, stitched by
-location as in section 12.6. Four chains pass from ``ring_clk`` flops to
+The 24,523 scan flops form 16 chains of 1,532 or 1,533 flops, stitched by
+location as in section 12.6. Three chains pass from ``ring_clk`` flops to
 ``clk`` flops through a lockup latch. The chain order is written to
 ``build/dual/flow/scan_chains.txt``.
 

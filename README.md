@@ -20,53 +20,69 @@ registers), the notes for the chip integrator and the design review are in
 ![Routed layout of evenlode_rxb_dual](doc/images/layout_dual.png)
 
 The picture (`make LEVEL=evenlode_rxb_dual layout_picture`, from the
-layout of the timing loop ECO at commit 4f8473a) shows the two-engine block
+layout of this tree's flow run, commit c6e0cff) shows the two-engine block
 on its frozen L (3,420.48 x 2,283.12 um, notch at the
 northeast for the receive ADC): engine 0's banks and parity memory against
 the north edge, engine 1's mirrored against the south edge, the ping-pong
 buffers at the southeast and the front end under the notch.
 
-## The timing loop ECO
+## Release 2.2, in progress
 
-The RTL, model and testbench of this tree carry the timing loops'
-two-sample mode, the first functional change after release 2.0
-(specification, section 5.1; design review, findings E1 to E5). The flow
-rebuilds the routed layouts of release 2.0 from the RTL before the change,
-which `eco/` holds as a patch (`make check_start`), and the ECO stage
-(`make eco_gds`, `eco/README.rst`) carries the change into both of them
-with every start cell locked in place. The layouts, checks, views and
-sign-off of this tree are those of the ECO stage (`build/timing_loop_eco`,
-`build/dual/timing_loop_eco`). Release 2.1 (commit 39f1ee8, next section)
-is this change, signed off at both levels.
+This tree mends three defects of release 2.1 in one functional change, at
+both levels, and lays it out in a new run of the flow. It is **not signed
+off**: the whole sign-offs of both levels and the hand-off views have not
+been run on it, so release 2.1 (commit 39f1ee8, next sections) stays the
+released design.
 
-The ECO's figures are given in the following table (run record of the ECO
-stage). Cells count every added standard cell without fill, against the
-start layout's.
+- T4B code: C5 is element (k + 4) mod 19 of the Legendre sequence of length
+  19 and C6 is subtracted, in the correlator bank, the regenerator, the
+  model and the specification (section 6.1). `make t4b-check` passes, and
+  the bench run `registers` takes the CCSDS code from chip 934,113 and reads
+  CODE_PHASE 0x801D034B.
+- Status handshake: after a core reset the first transfer waits 32 clk
+  cycles, until the ring side has let go of a request that the reset
+  cleared (specification, section 10.1). `make ring_status` sweeps one- to
+  eight-cycle core resets across a pending capture.
+- Timing loops: from 0x55555556 to 0x7FBFFFFF the loops run a crossing mode
+  that takes the phase error from sign changes between samples, and the
+  two-sample mode starts at 0x7FC00000 (specification, section 5.1). The
+  bench runs `tracking` and `corr` take the symbol and chip clocks at 2.01
+  samples per interval, 100 ppm fast, 100 ppm slow and half an interval
+  off; the unit bench and the model's check run 27 cases, and `make
+  timing-crossing-trial` 240 points from 2.004 to 3 samples per interval.
+- Layout: the change touches the correlator bank across the L, the ring's
+  status side and both timing loops, so both levels were laid out again by
+  the flow from `rtl/` on the frozen outlines, pins and scripts of release
+  2.0, with a slew step added to the post-route repair, instead of a second
+  ECO on release 2.1's databases. The scripts and
+  patch of release 2.1's ECO stay in `eco/` and `flow/`, outside the build,
+  and run at commit 39f1ee8 (`eco/README.rst`).
 
-| Figure | evenlode_rxb | evenlode_rxb_dual |
-|---|---|---|
-| Cells added (patch, inverters, flops, leaf buffers, repair) | 883 (704, 4, 10, 2, 163), 0.86% | 870 (704, 4, 10, 2, 150), 0.51% |
-| Start cells removed, resized, moved | 0, 0, 0 | 0, 0, 0 |
-| Nets routed again (sign-off's count) | 1,618 | 1,530 |
-| Chip filter area's cell density | 39.6% to 40.9% | 62.2% to 65.9% |
-| Scan chains | 11 of 912 and 5 of 913 flops | 5 of 1,529 and 11 of 1,530 flops |
-| State-metric loop report | 528 endpoints, single cycle | 1,056 endpoints, single cycle |
-| Final netlist against `rtl/` | EQUIVALENT | EQUIVALENT |
-| Setup, slow corner (release 2.0) | +0.127 ns (+0.149), worst path through the integrator's new select | +0.140 ns (+0.140) |
-| Hold, fast corner (release 2.0) | +0.092 ns (+0.092) | +0.101 ns (+0.102) |
-| Power, workload (release 2.0) | 118.2 mW (118.0) | 137.9 mW (137.7) |
-| Cells synthesized from `rtl/` (release 2.0) | 90,169 (89,616) | 148,575 (148,059) |
-| Whole sign-off of the ECO'd layout, `record` writing | **SIGNOFF PASS**, 30 checks, DRC 0 markers of 862 rules, 136.8 min beside other runs | **SIGNOFF PASS**, 30 checks, DRC 0 markers of 862 rules, 243.0 min alone |
+The figures in the following table come from runs on the RTL, scripts and
+layouts of commit 9be1a8a (the layouts are those of c6e0cff, which the
+later commit leaves unchanged), named in the last column: `make function` (bench,
+coverage and mutants under the sign-off command), `make gds` and the flow's
+final reports, `signoff run --only slack,electrical,clocks` on the routed
+layouts, `make report_clocks`, and the model's and unit benches' targets.
 
-The released level's whole sign-off ran on the layout that commit 4f8473a
-builds (`make signoff-level SIGNOFF_ARGS=--record`, in the working tree
-that later commits only documented), and wrote its figures into
-`runs/signoff.csv`; `make handoff` and `make check_views` then passed on
-that layout. The derivative's whole sign-off ran alone on the machine, on
-its ECO'd layout from the same commit (`final.def` SHA-256 73eebfd4...),
-and recorded its figures as well; its `make handoff`, `make check_views`
-and `make check_views_bad` then passed. Both ECO'd layouts rebuild bit-identical
-from a clean clone (the same `final.def` SHA-256 at 4 and 8 threads).
+| Target | Specification | evenlode_rxb | evenlode_rxb_dual | Run |
+|---|---|---|---|---|
+| Core clock at slow, 1.08 V, 125 C, 5% OCV, 235 ps | 7.843 ns | setup +0.319 ns | setup +0.122 ns | sign-off `slack` |
+| Hold at slow and fast, 50 ps | met | hold +0.084 ns, worst of both corners | hold +0.065 ns, worst of both corners | sign-off `slack` |
+| Slew, capacitance, fanout | limits | met | met | sign-off `electrical` |
+| Timing loops, 0x55555556 to 0x7FF97247, +/-100 ppm and half an interval off | every symbol and chip | tracked at 2.01 and 0x7FF97247 at the ports; 217 of 240 model points, listed misses within 0.0005 of three samples an interval and at sigma 750 | same | bench `tracking`, `corr`; `make timing_loop`, `make timing-crossing-trial` |
+| T4B code | CCSDS | CODE_PHASE 0x801D034B | CODE_PHASE 0x801D034B | bench `registers` |
+| Status handshake after a core reset | old or new word | 11,712 of 11,712 sweep points | same unit | `make ring_status` |
+| Frame cycles per engine | at most 31,700 | 31,214 | 31,214 | bench `workload` |
+| Decoded rate at the port's ceiling | derivative at least 7.7 Mbit/s | 7.286 Mbit/s (one engine) | 7.810 Mbit/s | bench `workload` |
+| Dropped frames at the port's ceiling | derivative 0 | 1 of 20 | 0 of 20 | bench `workload` |
+| Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | `make function` |
+| Mutants | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20; 11 proved equal, 18 and 98 caught by unit benches and listed | 30 of 30 and 18 of 20; 95 proved equal, 103 listed | `make function` |
+| Cells and flops synthesized | planned 102,000 and 172,000 | 90,805 and 14,645 | 149,612 and 24,523 | flow |
+| Scan chains | 16 | 915 or 916 flops | 1,532 or 1,533 flops | flow |
+| Router | 0 DRC, no unrouted net | 0 and 0 | 0 and 0 | `make route_check` |
+| Global routing, edges over the adjusted capacity | none | 46 (free tracks) | 45 (free tracks) | flow |
+| Whole sign-off | SIGNOFF PASS | not run | not run | |
 
 ## Release 2.1
 
@@ -116,6 +132,45 @@ names another.
 | Power, workload at 127.5 MHz | | 118.2 mW | 137.9 mW | sign-off |
 | Bench simulation | 40 s for all runs (finding E4) | 25.4 s | 45.0 s | sign-off |
 | Sign-off run time | | 110.1 min alone; peak 29.6 GB in use | 198.6 min alone; peak 43.4 GB in use | sign-off |
+
+### The timing loop ECO of release 2.1
+
+Release 2.1 carried the timing loops' two-sample mode, the first functional
+change after release 2.0 (design review, findings E1 to E5), into the
+routed layouts of release 2.0 as an ECO. At commit 39f1ee8 the flow
+rebuilds release 2.0's layouts from the RTL before the change, which `eco/`
+holds as a patch (`make check_start`), and the ECO stage (`make eco_gds`,
+`eco/README.rst`) carries the change into both of them with every start
+cell locked in place. Those scripts stay in this tree outside the build.
+
+The ECO's figures are given in the following table (run record of the ECO
+stage). Cells count every added standard cell without fill, against the
+start layout's.
+
+| Figure | evenlode_rxb | evenlode_rxb_dual |
+|---|---|---|
+| Cells added (patch, inverters, flops, leaf buffers, repair) | 883 (704, 4, 10, 2, 163), 0.86% | 870 (704, 4, 10, 2, 150), 0.51% |
+| Start cells removed, resized, moved | 0, 0, 0 | 0, 0, 0 |
+| Nets routed again (sign-off's count) | 1,618 | 1,530 |
+| Chip filter area's cell density | 39.6% to 40.9% | 62.2% to 65.9% |
+| Scan chains | 11 of 912 and 5 of 913 flops | 5 of 1,529 and 11 of 1,530 flops |
+| State-metric loop report | 528 endpoints, single cycle | 1,056 endpoints, single cycle |
+| Final netlist against `rtl/` | EQUIVALENT | EQUIVALENT |
+| Setup, slow corner (release 2.0) | +0.127 ns (+0.149), worst path through the integrator's new select | +0.140 ns (+0.140) |
+| Hold, fast corner (release 2.0) | +0.092 ns (+0.092) | +0.101 ns (+0.102) |
+| Power, workload (release 2.0) | 118.2 mW (118.0) | 137.9 mW (137.7) |
+| Cells synthesized from `rtl/` (release 2.0) | 90,169 (89,616) | 148,575 (148,059) |
+| Whole sign-off of the ECO'd layout, `record` writing | **SIGNOFF PASS**, 30 checks, DRC 0 markers of 862 rules, 136.8 min beside other runs | **SIGNOFF PASS**, 30 checks, DRC 0 markers of 862 rules, 243.0 min alone |
+
+The released level's whole sign-off ran on the layout that commit 4f8473a
+builds (`make signoff-level SIGNOFF_ARGS=--record`, in the working tree
+that later commits only documented), and wrote its figures into
+`runs/signoff.csv`; `make handoff` and `make check_views` then passed on
+that layout. The derivative's whole sign-off ran alone on the machine, on
+its ECO'd layout from the same commit (`final.def` SHA-256 73eebfd4...),
+and recorded its figures as well; its `make handoff`, `make check_views`
+and `make check_views_bad` then passed. Both ECO'd layouts rebuild bit-identical
+from a clean clone (the same `final.def` SHA-256 at 4 and 8 threads).
 
 ## Release 2.0
 
@@ -237,22 +292,27 @@ Closed:
   current density, clock report, route check, drop at the TopMetal2
   crossings. Each was seen to fail on a bad input.
 - Continuous integration of both levels side by side.
-- The timing loop ECO in both routed layouts (section above; run record of
-  the ECO stage), with the final netlists proved equal to `rtl/`, and the
-  whole sign-off of each ECO'd layout (SIGNOFF PASS, 30 checks, figures
-  recorded in `runs/signoff.csv`).
-- The normal mode of the timing loops between 2.002 and 3 samples per
-  interval, run in the model (`make timing-normal-trial`); its misses are
-  listed under open.
+- The timing loop ECO of release 2.1 in both routed layouts (run record of
+  the ECO stage), with the final netlists proved equal to that release's
+  RTL, and the whole sign-off of each ECO'd layout.
 - Release 2.1 (39f1ee8): `make ci`, both whole sign-offs with `record`
   comparing (SIGNOFF PASS, 31 checks each, alone on the machine) and both
   levels' views from a clean clone (run record of release 2.1).
 - Timing loops at two samples per interval, in the RTL: the received-rate
   limit (0x7FF97247 for +/-100 ppm), six cases at the ports judged against
   the transmitter, the model's symbol-level check and a unit bench of the
-  loop, all failing before the change and passing after it; 469 cells in
-  the chip filter's synthesis (run record of the timing loops at two samples
-  per interval).
+  loop, all failing before the change and passing after it (run record of
+  the timing loops at two samples per interval).
+- Release 2.2's change in the specification, interface, model and RTL,
+  bit-exact with one another: the T4B components (`make t4b-check`, bench
+  case `t4b`), the status handshake's wait after a core reset (`make
+  ring_status`) and the crossing mode of the timing loops (bench cases at
+  2.01 samples per interval, `make timing_loop`, `make timing-check`,
+  `make timing-crossing-trial`), each test failing on release 2.1's RTL
+  first (run record of release 2.2).
+- Both levels laid out again by the flow on release 2.2's RTL, with the
+  route check, the sign-off's `slack`, `electrical` and `clocks` checks,
+  coverage and mutants passing (section above).
 
 Open:
 - The derivative's carrier mutant 103 survives its bench and stays in
@@ -262,23 +322,33 @@ Open:
   carrier mutants). The sign-off's own mutant analysis still counts it, the
   derivative's mutant 95 and the released loader mutant as survivors, since
   its proof leaves every input free.
-- The released level's mutant 8 (bit 2 of the timing loop's correction
-  stuck at 1) survives the top-level bench since the two-sample change: the
-  closed loop keeps the phase within 10^-5 of an interval and moves no
-  interval end. The timing loop's unit bench catches it by the phase state
-  in 19 of 20 cases (`make timing_loop_mutant`, in `make ci`), and the row
-  `mutant_8` of `signoff/pending` lists it (specification, section 13).
-- Global routing of the derivative still leaves 13 edges one track over the
-  adjusted capacity, all with free tracks, where detailed routing starts
-  (136 on the first pass); the released layout keeps its 15. Detailed
-  routing ends clean on both (specification, section 14.8).
+- Release 2.2 is not signed off: the whole sign-offs of both levels, the
+  hand-off views of its layouts and their checks have not been run. `make
+  ci` passed on a clean clone of 18be8ef in 18.9 minutes, with both layouts
+  rebuilt bit for bit (run record of release 2.2).
+- The released level's mutants 18 (the status handshake's wait taken out)
+  and 98 (bit 2 of the symbol loop's correction cleared while it holds)
+  survive the top-level bench. The unit benches catch both (`make
+  ring_status_mutant`, `make timing_loop_mutant_98`, in `make ci`), and
+  `signoff/pending` lists them (specification, section 13).
+- The timing loops lose symbols within 0.0005 of three samples an interval
+  (0x5558F98E to 0x55555556), where the edges hardly sweep the sample gap,
+  and in 3 of 42 points at sigma 750 from 2.004 to 2.99 samples an
+  interval (`make timing-crossing-trial`, pending rows `timing_near_three`
+  and `timing_sigma_750`; specification, section 5.1; design review,
+  finding F2).
+- Global routing leaves 45 edges of the derivative and 46 of the released
+  level one track over the adjusted capacity on release 2.2's layouts, all
+  with free tracks, where detailed routing starts (13 and 15 on release
+  2.1's). Detailed routing ends clean on both (specification, section
+  14.8).
 - The derivative's worst drop lies under the carrier's multiplier, in the
   middle of a VSS span: 12.2 mV of the 16.2 mV share at the timer's default
   300 mW, fed at the TopMetal2 crossings. Only a closer strap pitch would
   lower it.
 - The derivative's post-route repair reads the routed parasitics with the
   sign-off's capacitance factors; the released level keeps its repair on the
-  nominal extraction, so that its layout stays that of release 1.0.
+  nominal extraction, as in release 1.0.
 - The released level's one engine decodes 7.29 Mbit/s, below the 7.81 Mbit/s
   that the sample port can deliver at two samples per symbol, so at that
   rate it drops about one frame in fifteen (1 of 20 in the workload run).
@@ -288,15 +358,6 @@ Open:
   derivative's mask was cleared during a load, not early in the decode,
   rests on the specification's load length. After a ring reset the bench
   times the arrival of CHIP_FREQ only, not of every register.
-- The T4B components fail two checks that need no copy of the CCSDS
-  recommendation (`make t4b-check`, listed misses `t4b_c5` and
-  `t4b_c6_sign` in `signoff/pending`): C5 is not a PN sequence, and only a
-  subtracted C6 gives the clock coefficient of the CCSDS informational
-  report's Table 2-15. A ground station manual agrees with both checks. The
-  recommendation's own section 2 was not reached, so that check is still
-  open (specification, section 6.1). The timing loop ECO was kept to its
-  one defect and its budget, so the fix waits for a functional change of
-  the code regenerator and correlators.
 - The ECO'd layouts take longer in the DRC deck than release 2.0's, for a
   cause not found: the first part of the extra rules ran 10,227 s for the
   derivative and 5,350 s for the released level in release 2.1's
@@ -305,7 +366,7 @@ Open:
   of release 2.0 and 2.1). The derivative's whole sign-off takes about 3.3 hours
   alone.
 - The sign-off's `--release` bars were not run for any release: they allow
-  nothing open, and `signoff/pending` holds six open rows.
+  nothing open, and `signoff/pending` holds five open rows.
 - The derivative's bench runs take 51.6 s of simulation in its sign-off
   (49 s in the first whole run of the ECO'd layout), over the 40 s
   that finding E4 of the design review sets and over which the sign-off
@@ -315,22 +376,6 @@ Open:
   and the whole sign-offs of release 2.1, each alone on the machine,
   45.0 s and 25.4 s, so the derivative's bench keeps E4's 40 s only in a
   bench-only run.
-- The timing loops' two-sample mode tracks a clock 100 ppm fast or slow of
-  0x7FF97247 and a start half an interval off, with the reset gains (bench
-  runs `tracking` and `corr`, `make timing_loop`). Between 2.002 and 3
-  samples per interval the loops run in the normal mode, which was run there
-  only in the model (`make timing-normal-trial`, in `make ci`; run record of
-  the normal-mode trial). At 2.01 samples per interval it lost or repeated 2
-  to 131 symbols of 20,000 in five of six points, since each half sum holds
-  about one sample (pending row `timing_normal_2_01`), so words above
-  0x79E79E7A (2.10) up to the two-sample border are not shown to hold the
-  symbols. From 2.10 to 2.99 no symbol was lost, and 16 points from 2.10 to
-  2.75 fail only the judge's cause rule, which was written for two samples
-  per interval (pending row `timing_normal_cause`). At three samples per
-  symbol a trial of the model with the reset gains and the symbol clock
-  100 ppm fast found only the first of two frames, so the +/-100 ppm
-  tolerance at the frame level is shown only in the two-sample mode (the
-  case `tracking` runs its own gains and 0 ppm).
 - The data channel shares the quadrature arm with the ranging chips, so at
   four symbols per chip the data dominates the prompt chips and the workload
   case's code phase decisions are not the transmitted phase.
@@ -374,14 +419,15 @@ derivative at 9, each writing its log to its build folder (`build/ci.log`,
 mutants under the sign-off command, the flow at full size through detailed
 routing and the post-route repair with its route check, the floorplan check
 on the placed and final layouts, the early sign-off on the placed DEF, the
-check that the final DEF is the release's (`make check_start`), the
-equivalence check of the final netlist against the RTL that the layout was
-built from, the scan shift and reset checks and the loop report; with the
-released level also the model's self-checks (`make model-check`, `make
-t4b-misses`, `make timing-check`, `make timing-check-bad`, `make
-timing-normal-trial`), the timing
-loop's unit bench (`make timing_loop`), the ring reset sweep and the mutant
-proofs. `make signoff` rebuilds each level to
+equivalence check of the final netlist against the RTL, the scan shift and
+reset checks and the loop report; with the released level also the model's
+self-checks (`make model-check`, `make t4b-check`, `make t4b-check-bad`,
+`make timing-check`, `make timing-check-bad`, `make
+timing-crossing-trial`), the timing loop's unit bench and its two mutants
+(`make timing_loop`, `make timing_loop_mutant`, `make
+timing_loop_mutant_98`), the ring reset sweep, the status handshake's
+sweep with its bad input and mutant (`make ring_status`, `make
+ring_status_bad`, `make ring_status_mutant`) and the mutant proofs. `make signoff` rebuilds each level to
 GDS and runs its whole sign-off, one after the other, since two do not fit
 in the machine's 47 GB side by side (`make signoff-level` for the level
 that `LEVEL` names; the derivative's took 2.2 hours on release 2.0's
@@ -392,5 +438,4 @@ the content of its inputs changes. Every target takes
 `make synth`, `make place`, `make placed_paths`, `make route`, `make eco`,
 `make gds`, `make layout_picture`, `make ir_crossings`, `make route_fill`,
 `make report_clocks`, `make report_path`, `make current`, `make
-equivalence`, `make mutant_proof`, `make mutant_proof_bad`, `make
-start_rtl`, `make eco_size`, `make t4b-check`.
+equivalence`, `make mutant_proof`, `make mutant_proof_bad`.
