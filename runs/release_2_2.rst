@@ -10,7 +10,8 @@ Release 2.2 mends three defects of release 2.1 (commit 39f1ee8) in one
 functional change: the T4B components C5 and C6, the status handshake after
 a short core reset, and the timing loops between two and three samples an
 interval. This record holds the runs of the change up to the layout of both
-levels. The whole sign-offs and the hand-off views were not run.
+levels and the released level's whole sign-off. The derivative's whole
+sign-off and its views were not run.
 
 1 Tests first
 =============
@@ -167,9 +168,39 @@ The case ``residual`` decodes a frame at noise 800 that the decoder leaves
 with 260 bit errors, so small metric errors reach the decoded words. Each
 of the four SISO mutants then gives 52 to 55 of its 56 words wrong.
 
-5 Not run
+5 Sign-off of evenlode_rxb
+==========================
+
+The whole sign-off of the released level ran alone on the machine, on the
+tree of commit a019c85, with figure writing (``make signoff-level
+SIGNOFF_ARGS=--record``). It passed in 46.3 minutes, with up to 25 GB in
+use. Its last lines were::
+
+    PASS  lvs          11 of 11 items passed, 789 s
+    PASS  drc          3 of 3 items passed, 2767 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS evenlode_rxb: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Its figures are setup +0.319 ns, hold +0.084 ns fast and +0.308 ns slow,
+117.2 mW on the workload, drop 0.155% (VSS) and 0.082% (VDD), 0 markers of
+862 DRC rules, LVS clean over 233,762 instances with the SRAMs as black
+boxes, coverage 100% and 100%, mutants 28 of 30 and 19 of 20, and 90,798
+cells in the sign-off's own synthesis. The DRC check ended 2,767 s into the
+run, against 4,269 s for release 2.0's layout and 5,350 s for the first part
+of the extra rules on release 2.1's ECO'd layout. The record check writes
+and does not compare in a run that writes, so the next whole run compares
+the 17 figures.
+
+``make handoff`` then wrote the views from the sign-off's parasitics, and
+``make check_views`` (models within 20 ps of the flat timing),
+``make check_views_bad`` and ``make current`` (worst 0.149 of the limit)
+passed. The loop report gives 528 endpoints, worst +0.734 ns, with none of
+the six exceptions reaching a loop path.
+
+6 Not run
 =========
 
-- The whole sign-off of either level, so DRC, LVS, equivalence in the
-  sign-off, power, IR drop, gatesim and the record comparison.
-- The hand-off views and their checks.
+- The derivative's whole sign-off, so its DRC, LVS, equivalence in the
+  sign-off, power, IR drop, gatesim and record, and its hand-off views.
+- A whole sign-off of the released level that compares the figures that
+  this one wrote.

@@ -134,9 +134,11 @@ Date        Commit   Stage reached     WNS (ns)    TNS (ns)  Hold (ns)   Overflo
                      PASS, record
                      compared
 2026-12-22  7b8a7b5  GDS, released,    +0.338      0.000     +0.081      46 GR      0      1,755,597   release 2.2
-                     release 2.2,      (+0.319               (+0.084 SO  edges,
-                     new flow run      SO)                   worst)      free
-                                                                         tracks
+                     release 2.2,      (+0.319               (+0.084 SO  edges,                SO
+                     new flow run;     SO)                   fast)       free
+                     whole sign-off                                      tracks
+                     PASS (a019c85),
+                     record written
 2026-12-22  7b8a7b5  GDS, derivative,  +0.120      0.000     +0.049      45 GR      0      2,914,838   release 2.2
                      release 2.2,                                        edges,
                      new flow run;                                       free

@@ -29,9 +29,12 @@ buffers at the southeast and the front end under the notch.
 ## Release 2.2, in progress
 
 This tree mends three defects of release 2.1 in one functional change, at
-both levels, and lays it out in a new run of the flow. It is **not signed
-off**: the whole sign-offs of both levels and the hand-off views have not
-been run on it, so release 2.1 (commit 39f1ee8, next sections) stays the
+both levels, and lays it out in a new run of the flow. `evenlode_rxb` is
+**signed off** on it: its whole sign-off gave SIGNOFF PASS with 29 checks
+in 46.3 minutes, writing its figures into `runs/signoff.csv`, and its
+hand-off views passed their checks. `evenlode_rxb_dual` is **not signed
+off**: its whole sign-off and views have not been run, so release 2.2 is
+not made, and release 2.1 (commit 39f1ee8, next sections) stays the
 released design.
 
 - T4B code: C5 is element (k + 4) mod 19 of the Legendre sequence of length
@@ -63,12 +66,21 @@ layouts of commit 9be1a8a (the layouts are those of c6e0cff, which the
 later commit leaves unchanged), named in the last column: `make function` (bench,
 coverage and mutants under the sign-off command), `make gds` and the flow's
 final reports, `signoff run --only slack,electrical,clocks` on the routed
-layouts, `make report_clocks`, and the model's and unit benches' targets.
+layouts, `make report_clocks`, the model's and unit benches' targets, and
+for `evenlode_rxb` its whole sign-off (`make signoff-level
+SIGNOFF_ARGS=--record`, alone on the machine, peak 25 GB in use), `make
+handoff`, `make check_views`, `make check_views_bad` and `make current`.
 
 | Target | Specification | evenlode_rxb | evenlode_rxb_dual | Run |
 |---|---|---|---|---|
+| Whole sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks, 46.3 min | not run | sign-off |
 | Core clock at slow, 1.08 V, 125 C, 5% OCV, 235 ps | 7.843 ns | setup +0.319 ns | setup +0.122 ns | sign-off `slack` |
-| Hold at slow and fast, 50 ps | met | hold +0.084 ns, worst of both corners | hold +0.065 ns, worst of both corners | sign-off `slack` |
+| Hold at slow and fast, 50 ps | met | hold +0.084 ns fast, +0.308 ns slow | hold +0.065 ns, worst of both corners | sign-off `slack` |
+| DRC, LVS | clean | 0 markers of 862 rules, extra rules in; LVS clean (SRAMs as black boxes) | not run | sign-off |
+| Static IR drop | 1.5% per rail, the block's share | 0.155% | not run | sign-off |
+| Power, workload at 127.5 MHz | | 117.2 mW | not run | sign-off |
+| DC current density | technology LEF limits | worst 0.149 of the limit | not run | `make current` |
+| State-metric loops, slow, no exception | closed | 528 endpoints, worst +0.734 ns | not run | `make handoff` (loop report) |
 | Slew, capacitance, fanout | limits | met | met | sign-off `electrical` |
 | Timing loops, 0x55555556 to 0x7FF97247, +/-100 ppm and half an interval off | every symbol and chip | tracked at 2.01 and 0x7FF97247 at the ports; 217 of 240 model points, listed misses within 0.0005 of three samples an interval and at sigma 750 | same | bench `tracking`, `corr`; `make timing_loop`, `make timing-crossing-trial` |
 | T4B code | CCSDS | CODE_PHASE 0x801D034B | CODE_PHASE 0x801D034B | bench `registers` |
@@ -82,7 +94,6 @@ layouts, `make report_clocks`, and the model's and unit benches' targets.
 | Scan chains | 16 | 915 or 916 flops | 1,532 or 1,533 flops | flow |
 | Router | 0 DRC, no unrouted net | 0 and 0 | 0 and 0 | `make route_check` |
 | Global routing, edges over the adjusted capacity | none | 46 (free tracks) | 45 (free tracks) | flow |
-| Whole sign-off | SIGNOFF PASS | not run | not run | |
 
 ## Release 2.1
 
@@ -322,10 +333,11 @@ Open:
   carrier mutants). The sign-off's own mutant analysis still counts it, the
   derivative's mutant 95 and the released loader mutant as survivors, since
   its proof leaves every input free.
-- Release 2.2 is not signed off: the whole sign-offs of both levels, the
-  hand-off views of its layouts and their checks have not been run. `make
-  ci` passed on a clean clone of 18be8ef in 18.9 minutes, with both layouts
-  rebuilt bit for bit (run record of release 2.2).
+- Release 2.2 is not made: `evenlode_rxb` is signed off on this tree, but
+  the derivative's whole sign-off (about two to three and a half hours
+  alone) and its hand-off views have not been run. `make ci` passed on a
+  clean clone of 18be8ef in 18.9 minutes, with both layouts rebuilt bit for
+  bit (run record of release 2.2).
 - The released level's mutants 18 (the status handshake's wait taken out)
   and 98 (bit 2 of the symbol loop's correction cleared while it holds)
   survive the top-level bench. The unit benches catch both (`make
@@ -363,8 +375,9 @@ Open:
   derivative and 5,350 s for the released level in release 2.1's
   sign-offs, each alone on the machine, while release 2.0's whole DRC
   checks had ended 7,698 s and 4,269 s into their sign-offs (run records
-  of release 2.0 and 2.1). The derivative's whole sign-off takes about 3.3 hours
-  alone.
+  of release 2.0 and 2.1). The derivative's whole sign-off took about 3.3 hours
+  alone. On release 2.2's new layout the released level's DRC check ended
+  2,767 s into its sign-off.
 - The sign-off's `--release` bars were not run for any release: they allow
   nothing open, and `signoff/pending` holds five open rows.
 - The derivative's bench runs take 51.6 s of simulation in its sign-off
