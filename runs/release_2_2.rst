@@ -1,17 +1,16 @@
 .. ------------------------------------------------------------------
-.. release_2_2.rst  run record of release 2.2, in progress
+.. release_2_2.rst  run record of release 2.2
 .. ------------------------------------------------------------------
 
-============================
-Release 2.2, in progress
-============================
+============
+Release 2.2
+============
 
 Release 2.2 mends three defects of release 2.1 (commit 39f1ee8) in one
 functional change: the T4B components C5 and C6, the status handshake after
 a short core reset, and the timing loops between two and three samples an
-interval. This record holds the runs of the change up to the layout of both
-levels and the released level's whole sign-off. The derivative's whole
-sign-off and its views were not run.
+interval. This record holds the runs of the change, the layout of both
+levels and their whole sign-offs.
 
 1 Tests first
 =============
@@ -197,10 +196,108 @@ the 17 figures.
 passed. The loop report gives 528 endpoints, worst +0.734 ns, with none of
 the six exceptions reaching a loop path.
 
-6 Not run
+6 Sign-off of evenlode_rxb_dual
+===============================
+
+The derivative's first whole sign-off on the tree of a218a42 (``signoff
+run signoff/evenlode_rxb_dual.toml --record``) was stopped by the kernel's
+out-of-memory handler 1,019 s into the run, just after ``power`` had passed,
+while a clean clone built the released level's layout beside it. The
+sign-off's own process held 13.9 GB, and its DRC, LVS and RTL checks had
+started. The checks up to ``power`` had passed. The run was started again
+alone on the machine.
+
+The second run passed in 94.4 minutes. Up to 42.8 GB of the machine's 47 GB
+were in use, 15 minutes into the run, while the DRC, LVS, IR and RTL checks
+ran side by side. Its last lines were::
+
+    PASS  lvs          11 of 11 items passed, 1370 s
+    PASS  routing      6 of 6 items passed, 1421 s
+    PASS  drc          3 of 3 items passed, 5649 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS evenlode_rxb_dual: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The derivative's figures against those of release 2.1's whole sign-off are
+given in the following table.
+
+========================================  ==========================  ==========================
+Figure                                    Release 2.1, ECO'd layout   Release 2.2, flow layout
+========================================  ==========================  ==========================
+Setup, slow corner                        +0.140 ns                   +0.122 ns
+Hold, fast and slow corner                +0.101 and +0.341 ns        +0.065 and +0.238 ns
+Scan shift, setup and hold                +17.97 and +0.101 ns        +17.89 and +0.068 ns
+Power, workload                           137.9 mW                    138.1 mW
+Drop, VDD and VSS                         0.088% and 0.086%           0.072% and 0.080%
+DRC                                       0 markers of 862 rules      0 markers of 862 rules
+LVS                                       clean                       clean, 379,805 instances
+Coverage, lines and branches              100% and 100%               100% and 100%
+Mutants, all and control                  30 of 30, 18 of 20          30 of 30, 18 of 20
+Cells in the sign-off's synthesis         148,575                     149,600
+Bench simulation                          45.0 s                      45.8 s
+Run time, alone on the machine            198.6 min                   94.4 min
+========================================  ==========================  ==========================
+
+The DRC check ended 5,649 s into the run, against 7,698 s for release 2.0's
+layout. Its longest part, the first part of the extra rules, ran for 4,935 s
+on one thread, where release 2.1's ECO'd layout took 10,227 s. The
+RTL check proved 24,480 of 24,521 registers' next states. The other 41
+compare points (``u_core.u_carrier.product_is``) rest on 64 random runs of
+20,000 cycles. The mutant survivors are 95 and 103 of the carrier, as
+before (``make mutant_proof``, pending row ``dual_mutant_103``).
+
+``make LEVEL=evenlode_rxb_dual handoff`` then wrote the views from the
+sign-off's parasitics, and ``make check_views`` (models within 20 ps of the
+flat timing, worst 4.7 ps), ``make check_views_bad`` (each of the five bad
+views fails) and ``make current`` (worst 0.178 of the limit, Metal1 on VSS)
+passed. The loop report gives 1,056 endpoints, worst +0.791 ns, with none
+of the six exceptions reaching a loop path.
+
+7 Sign-offs from a clean clone
+==============================
+
+A clean clone of a218a42 beside the locked limits built the released
+level's layout (``make build/flow/final.gds`` at 6 threads, 7.1 minutes,
+``final.def`` SHA-256 49b8120d..., the same as the working tree's) and ran
+its whole sign-off with ``make signoff-level``, which compares the figures
+that section 5's run wrote. The clone took ae94dac, which changes only the
+derivative's rows of ``runs/signoff.csv``, during the run's DRC check.
+The derivative's layout was built in the same clone (8.1 minutes, 8a91344a...)
+beside the run's LVS and DRC checks, with at most 30.2 GB in use. The run
+passed in 44.8 minutes. Its last lines were::
+
+    PASS  lvs          11 of 11 items passed, 745 s
+    PASS  drc          3 of 3 items passed, 2680 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS evenlode_rxb: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Every one of the 17 recorded figures came out as recorded, setup +0.319 ns,
+hold +0.084 ns and 117.2 mW among them, and the bench took 38.2 s.
+
+The derivative's whole sign-off then ran again in the same clone at ae94dac,
+alone on the machine (``make LEVEL=evenlode_rxb_dual signoff-level``), and
+compared the figures that section 6's run wrote. It passed in 97.3 minutes,
+with up to 41.8 GB in use. Its last lines were::
+
+    PASS  lvs          11 of 11 items passed, 1258 s
+    PASS  drc          3 of 3 items passed, 5823 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS evenlode_rxb_dual: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Every one of the 17 recorded figures came out as recorded, and the bench
+took 45.4 s. Each level's views, written in the clone from its own
+sign-off's parasitics (``make handoff``), passed ``make check_views``,
+``make check_views_bad`` and ``make current``, with the figures of the
+working tree's views: current density worst 0.149 and 0.178 of the limit,
+and loop reports of 528 endpoints (worst +0.734 ns) and 1,056 endpoints
+(worst +0.791 ns).
+
+8 Not run
 =========
 
-- The derivative's whole sign-off, so its DRC, LVS, equivalence in the
-  sign-off, power, IR drop, gatesim and record, and its hand-off views.
-- A whole sign-off of the released level that compares the figures that
-  this one wrote.
+- The sign-off's ``--release`` bars, which allow nothing open, while
+  ``signoff/pending`` holds five rows.
+- The kit's density rules, which belong to the chip after its fill. The
+  SRAMs stay black boxes in DRC and LVS.
+- Both whole sign-offs in one ``make signoff`` run. The clean clone ran
+  ``make signoff-level`` level after level, which is what ``make signoff``
+  does.

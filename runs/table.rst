@@ -150,4 +150,23 @@ Date        Commit   Stage reached     WNS (ns)    TNS (ns)  Hold (ns)   Overflo
                      after hold, one   SO)                   worst)      free
                      macro pin; SO                                       tracks
                      electrical PASS
+2026-12-23  a218a42  GDS, derivative,  +0.120      0.000     +0.049      45 GR      0      2,914,838   release 2.2
+                     release 2.2,      (+0.122               (+0.065 SO  edges,            SO
+                     whole sign-off    SO)                   fast)       free
+                     alone PASS,                                         tracks
+                     record written
+2026-12-23  ae94dac  GDS, released,    +0.338      0.000     +0.081      46 GR      0      1,755,597   release 2.2
+                     release 2.2       (+0.319               (+0.084 SO  edges,            SO
+                     run from a        SO)                   fast)       free
+                     clean clone,                                        tracks
+                     whole sign-off
+                     PASS, record
+                     compared
+2026-12-23  ae94dac  GDS, derivative,  +0.120      0.000     +0.049      45 GR      0      2,914,838   release 2.2
+                     release 2.2       (+0.122               (+0.065 SO  edges,            SO
+                     run from a        SO)                   fast)       free
+                     clean clone,                                        tracks
+                     whole sign-off
+                     PASS, record
+                     compared
 ==========  =======  ================  ==========  ========  ==========  =========  =====  ==========  ================

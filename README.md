@@ -26,16 +26,12 @@ northeast for the receive ADC): engine 0's banks and parity memory against
 the north edge, engine 1's mirrored against the south edge, the ping-pong
 buffers at the southeast and the front end under the notch.
 
-## Release 2.2, in progress
+## Release 2.2
 
-This tree mends three defects of release 2.1 in one functional change, at
-both levels, and lays it out in a new run of the flow. `evenlode_rxb` is
-**signed off** on it: its whole sign-off gave SIGNOFF PASS with 29 checks
-in 46.3 minutes, writing its figures into `runs/signoff.csv`, and its
-hand-off views passed their checks. `evenlode_rxb_dual` is **not signed
-off**: its whole sign-off and views have not been run, so release 2.2 is
-not made, and release 2.1 (commit 39f1ee8, next sections) stays the
-released design.
+Release 2.2 mends three defects of release 2.1 in one functional change, at
+both levels, and lays it out in a new run of the flow. Both levels are
+**signed off** on it (run record of release 2.2). Release 2.1 is commit
+39f1ee8 (next sections).
 
 - T4B code: C5 is element (k + 4) mod 19 of the Legendre sequence of length
   19 and C6 is subtracted, in the correlator bank, the regenerator, the
@@ -57,43 +53,61 @@ released design.
   status side and both timing loops, so both levels were laid out again by
   the flow from `rtl/` on the frozen outlines, pins and scripts of release
   2.0, with a slew step added to the post-route repair, instead of a second
-  ECO on release 2.1's databases. The scripts and
-  patch of release 2.1's ECO stay in `eco/` and `flow/`, outside the build,
-  and run at commit 39f1ee8 (`eco/README.rst`).
+  ECO on release 2.1's databases. The scripts and patch of release 2.1's
+  ECO stay in `eco/` and `flow/`, outside the build, and run at commit
+  39f1ee8 (`eco/README.rst`).
 
-The figures in the following table come from runs on the RTL, scripts and
-layouts of commit 9be1a8a (the layouts are those of c6e0cff, which the
-later commit leaves unchanged), named in the last column: `make function` (bench,
-coverage and mutants under the sign-off command), `make gds` and the flow's
-final reports, `signoff run --only slack,electrical,clocks` on the routed
-layouts, `make report_clocks`, the model's and unit benches' targets, and
-for `evenlode_rxb` its whole sign-off (`make signoff-level
-SIGNOFF_ARGS=--record`, alone on the machine, peak 25 GB in use), `make
-handoff`, `make check_views`, `make check_views_bad` and `make current`.
+The layouts are those of commit c6e0cff, which later commits leave
+unchanged (`final.def` SHA-256 49b8120d... and 8a91344a...). The following
+runs were made on them.
+
+- `make ci` passed on a clean clone of a218a42 with an empty home folder in
+  19.5 minutes, and rebuilt both layouts bit for bit.
+- `evenlode_rxb`: the whole sign-off, alone on the machine, gave SIGNOFF
+  PASS with 29 checks in 46.3 minutes on the tree of a019c85, writing its
+  figures into `runs/signoff.csv` (`make signoff-level
+  SIGNOFF_ARGS=--record`). A second whole sign-off, from a clean clone
+  beside the locked limits (`make signoff-level`), gave SIGNOFF PASS with
+  30 checks in 44.8 minutes, `record` comparing all 17 figures.
+- `evenlode_rxb_dual`: the whole sign-off, alone on the machine, gave
+  SIGNOFF PASS with 29 checks in 94.4 minutes on the tree of a218a42,
+  writing its figures into `runs/signoff.csv` (ae94dac). A second whole
+  sign-off, alone, from the same clean clone at ae94dac, gave SIGNOFF PASS
+  with 30 checks in 97.3 minutes, `record` comparing all 17 figures.
+- `make handoff` wrote each level's views from its sign-off's parasitics,
+  and `make check_views`, `make check_views_bad` and `make current` passed
+  at both levels.
+
+The figures in the following table come from these runs, unless a row
+names another: the model's and unit benches' targets in `make ci`, `make
+report_clocks`, and the flow's own reports.
 
 | Target | Specification | evenlode_rxb | evenlode_rxb_dual | Run |
 |---|---|---|---|---|
-| Whole sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks, 46.3 min | not run | sign-off |
-| Core clock at slow, 1.08 V, 125 C, 5% OCV, 235 ps | 7.843 ns | setup +0.319 ns | setup +0.122 ns | sign-off `slack` |
-| Hold at slow and fast, 50 ps | met | hold +0.084 ns fast, +0.308 ns slow | hold +0.065 ns, worst of both corners | sign-off `slack` |
-| DRC, LVS | clean | 0 markers of 862 rules, extra rules in; LVS clean (SRAMs as black boxes) | not run | sign-off |
-| Static IR drop | 1.5% per rail, the block's share | 0.155% | not run | sign-off |
-| Power, workload at 127.5 MHz | | 117.2 mW | not run | sign-off |
-| DC current density | technology LEF limits | worst 0.149 of the limit | not run | `make current` |
-| State-metric loops, slow, no exception | closed | 528 endpoints, worst +0.734 ns | not run | `make handoff` (loop report) |
-| Slew, capacitance, fanout | limits | met | met | sign-off `electrical` |
+| Whole sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks, 46.3 min alone, peak 25 GB in use | **SIGNOFF PASS**, 29 checks, 94.4 min alone, peak 42.8 GB in use | sign-off |
+| Core clock at slow, 1.08 V, 125 C, 5% OCV, 235 ps | 7.843 ns | setup +0.319 ns | setup +0.122 ns | sign-off |
+| Hold at slow and fast, 50 ps | met | +0.084 ns fast, +0.308 ns slow | +0.065 ns fast, +0.238 ns slow | sign-off |
+| Scan shift | 40 ns on 16 chains | setup +18.32 ns, hold +0.084 ns; chains of 915 or 916 flops | setup +17.89 ns, hold +0.068 ns; chains of 1,532 or 1,533 flops | sign-off, flow |
+| Ring clock, port budgets, slew, capacitance, fanout | 50 ns asynchronous, 2.75, 3.14, 3.92 ns, 45% of the ring period, limits | met | met | sign-off |
+| Die area, frozen L | 4,775,200 to 4,775,300 and 7,809,300 to 7,809,400 um2 | 4,775,269 um2 | 7,809,366 um2 | sign-off |
+| DRC, LVS | clean | 0 markers of 862 rules, extra rules in; LVS clean (SRAMs as black boxes) | 0 markers of 862 rules, extra rules in; LVS clean over 379,805 instances (SRAMs as black boxes) | sign-off |
+| Static IR drop | 1.5% per rail, the block's share | 0.155% | 0.080% | sign-off |
+| DC current density | technology LEF limits | worst 0.149 of the limit | worst 0.178 of the limit | `make current` |
+| Power, workload at 127.5 MHz | | 117.2 mW | 138.1 mW | sign-off |
+| State-metric loops, slow, no exception | closed | 528 endpoints, worst +0.734 ns | 1,056 endpoints, worst +0.791 ns | `make handoff` (loop report) |
+| Equivalence, final netlist against the RTL | proved | proved | proved | sign-off (`rtl`, `equiv`), `make equivalence_final` in `make ci` |
 | Timing loops, 0x55555556 to 0x7FF97247, +/-100 ppm and half an interval off | every symbol and chip | tracked at 2.01 and 0x7FF97247 at the ports; 217 of 240 model points, listed misses within 0.0005 of three samples an interval and at sigma 750 | same | bench `tracking`, `corr`; `make timing_loop`, `make timing-crossing-trial` |
 | T4B code | CCSDS | CODE_PHASE 0x801D034B | CODE_PHASE 0x801D034B | bench `registers` |
 | Status handshake after a core reset | old or new word | 11,712 of 11,712 sweep points | same unit | `make ring_status` |
 | Frame cycles per engine | at most 31,700 | 31,214 | 31,214 | bench `workload` |
 | Decoded rate at the port's ceiling | derivative at least 7.7 Mbit/s | 7.286 Mbit/s (one engine) | 7.810 Mbit/s | bench `workload` |
 | Dropped frames at the port's ceiling | derivative 0 | 1 of 20 | 0 of 20 | bench `workload` |
-| Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | `make function` |
-| Mutants | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20; 11 proved equal, 18 and 98 caught by unit benches and listed | 30 of 30 and 18 of 20; 95 proved equal, 103 listed | `make function` |
-| Cells and flops synthesized | planned 102,000 and 172,000 | 90,805 and 14,645 | 149,612 and 24,523 | flow |
-| Scan chains | 16 | 915 or 916 flops | 1,532 or 1,533 flops | flow |
+| Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | sign-off |
+| Mutants | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20; 11 proved equal, 18 and 98 caught by unit benches and listed | 30 of 30 and 18 of 20; 95 proved equal, 103 listed | sign-off, `make mutant_proof` |
+| Cells and flops synthesized | planned 102,000 and 172,000 cells | 90,798 cells in the sign-off's synthesis; the flow's 90,805 and 14,645 flops | 149,600 cells in the sign-off's synthesis; the flow's 149,612 and 24,523 flops | sign-off, flow |
 | Router | 0 DRC, no unrouted net | 0 and 0 | 0 and 0 | `make route_check` |
 | Global routing, edges over the adjusted capacity | none | 46 (free tracks) | 45 (free tracks) | flow |
+| Bench simulation | 40 s for all runs (finding E4) | 38.6 s | 45.8 s | sign-off |
 
 ## Release 2.1
 
@@ -321,9 +335,11 @@ Closed:
   2.01 samples per interval, `make timing_loop`, `make timing-check`,
   `make timing-crossing-trial`), each test failing on release 2.1's RTL
   first (run record of release 2.2).
-- Both levels laid out again by the flow on release 2.2's RTL, with the
-  route check, the sign-off's `slack`, `electrical` and `clocks` checks,
-  coverage and mutants passing (section above).
+- Release 2.2: both levels laid out again by the flow on its RTL, each
+  whole sign-off alone on the machine with SIGNOFF PASS and again from a
+  clean clone with `record` comparing, both levels' views and their
+  checks, and `make ci` from a clean clone (section above, run record of
+  release 2.2).
 
 Open:
 - The derivative's carrier mutant 103 survives its bench and stays in
@@ -333,11 +349,6 @@ Open:
   carrier mutants). The sign-off's own mutant analysis still counts it, the
   derivative's mutant 95 and the released loader mutant as survivors, since
   its proof leaves every input free.
-- Release 2.2 is not made: `evenlode_rxb` is signed off on this tree, but
-  the derivative's whole sign-off (about two to three and a half hours
-  alone) and its hand-off views have not been run. `make ci` passed on a
-  clean clone of 18be8ef in 18.9 minutes, with both layouts rebuilt bit for
-  bit (run record of release 2.2).
 - The released level's mutants 18 (the status handshake's wait taken out)
   and 98 (bit 2 of the symbol loop's correction cleared while it holds)
   survive the top-level bench. The unit benches catch both (`make
@@ -376,19 +387,16 @@ Open:
   sign-offs, each alone on the machine, while release 2.0's whole DRC
   checks had ended 7,698 s and 4,269 s into their sign-offs (run records
   of release 2.0 and 2.1). The derivative's whole sign-off took about 3.3 hours
-  alone. On release 2.2's new layout the released level's DRC check ended
-  2,767 s into its sign-off.
+  alone. On release 2.2's new layouts the DRC checks ended 2,767 s
+  (released) and 5,649 s (derivative) into their sign-offs.
 - The sign-off's `--release` bars were not run for any release: they allow
   nothing open, and `signoff/pending` holds five open rows.
-- The derivative's bench runs take 51.6 s of simulation in its sign-off
-  (49 s in the first whole run of the ECO'd layout), over the 40 s
-  that finding E4 of the design review sets and over which the sign-off
-  notes that gatesim and mutants slow down. The released level's take
-  31.4 s. With the machine lightly loaded, bench-only sign-offs at 4 jobs
-  read 39.3 s and 25.1 s (a16b85e, run record of release 2.1, section 5),
-  and the whole sign-offs of release 2.1, each alone on the machine,
-  45.0 s and 25.4 s, so the derivative's bench keeps E4's 40 s only in a
-  bench-only run.
+- The derivative's bench runs take 45.8 s of simulation in its whole
+  sign-off of release 2.2, alone on the machine, over the 40 s that
+  finding E4 of the design review sets and over which the sign-off notes
+  that gatesim and mutants slow down. The released level's take 38.6 s.
+  In release 2.1's whole sign-offs they took 45.0 s and 25.4 s, and the
+  bench case `residual` of release 2.2 adds 2% to 3% of bench cycles.
 - The data channel shares the quadrature arm with the ranging chips, so at
   four symbols per chip the data dominates the prompt chips and the workload
   case's code phase decisions are not the transmitted phase.
@@ -397,9 +405,9 @@ Open:
   layouts; the bank gap is sized from their layout by hand (specification,
   section 12.2).
 - Some compare points of the sign-off's RTL check rest on 20,000 random
-  cycles (`u_carrier.product_is`), not a proof: 42 of 45,421 on the
-  released level and 42 of 76,072 on the derivative, in the whole sign-offs
-  of the ECO'd layouts.
+  cycles (`u_carrier.product_is`), not a proof: 40 of 45,565 on the
+  released level and 41 of 76,216 on the derivative, in the whole
+  sign-offs of release 2.2.
 - The ring reset sweep across a transfer (review finding R8) and the
   status-word case R15 are zero-delay simulations: they check the logic of
   the crossings, not metastability or skew between the bits.
@@ -444,7 +452,8 @@ ring_status_bad`, `make ring_status_mutant`) and the mutant proofs. `make signof
 GDS and runs its whole sign-off, one after the other, since two do not fit
 in the machine's 47 GB side by side (`make signoff-level` for the level
 that `LEVEL` names; the derivative's took 2.2 hours on release 2.0's
-layout and 4.1 hours on the ECO'd one, with up to 45 GB in use), `make handoff` writes the views for the
+layout, 4.1 hours on the ECO'd one and 1.6 hours on release 2.2's, with
+up to 45 GB in use), `make handoff` writes the views for the
 chip integrator and `make check_views` checks them. A stage is rebuilt when
 the content of its inputs changes. Every target takes
 `LEVEL=evenlode_rxb_dual` for the derivative. Other targets: `make model`,
