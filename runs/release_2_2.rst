@@ -291,6 +291,10 @@ working tree's views: current density worst 0.149 and 0.178 of the limit,
 and loop reports of 528 endpoints (worst +0.734 ns) and 1,056 endpoints
 (worst +0.791 ns).
 
+``make ci`` then passed on a clean clone of the release commit, 2a91df2,
+with an empty home folder in 17.9 minutes (released 962 s, derivative
+1,075 s), and rebuilt both layouts bit for bit.
+
 8 Not run
 =========
 

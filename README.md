@@ -30,8 +30,8 @@ buffers at the southeast and the front end under the notch.
 
 Release 2.2 mends three defects of release 2.1 in one functional change, at
 both levels, and lays it out in a new run of the flow. Both levels are
-**signed off** on it (run record of release 2.2). Release 2.1 is commit
-39f1ee8 (next sections).
+**signed off** on it (run record of release 2.2). Release 2.2 is commit
+2a91df2, and release 2.1 is commit 39f1ee8 (next sections).
 
 - T4B code: C5 is element (k + 4) mod 19 of the Legendre sequence of length
   19 and C6 is subtracted, in the correlator bank, the regenerator, the
@@ -61,8 +61,9 @@ The layouts are those of commit c6e0cff, which later commits leave
 unchanged (`final.def` SHA-256 49b8120d... and 8a91344a...). The following
 runs were made on them.
 
-- `make ci` passed on a clean clone of a218a42 with an empty home folder in
-  19.5 minutes, and rebuilt both layouts bit for bit.
+- `make ci` passed on a clean clone of 2a91df2 with an empty home folder in
+  17.9 minutes (released 962 s, derivative 1,075 s), and rebuilt both
+  layouts bit for bit.
 - `evenlode_rxb`: the whole sign-off, alone on the machine, gave SIGNOFF
   PASS with 29 checks in 46.3 minutes on the tree of a019c85, writing its
   figures into `runs/signoff.csv` (`make signoff-level
