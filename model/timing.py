@@ -6,12 +6,21 @@ from fixed import MASK24, MASK32, clamp, signed
 
 BIT31 = 1 << 31
 
-# Two-sample mode: frequency words from 0x7FC00000 up
-TWO_SAMPLE_FREQ = 0x7FC00000
+# Two-sample mode: frequency words from 0x7FA00000 up
+TWO_SAMPLE_FREQ = 0x7FA00000
 GROUPING_LIMIT  = 15
 
-# Crossing mode: more than two and less than three samples an interval
-CROSSING_FREQ = 0x55555556
+# Quiet signal in the two-sample mode: noise and level sums of 2^6
+# intervals, magnitudes held to 15 bits, and the ratios of mag(E) to mag(P)
+# that raise the grouping count by 1, 2, 4 and 8
+QUIET_LEAK   = 6
+QUIET_RATIO  = 6
+MAGNITUDE_15 = (1 << 15) - 1
+RISES        = ((16, 8), (8, 4), (4, 2), (2, 1))
+
+# Crossing mode: from 0x55800000 (2.994 samples an interval) to the
+# two-sample mode
+CROSSING_FREQ = 0x55800000
 
 
 def transition(previous, current):
@@ -26,6 +35,15 @@ def magnitude(value):
     return value if value >= 0 else -value - 1
 
 
+def rise_of(me, mp, quiet):
+    if not quiet:
+        return 1 if me > 2 * mp else 0
+    for ratio, rise in RISES:
+        if me > ratio * mp:
+            return rise
+    return 0
+
+
 def timing_loop(stream, freq, loop, boundaries=None, states=None):
     theta = 0
     integ = 0
@@ -37,6 +55,8 @@ def timing_loop(stream, freq, loop, boundaries=None, states=None):
     negative = False
     two_sample = freq >= TWO_SAMPLE_FREQ
     crossing = CROSSING_FREQ <= freq < TWO_SAMPLE_FREQ
+    noise = 0
+    level = 0
     previous = None
     prompts = []
     for n, y in enumerate(stream):
@@ -77,13 +97,21 @@ def timing_loop(stream, freq, loop, boundaries=None, states=None):
                 else:
                     grouping += up - (down and grouping > 0)
             elif two_sample:
-                up = magnitude(boundary_sum) > 2 * magnitude(prompt)
-                down = magnitude(prompt) > 2 * magnitude(boundary_sum)
-                if up and grouping == GROUPING_LIMIT:
+                me = min(magnitude(boundary_sum), MAGNITUDE_15)
+                mp = min(magnitude(prompt), MAGNITUDE_15)
+                up = me > 2 * mp
+                down = mp > 2 * me
+                # An interval that is neither adds to the noise and level
+                # sums, which hold their values over the others.
+                if not up and not down:
+                    noise += abs(me - mp) - (noise >> QUIET_LEAK)
+                    level += max(me, mp) - (level >> QUIET_LEAK)
+                rise = rise_of(me, mp, QUIET_RATIO * noise < level)
+                if rise and grouping + rise > GROUPING_LIMIT:
                     grouping = 0
                     corr = BIT31
                 else:
-                    grouping += up - (down and grouping > 0)
+                    grouping += rise - (down and grouping > 0)
                     hold = (1 << 13) - (theta >> 17)
                     corr = (hold << loop.kp) & MASK32
             else:

@@ -83,7 +83,7 @@ module rxb_timing_loop #(
     // Zero crossings
     // ------------------------------------------------------------------
 
-    // Between two and three samples an interval, a sign change between two
+    // From 2.994 samples an interval to the two-sample mode, a sign change between two
     // samples puts a symbol edge halfway between them, where theta should
     // wrap. lead is the phase by which that point lies before the wrap,
     // from theta of the second sample and the step that led to it.
@@ -95,7 +95,7 @@ module rxb_timing_loop #(
     logic signed [9:0]  lead_proportional;
     logic signed [7:0]  lead_integral;
 
-    assign crossing_mode = !two_sample && cfg_freq > 32'h55555555;
+    assign crossing_mode = !two_sample && cfg_freq >= 32'h55800000;
     assign lead          = {1'b0, step[31:1]} - theta;
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -140,6 +140,16 @@ module rxb_timing_loop #(
     logic               grouping_full;
     logic               grouping_slip;
     logic signed [14:0] hold;
+    logic        [14:0] prompt_level;
+    logic        [14:0] boundary_level;
+    logic               pair_up;
+    logic               pair_down;
+    logic        [21:0] noise;
+    logic        [21:0] level;
+    logic               quiet;
+    logic        [3:0]  rise;
+    logic        [4:0]  grouping_sum;
+    logic               pair_slip;
 
     always_ff @(posedge clk) begin
         if (stage[0]) begin
@@ -152,13 +162,38 @@ module rxb_timing_loop #(
     assign falling        = have_previous && !previous_negative && prompt[23];
     assign prompt_shifted = prompt >>> cfg_shift;
 
-    // Two-sample mode
-    assign two_sample         = cfg_freq[31] || &cfg_freq[30:22];
+    // Crossing mode's grouping count
+    assign two_sample         = cfg_freq >= 32'h7FA00000;
     assign prompt_magnitude   = prompt[23] ? ~prompt[22:0] : prompt[22:0];
     assign boundary_magnitude = boundary_sum[23] ? ~boundary_sum[22:0] : boundary_sum[22:0];
     assign grouping_up        = {1'b0, boundary_magnitude} > {prompt_magnitude, 1'b0};
     assign grouping_down      = {1'b0, prompt_magnitude} > {boundary_magnitude, 1'b0};
     assign grouping_full      = grouping_up && grouping == 4'd15;
+
+    // Two-sample mode: magnitudes held to 15 bits, a quiet signal from the
+    // noise and level sums, and a rise of 1, 2, 4 or 8 by the ratio of
+    // mag(E) to mag(P) where it is quiet
+    assign prompt_level   = |prompt_magnitude[22:15] ? 15'h7FFF : prompt_magnitude[14:0];
+    assign boundary_level = |boundary_magnitude[22:15] ? 15'h7FFF : boundary_magnitude[14:0];
+    assign pair_up        = {1'b0, boundary_level} > {prompt_level, 1'b0};
+    assign pair_down      = {1'b0, prompt_level} > {boundary_level, 1'b0};
+    assign quiet          = ({2'b0, noise} << 2) + ({2'b0, noise} << 1) < {2'b0, level};
+
+    always_comb begin
+        rise = pair_up ? 4'd1 : 4'd0;
+        if (quiet) begin
+            if ({4'b0, boundary_level} > {prompt_level, 4'b0}) begin
+                rise = 4'd8;
+            end else if ({3'b0, boundary_level} > {prompt_level, 3'b0}) begin
+                rise = 4'd4;
+            end else if ({2'b0, boundary_level} > {prompt_level, 2'b0}) begin
+                rise = 4'd2;
+            end
+        end
+    end
+
+    assign grouping_sum = {1'b0, grouping} + {1'b0, rise};
+    assign pair_slip    = rise != 4'd0 && grouping_sum > 5'd15;
 
     // theta lies below 2^31 right after a boundary
     assign hold = 15'sd8192 - 15'(theta[30:17]);
@@ -171,13 +206,35 @@ module rxb_timing_loop #(
             error             <= '0;
             grouping          <= '0;
             grouping_slip     <= 1'b0;
+            noise             <= '0;
+            level             <= '0;
         end else if (stage[1] && boundary) begin
             have_previous     <= 1'b1;
             previous_negative <= prompt[23];
             late_previous     <= half_late;
             grouping_slip     <= 1'b0;
-            if (two_sample || crossing_mode) begin
-                error <= (two_sample && have_previous && !(cfg_en && grouping_full)) ? 25'(hold) : '0;
+            if (two_sample) begin
+                error <= (have_previous && !(cfg_en && pair_slip)) ? 25'(hold) : '0;
+                if (have_previous && cfg_en) begin
+                    if (pair_slip) begin
+                        grouping      <= '0;
+                        grouping_slip <= 1'b1;
+                    end else if (pair_down && grouping != '0) begin
+                        grouping <= grouping - 4'd1;
+                    end else begin
+                        grouping <= grouping_sum[3:0];
+                    end
+                    // An interval that is neither up nor down adds to the
+                    // noise and level sums.
+                    if (!pair_up && !pair_down) begin
+                        noise <= noise - (noise >> 6) + 22'(boundary_level > prompt_level ?
+                                 boundary_level - prompt_level : prompt_level - boundary_level);
+                        level <= level - (level >> 6) + 22'(boundary_level > prompt_level ?
+                                 boundary_level : prompt_level);
+                    end
+                end
+            end else if (crossing_mode) begin
+                error <= '0;
                 if (have_previous && cfg_en) begin
                     if (grouping_full) begin
                         grouping      <= '0;
