@@ -271,28 +271,34 @@ These new values first enter the step of sample n+1. A late local boundary
 gives a positive error and speeds the phase up. The interval m = 0 gives no
 error. Intervals are counted from reset.
 
-With a frequency word of 0x7FC00000 or more (freq[31] set, or freq[30:22]
-all ones), an interval holds two samples and at most 2.004 on average. Each
-half sum then holds one sample, so E(m) no longer depends on theta's
-fraction, and t has no steady sign where each interval straddles a symbol
-boundary. In this two-sample mode the boundary of interval m >= 1 uses a
-4-bit grouping count g (reset 0) and theta's own phase in place of e(m).
-With mag(x) the ones' complement magnitude of a 24-bit sum (x for x >= 0,
--x-1 otherwise)::
+With a frequency word of 0x7FA00000 or more, an interval holds two samples
+and at most 2.0059 on average. Each half sum then holds one sample, so E(m)
+no longer depends on theta's fraction, and t has no steady sign where each
+interval straddles a symbol boundary. In this two-sample mode the boundary
+of interval m >= 1 uses a 4-bit grouping count g (reset 0), 22-bit noise and
+level sums N and A (reset 0) and theta's own phase in place of e(m). With
+mag(x) the ones' complement magnitude of a 24-bit sum (x for x >= 0, -x-1
+otherwise), held to 32,767::
 
-    up    = mag(E(m)) > 2 * mag(P(m))
-    down  = mag(P(m)) > 2 * mag(E(m))
+    p     = min(mag(P(m)), 32767)       b = min(mag(E(m)), 32767)
+    up    = b > 2 * p
+    down  = p > 2 * b
+    quiet = 6 * N < A
+    r     = 8 if quiet and b > 16 * p,  4 if quiet and b > 8 * p,
+            2 if quiet and b > 4 * p,   else 1 if up,  else 0
     h     = 2^13 - (theta(n+1) >> 17)
 
 theta(n+1) is the phase of the first sample after the boundary, below 2^31,
 so h lies in -8,191 to 8,192. When the loop is enabled the boundary sets::
 
-    if up and g == 15:  g = 0, corr = 2^31
-    else:               g = g + 1 if up, g - 1 if down and g > 0
-                        corr = h << kp
+    if r > 0 and g + r > 15:  g = 0, corr = 2^31
+    else:                     g = g + r, or g - 1 if down and g > 0
+                              corr = h << kp
+    if not up and not down:   N = N - (N >> 6) + |b - p|
+                              A = A - (A >> 6) + max(b, p)
 
-and integ keeps its value. When the loop is disabled g holds, as integ and
-corr do in the normal mode.
+and integ keeps its value. When the loop is disabled g, N and A hold, as
+integ and corr do in the normal mode. N and A stay below 2^21.
 
 These rules act as follows:
 
@@ -302,20 +308,31 @@ These rules act as follows:
   timing left at two samples an interval. With kp = 14 each boundary
   corrects one eighth of the phase error.
 - In the wrong grouping, where each interval straddles a boundary, a
-  transition gives P near 0 and a large E, so g rises. Its sixteenth net rise
-  adds 2^31 to one step, so the next interval holds three samples and the
-  grouping moves one sample later. The correction always has this sign,
-  since a received rate at or below half the sample rate can only fall
-  behind the loop.
+  transition gives P near 0 and a large E, so g rises. When it would pass
+  15 the correction adds 2^31 to one step, so the next interval holds three
+  samples and the grouping moves one sample later. The correction always
+  has this sign, since a received rate at or below half the sample rate can
+  only fall behind the loop.
+- An interval that is neither up nor down, where both sums hold one symbol
+  or both straddle, adds the difference of its magnitudes to N and the
+  larger to A, each over about 64 such intervals. N grows with the noise
+  and A with the symbols' level, so a clean stream is quiet and a noisy one
+  is not; the trial below finds the rise of up to 8 on at sigma 150 and off
+  at sigma 400 on +/-720. Where it is quiet, a wrong interval whose P is
+  near 0 raises g by up to 8, and the grouping slips after one or two
+  transitions in place of sixteen; where it is not, g rises by 1, since the
+  noise then also gives right intervals a small P. From reset N and A are 0
+  and the stream is not quiet.
 - integ does not change, so a correction leaves no bias in it. From reset it
   is 0, and h holds theta with an offset of about 16 x (2^31 - freq - integ)
-  at kp = 14, 7 x 10^6 (0.6% of 2^30) at 0x7FF97247.
-- Below 0x7FC00000 the two-sample mode is off.
+  at kp = 14, 1.0 x 10^8 (9.4% of 2^30) at 0x7FA00000 and 7 x 10^6 at
+  0x7FF97247.
+- Below 0x7FA00000 the two-sample mode is off.
 
-From 0x55555556 to 0x7FBFFFFF (more than two and fewer than three samples an
-interval) each half sum holds one or two samples, so E(m) barely depends on
-theta's fraction either. In this crossing mode the loop takes its error from
-the samples themselves. A sign change between y(n-1) and y(n) puts a symbol
+From 0x55800000 to 0x7F9FFFFF (2.0059 to 2.994 samples an interval) each
+half sum holds one or two samples, so E(m) barely depends on theta's
+fraction either. In this crossing mode the loop takes its error from the
+samples themselves. A sign change between y(n-1) and y(n) puts a symbol
 edge halfway between them, where theta should wrap, and the phase by which
 that point lies before the wrap is::
 
@@ -329,14 +346,18 @@ sets, before the step of sample n+1::
     corr  = (lead >>> 22) << kp
 
 A late local boundary gives a positive lead, as in the normal mode. The
-boundaries use neither e(m) nor h. They keep the grouping count g of the
-two-sample mode, with its rules for up, down and the limit, and a sixteenth
-net rise adds 2^31 to the correction of that sample, so that a loop that
-starts in the wrong grouping, where the crossings pull it to neither side,
-moves one sample. integ is not changed at a boundary.
+boundaries use neither e(m) nor h. They keep a grouping count g with the
+rules of the two-sample mode's up and down on the whole magnitudes, each
+rise 1, and a sixteenth net rise adds 2^31 to the correction of that
+sample, so that a loop that starts in the wrong grouping, where the
+crossings pull it to neither side, moves one sample. integ is not changed
+at a boundary.
 
 A crossing and a sixteenth net rise on the same sample give
 corr = ((lead >>> 22) << kp) + 2^31.
+
+Words from 0x55555556 to 0x557FFFFF (2.994 to 3 samples an interval) use
+the normal mode.
 
 These rules act as follows:
 
@@ -347,30 +368,42 @@ These rules act as follows:
   position, so lead is the loop's phase error on average, with no bias
   towards a whole number of samples an interval.
 - At the reset gains (kp 14, ki 4) a crossing corrects 1/256 of its lead, so
-  the loop averages over several sweeps where d is 0.004 or more.
+  the loop averages over several sweeps where d is 0.006 or more.
 - Noise that flips one sample's sign adds crossings whose lead is spread
   over the whole interval, which the loop averages out.
+- Within 0.006 of three samples an interval the edges sweep too slowly for
+  the crossings to average, and the normal mode holds the grouping. When
+  an edge crosses a sample so that the last sample of each interval lies
+  in the next symbol, the normal mode's error is only as large as its
+  steady swing, and the interval takes 120 to 370 intervals to move back
+  by that sample. Each such interval still holds two samples of its own
+  symbol, so no symbol is lost, but its soft value is a third of the
+  right one where the symbols differ.
 
-``make timing-crossing-trial`` runs the model at 16 words from 2.004 to 3
-samples per interval, each with the clock 100 ppm fast, 100 ppm slow and
-half an interval off, over 20,000 symbols of +/-720. From 2.004 to 2.99, at
-noise sigma 150 and 400 and with the SYMBOL_LOOP and CHIP_LOOP reset gains
-(126 points), no symbol was lost or repeated, no stretch of wrong intervals
-was longer than 25, and 95.4% or more of the intervals were right. With
-0x07010211 the worst point was 91.2% right. Within 0.0005 of three samples
-an interval (0x5558F98E and 0x55555556), where d is 0.0005 or less and the
-edges hardly sweep, 15 of 18 points at sigma 150 and 400 failed the unit
-bench's rules, with stretches of up to 2,375 wrong intervals and up to 3
-symbols lost in a point. At sigma 750, where a sample's sign is wrong one
-time in six, 3 of 42 points from 2.004 to 2.99 lost 1 or 2 symbols. These
+``make timing-crossing-trial`` runs the model at 20 words from 2.0 to 3
+samples per interval, each with the clock 100 ppm fast and 100 ppm slow
+with the start in eighths of an interval and at the nominal rate half an
+interval off, over 20,000 symbols of +/-720, judged from the 4,000th
+interval, at noise 0, sigma 150 and sigma 400 with the SYMBOL_LOOP and
+CHIP_LOOP reset gains and with 0x07010211, and at sigma 750 (2,142 points).
+Clean and at sigma 150 and 400, no symbol was lost or repeated at any word.
+From 2.0 to 2.994 (1,615 points) no stretch of wrong intervals was longer
+than 91 and 72.2% or more of the intervals were right (94.0% or more at
+sigma 150), with two points at 0x7FA00000 and sigma 400 each holding one
+wrong interval whose stray sample lies more than half a sample from the
+edge. Within 0.0006 of three samples (0x5558F98E and 0x55555556, 170 points)
+45 points held stretches of 121 to 365 wrong intervals, over the limits of
+120 and 240. At sigma 750, where a sample's sign is wrong one time in six,
+122 of 357 points failed, 47 of them with symbols lost or repeated. These
 points are the trial's listed misses.
 
-At the border of the two-sample mode a clock at the nominal rate slips once
-in 256 intervals, and the model's check (``make timing-check``, case
-``mode_edge``) groups 87.1% of the intervals right there. The border lies
-at 0x7FC00000 because the crossing mode loses symbols closer to two samples
-an interval, where d is below 0.0035 and the edges sweep too slowly for the
-loop.
+At the border of the two-sample mode, 0x7FA00000, a clock at the nominal
+rate slips once in 170 intervals, and the model's check
+(``make timing-check``, case ``mode_edge``) groups 94.5% of the intervals
+right there at sigma 150. The border lies at 0x7FA00000 because the crossing
+mode settled with its integrator of the wrong sign, where grouping slips and
+not the integrator make up the rate, at words closer to two samples an
+interval.
 
 5.2 Chips
 ---------
@@ -1185,15 +1218,15 @@ testbench alone.
 
 Three unit benches check what the top-level testbench can reach only by
 chance. The timing loop's unit bench compares both loop widths bit-exactly
-with the model, phase state included, in 32 cases, and judges the soft
+with the model, phase state included, in 80 cases, and judges the soft
 values at symbol level by the rules of the model's check (``make
 timing-check``). At every frequency word no symbol may be lost or repeated,
 a stretch of wrong intervals is at most 120 intervals at sigma 150 and 240
 at 400, and each end of a wrong interval may move across only the sample
-nearest the symbol edge. From 0x7FC00000 up a stretch must also begin within
-two symbols after a rate slip. Twelve cases run the crossing mode, seven of
-them at 2.01 samples per interval with the clock 100 ppm fast, 100 ppm slow
-or half an interval off. The status handshake's unit bench (``make
+nearest the symbol edge. From 0x7FA00000 up a stretch must also begin within
+two symbols after a rate slip. 48 of the bit-exact cases sweep the start in
+eighths of an interval with the clock 100 ppm fast and slow at 0x7FC00000,
+0x7FBFFFFF and 0x55555556. The status handshake's unit bench (``make
 ring_status``) holds ``rxb_ring_status`` behind the core's reset
 synchronizer and sweeps core resets of 1, 2, 3, 5 and 8 clk cycles and of
 200 ns across two handshakes in 5 ns steps, at 16 phases of clk against

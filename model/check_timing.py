@@ -194,7 +194,8 @@ def judge(stream, symbol_index, bits, clean, ends, values, shift):
         spread = stream.noise * math.sqrt(ends[m] - starts[m] + 1)
         # A soft value above 0 needs a prompt sum of 2^shift or more.
         margin = mean - (1 << shift) if bit > 0 else -mean
-        expected += q_function(margin / spread)
+        # A clean stream's sign is wrong only where its mean is.
+        expected += q_function(margin / spread) if spread > 0 else float(margin <= 0)
         if not correct:
             wrong_sign += 1
             certain_wrong += margin > CERTAIN_MARGIN * spread

@@ -10,7 +10,7 @@ import numpy as np
 
 import registers as reg
 from casefiles import write_case, write_hex
-from channel import Signal, chip_index, frame_bits, modulate, random_info, symbol_index
+from channel import Signal, chip_index, clock_rate, frame_bits, modulate, random_info, sample_count, symbol_index
 from loader import CODE_SYMBOLS, FRAME_SYMBOLS, MARKER, MARKER_LENGTH
 from ranging import CLOCK, COMPONENTS, SKIPPED_CHIPS, bipolar, code_phase_word, t4b_chips
 from receiver import FRAME_WORDS, output_words, receive
@@ -37,7 +37,7 @@ TRANSMITTER  = "the transmitter's figures"
 class Case:
     def __init__(self, name, seed, signal, writes=(), frames=(), lead=200, spacing=4,
                  expected=None, exact=True, tail_errors=False, quiet=0, judge=0, first_frame=0,
-                 ranging_chips=0, residual=False):
+                 ranging_chips=0, residual=False, level=0, trail=TRAIL_SYMBOLS):
         self.name = name
         self.seed = seed
         self.signal = signal
@@ -53,6 +53,8 @@ class Case:
         self.first_frame = first_frame
         self.ranging_chips = ranging_chips
         self.residual = residual
+        self.level = level
+        self.trail = trail
 
 
 # ------------------------------------------------------------------
@@ -297,6 +299,71 @@ def t4b_samples(case):
 
 
 # ------------------------------------------------------------------
+# Rates beside the borders of the loops' modes
+# ------------------------------------------------------------------
+
+# The carrier loop is off at frequency 0, so that y(n) is the transmitted
+# level itself: the mixer gives y = floor(511 q / 512), and q is the least
+# value that gives the wanted y. The symbol cases hold 4,000 random symbols,
+# five frames and 60 random symbols, the chip cases 18,000 chips of the T4B
+# code. Every case failed on the loops of release 2.2: the first frame is
+# lost at 0x7FC00000, symbols or chips are lost at 0x7FBFFFFF, and symbols are
+# lost near three samples a symbol with noise of sigma 178 on +/-320.
+LEVEL       = 320
+RATE_WRITES = [(reg.CARRIER_FREQ, 0x00000000), (reg.CARRIER_LOOP, 0x0000040C),
+               (reg.SYMBOL_LOOP, 0x0601040E), (reg.CHIP_LOOP, 0x0401040E)]
+RATE_CHIPS  = 18000
+
+
+def symbol_rate_case(name, seed, freq, offset, phase, noise=0.0):
+    return Case(name, seed,
+                Signal(symbol_freq=freq, symbol_clock_offset=offset, symbol_phase=phase, noise=noise),
+                writes=RATE_WRITES + [(reg.SYMBOL_FREQ, freq)], frames=["normal"] * 5, lead=4000,
+                trail=60, judge=JUDGE_FRAMES, first_frame=0, level=LEVEL)
+
+
+def chip_rate_case(name, seed, freq, offset, phase, noise=0.0):
+    return Case(name, seed,
+                Signal(chip_freq=freq, chip_clock_offset=offset, chip_phase=phase, noise=noise),
+                writes=RATE_WRITES + [(reg.CHIP_FREQ, freq), (reg.CORR_LENGTH, 2000)],
+                judge=JUDGE_CHIPS, ranging_chips=RATE_CHIPS, level=LEVEL)
+
+
+CASES += [
+    symbol_rate_case("symbol_pairs_slow", 1061, 0x7FC00000, -1e-4, 0.25),
+    symbol_rate_case("symbol_border_slow", 1062, 0x7FBFFFFF, -1e-4, 0.25),
+    chip_rate_case("chip_border_slow", 1063, 0x7FBFFFFF, -1e-4, 0.75),
+    symbol_rate_case("symbol_three_noise", 1064, 0x55555556, 1e-4, 0.375, noise=178.0),
+]
+
+
+def level_q(y):
+    return -((-y * 512) // 511)
+
+
+def level_samples(levels, noise, rng):
+    y = np.asarray(levels, dtype=float)
+    if noise:
+        y = y + rng.normal(0.0, noise, len(y))
+    return [(0, level_q(int(v))) for v in np.rint(y).astype(np.int64).tolist()]
+
+
+def rate_symbol_samples(bits, case, rng):
+    signal = case.signal
+    count = sample_count(len(bits), signal)
+    levels = case.level * (2 * np.asarray(bits)[symbol_index(np.arange(count), signal)] - 1)
+    return level_samples(levels, signal.noise, rng)
+
+
+def rate_chip_samples(case, rng):
+    signal = case.signal
+    rate = clock_rate(signal.chip_freq, signal.chip_clock_offset)
+    count = int((case.ranging_chips - signal.chip_phase) / rate)
+    chips = ccsds_t4b_chips(chip_index(np.arange(count), signal) + signal.code_phase)
+    return level_samples(case.level * (2 * chips - 1), signal.noise, rng)
+
+
+# ------------------------------------------------------------------
 # Transmit stream
 # ------------------------------------------------------------------
 
@@ -319,7 +386,7 @@ def transmit_stream(case, rng, perm):
         infos.append(info)
         parts.append(transmitted_frame(kind, info, perm, rng, case.tail_errors))
     if case.frames:
-        parts.append(rng.integers(0, 2, TRAIL_SYMBOLS))
+        parts.append(rng.integers(0, 2, case.trail))
     return np.concatenate(parts), infos
 
 
@@ -476,12 +543,18 @@ def build_judged(case, out, infos, samples):
 # ------------------------------------------------------------------
 
 def build(case, out):
+    if case.ranging_chips and case.level:
+        build_judged(case, out, [], rate_chip_samples(case, np.random.default_rng(case.seed)))
+        return
     if case.ranging_chips:
         build_judged(case, out, [], t4b_samples(case))
         return
     rng = np.random.default_rng(case.seed)
     perm = interleaver()
     bits, infos = transmit_stream(case, rng, perm)
+    if case.level:
+        build_judged(case, out, infos, rate_symbol_samples(bits, case, rng))
+        return
     samples = [(0, 0)] * case.quiet + modulate(bits, case.signal, rng)
     if case.judge:
         build_judged(case, out, infos, samples)

@@ -40,29 +40,20 @@ t4b-check-bad:
 	grep '^FAIL' $(BUILD_DIR)/t4b/spoilt.log | diff $(T4B_SPOILT) -
 
 # ------------------------------------------------------------------
-# Timing loops from 2.004 to 3 samples
+# Timing loops from 2 to 3 samples
 # ------------------------------------------------------------------
 
 # The target passes while exactly the points of TIMING_TRIAL_MISSES fail
-# and every other point passes. The listed points lie within 0.0005 of
-# three samples an interval, or at sigma 750 (pending rows
-# timing_near_three and timing_sigma_750). An empty list asks for every point to
-# pass. A crash or a point that cannot be judged fails it in both cases.
-TIMING_TRIAL_DIR    ?= $(BUILD_DIR)/timing_crossing_trial
-TIMING_TRIAL_JOBS   ?= 4
-TIMING_TRIAL_MISSES ?= \
-	rate_2_004_slow_100ppm_reset_sigma_750 rate_2_50_fast_100ppm_reset_sigma_750 \
-	rate_2_50_slow_100ppm_reset_sigma_750 rate_2_9995_fast_100ppm_reset \
-	rate_2_9995_fast_100ppm_reset_sigma_400 rate_2_9995_fast_100ppm_chip_sigma_400 \
-	rate_2_9995_fast_100ppm_reset_sigma_750 rate_2_9995_slow_100ppm_reset \
-	rate_2_9995_slow_100ppm_reset_sigma_400 rate_2_9995_slow_100ppm_chip_sigma_400 \
-	rate_2_9995_slow_100ppm_reset_sigma_750 rate_2_9995_half_interval_reset \
-	rate_2_9995_half_interval_reset_sigma_400 rate_2_9995_half_interval_chip_sigma_400 \
-	rate_2_9995_half_interval_reset_sigma_750 rate_3_00_fast_100ppm_reset \
-	rate_3_00_fast_100ppm_reset_sigma_400 rate_3_00_fast_100ppm_chip_sigma_400 \
-	rate_3_00_fast_100ppm_reset_sigma_750 rate_3_00_slow_100ppm_reset \
-	rate_3_00_slow_100ppm_reset_sigma_400 rate_3_00_slow_100ppm_chip_sigma_400 \
-	rate_3_00_slow_100ppm_reset_sigma_750
+# and every other point passes. The listed points are those of
+# tests/timing_loop/trial_misses.txt: within 0.0006 of three samples an
+# interval, at sigma 750, and two at the two-sample mode's border with sigma
+# 400 (pending rows timing_near_three, timing_sigma_750 and
+# timing_pair_border). An empty list asks for every point to pass. A crash or
+# a point that cannot be judged fails it in both cases.
+TIMING_TRIAL_DIR        ?= $(BUILD_DIR)/timing_crossing_trial
+TIMING_TRIAL_JOBS       ?= 4
+TIMING_TRIAL_MISSES_FILE = tests/timing_loop/trial_misses.txt
+TIMING_TRIAL_MISSES     ?= $(shell grep -v '^\#' $(TIMING_TRIAL_MISSES_FILE))
 
 # names joined by commas for --expect-fail
 TIMING_TRIAL_EMPTY :=

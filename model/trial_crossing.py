@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# trial_crossing.py  timing loops from 2.004 to 3 samples
+# trial_crossing.py  timing loops from 2 to 3 samples
 # ------------------------------------------------------------------
 
 import argparse
@@ -11,7 +11,11 @@ from check_timing import CHIP_WORD, SYMBOL_LIMIT, SYMBOL_WORD, THREE_WORD, Strea
 
 # frequency word and samples per interval, nearest word to each rate
 WORDS = [
+    ("2_0000", 0x7FF97247),
+    ("2_0039", 0x7FC00000),
+    ("2_0039b", 0x7FBFFFFF),
     ("2_004", 0x7FBE9845),
+    ("2_0059", 0x7FA00000),
     ("2_006", 0x7F9DFD73),
     ("2_01", 0x7F5CF9A2),
     ("2_05", 0x7CE0C7CE),
@@ -25,25 +29,29 @@ WORDS = [
     ("2_75", 0x5D1745D1),
     ("2_90", 0x58469EE6),
     ("2_99", 0x559E6508),
+    ("2_994", 0x55800000),
     ("2_9995", 0x5558F98E),
     ("3_00", 0x55555556),
 ]
 
-CONDITIONS = [
-    ("fast_100ppm", dict(offset=1e-4)),
-    ("slow_100ppm", dict(offset=-1e-4)),
-    ("half_interval", dict(phase=0.5)),
-]
+# Each clock offset with the start in eighths of an interval, and the
+# nominal rate half an interval off
+CONDITIONS = ([(f"fast_100ppm_start_{k}", dict(offset=1e-4, phase=k / 8)) for k in range(8)]
+              + [(f"slow_100ppm_start_{k}", dict(offset=-1e-4, phase=k / 8)) for k in range(8)]
+              + [("half_interval", dict(phase=0.5))])
 
 # loop word and noise, with the judge's bounds for that noise
 SETTINGS = [
+    ("reset_clean", SYMBOL_WORD, dict(noise=0.0)),
     ("reset", SYMBOL_WORD, dict()),
     ("three", THREE_WORD, dict()),
     ("reset_sigma_400", SYMBOL_WORD, dict(noise=400.0, stretch_limit=240)),
     ("chip_sigma_400", CHIP_WORD, dict(noise=400.0, stretch_limit=240)),
-    ("reset_sigma_750", SYMBOL_WORD, dict(noise=750.0, acquisition=400, stretch_limit=480)),
+    ("reset_sigma_750", SYMBOL_WORD, dict(noise=750.0, stretch_limit=480)),
 ]
 
+# Points are judged from the 4,000th interval on, after the pull-in
+ACQUISITION = 4000
 FIGURES    = ["intervals", "slips", "stretches", "longest", "right", "lost", "offedge", "stray", "signs",
               "expected"]
 SYMBOLS    = 20000
@@ -63,7 +71,8 @@ def make_points():
         for condition, settings in CONDITIONS:
             for setting, word, bounds in SETTINGS:
                 name = f"rate_{label}_{condition}_{setting}"
-                points.append(Stream(name, seed, SYMBOLS, freq=freq, loop=word, **settings, **bounds))
+                points.append(Stream(name, seed, SYMBOLS, freq=freq, loop=word, acquisition=ACQUISITION,
+                                     **settings, **bounds))
             seed += 1
     return points
 

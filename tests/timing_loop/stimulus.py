@@ -38,7 +38,25 @@ def directed(check_timing):
                loop=0x00011F1F),
         Stream("below_border", 34, 4000, freq=check_timing.TWO_SAMPLE_FREQ - 1, phase=0.3),
         Stream("above_half_rate", 35, 4000, integers=6, freq=0xC0000000, loop=0x0201020E),
-    ]
+    ] + swept(Stream)
+
+
+# The start in eighths of an interval with the clock 100 ppm fast and slow,
+# at the two-sample mode's old border, just below it and at three samples
+# an interval, 3,000 symbols each with noise sigma 150
+SWEPT_WORDS = [("pairs", 0x7FC00000), ("border", 0x7FBFFFFF), ("three", 0x55555556)]
+
+
+def swept(Stream):
+    streams = []
+    seed = 61
+    for label, freq in SWEPT_WORDS:
+        for sign, offset in (("fast", 1e-4), ("slow", -1e-4)):
+            for start in range(8):
+                streams.append(Stream(f"{label}_{sign}_start_{start}", seed, 3000, freq=freq, offset=offset,
+                                      phase=start / 8))
+                seed += 1
+    return streams
 
 
 def selected(check_timing, names):
