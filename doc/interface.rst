@@ -84,12 +84,11 @@ SYMBOL_FREQ is therefore 0x7FF97247 (specification, sections 5.2 and 5.3).
 Any rate up to that limit is allowed, with any phase of the received clock
 against the samples. From two to three samples a chip or symbol the loops
 take a two-sample mode, a crossing mode or the normal mode by the frequency
-word (specification, section 5.1); the model's trial over these rates, with
-the clock 100 ppm fast and slow and the start in eighths of an interval,
-lost or repeated no symbol clean or at noise sigma 150 and 400 on +/-720.
-Within 0.0006 of three samples an interval the grouping can stay one sample
-late for up to 365 intervals, which costs soft-value margin but no symbol,
-and at sigma 750 symbols are still lost at some rates.
+word (specification, section 5.1). With the reset loop gains the model's
+trial over these rates, with the clock 100 ppm fast and slow and the start
+in eighths of an interval, lost or repeated no symbol clean or at noise
+sigma 150 and 400 on +/-720; at sigma 750 symbols are still lost at some
+rates, and with the loop word 0x07010211 at 2.02 samples an interval.
 
 1.3 Decoded stream
 ------------------

@@ -329,7 +329,7 @@ These rules act as follows:
   0x7FF97247.
 - Below 0x7FA00000 the two-sample mode is off.
 
-From 0x55800000 to 0x7F9FFFFF (2.0059 to 2.994 samples an interval) each
+From 0x55600000 to 0x7F9FFFFF (2.0059 to 2.9985 samples an interval) each
 half sum holds one or two samples, so E(m) barely depends on theta's
 fraction either. In this crossing mode the loop takes its error from the
 samples themselves. A sign change between y(n-1) and y(n) puts a symbol
@@ -346,18 +346,34 @@ sets, before the step of sample n+1::
     corr  = (lead >>> 22) << kp
 
 A late local boundary gives a positive lead, as in the normal mode. The
-boundaries use neither e(m) nor h. They keep a grouping count g with the
-rules of the two-sample mode's up and down on the whole magnitudes, each
-rise 1, and a sixteenth net rise adds 2^31 to the correction of that
-sample, so that a loop that starts in the wrong grouping, where the
-crossings pull it to neither side, moves one sample. integ is not changed
-at a boundary.
+boundaries use neither e(m) nor h. They keep the grouping count g, 5 bits
+wide in this mode, with the rules of the two-sample mode's up and down on
+the whole magnitudes, each rise 1, and its 32nd net rise (up where g is 31)
+clears it and adds 2^31 to the correction of that sample, so that a loop
+that starts in the wrong grouping, where the crossings pull it to neither
+side, moves one sample. integ is not changed at a boundary.
 
-A crossing and a sixteenth net rise on the same sample give
+A crossing and a 32nd net rise on the same sample give
 corr = ((lead >>> 22) << kp) + 2^31.
 
-Words from 0x55555556 to 0x557FFFFF (2.994 to 3 samples an interval) use
-the normal mode.
+From 0x55400000 to 0x555FFFFF (3.0029 to 2.9985 samples an interval) the
+normal mode keeps a 4-bit wrong count w (reset 0) and the sample counts n1
+and n2 of H1 and H2 of each interval, each held to 7. At three samples an
+interval the error of the right grouping has a sign set by the halves'
+counts: at a transition e(m) > 0 where n1(m) is at least n2(m-1), and
+e(m) < 0 where it is smaller. When the loop is enabled each boundary with
+e(m) != 0 sets, after its integ and corr::
+
+    wrong = (e(m) > 0) == (n1(m) < n2(m-1))
+    if not wrong:    w = w - 1 if w > 0
+    elif w < 15:     w = w + 1
+    else:            w = 0,  corr = freq + (freq >> 1) - theta(n+1)   if e(m) > 0
+                             corr = -(freq >> 1) - theta(n+1)        if e(m) < 0
+
+The move in place of e(m) << kp puts the first sample after the boundary
+half a step after the wrap, one sample earlier for a positive error, so
+that the next interval holds a sample less, and one sample later for a
+negative one. Outside this band w holds.
 
 These rules act as follows:
 
@@ -371,31 +387,38 @@ These rules act as follows:
   the loop averages over several sweeps where d is 0.006 or more.
 - Noise that flips one sample's sign adds crossings whose lead is spread
   over the whole interval, which the loop averages out.
-- Within 0.006 of three samples an interval the edges sweep too slowly for
-  the crossings to average, and the normal mode holds the grouping. When
-  an edge crosses a sample so that the last sample of each interval lies
-  in the next symbol, the normal mode's error is only as large as its
-  steady swing, and the interval takes 120 to 370 intervals to move back
-  by that sample. Each such interval still holds two samples of its own
-  symbol, so no symbol is lost, but its soft value is a third of the
-  right one where the symbols differ.
+- Within 0.0015 of three samples an interval the edges sweep too slowly
+  for the crossings to average, and the normal mode holds the grouping.
+  When an edge crosses a sample so that each interval holds one sample of
+  the next symbol or of the last, the normal mode's error at the reset
+  gains is only as large as its steady swing: without the wrong count the
+  trial's stretches of wrong intervals there reached 365, and each such
+  interval's soft value is a third of the right one where the symbols
+  differ. The wrong count w moves the grouping once the errors have had the
+  wrong sign at 16 transitions more than the right one. At the gains of
+  0x07010211 the normal mode's larger correction moves the grouping by
+  itself, mostly before w reaches 16. Noise that gives E(m) the wrong sign
+  counts as wrong; for a sum of three samples at sigma 400 on +/-720 the
+  Gaussian tail gives that at about one transition in seven, which w's fall
+  on right boundaries absorbs.
 
-``make timing-crossing-trial`` runs the model at 20 words from 2.0 to 3
+``make timing-crossing-trial`` runs the model at 21 words from 2.0 to 3
 samples per interval, each with the clock 100 ppm fast and 100 ppm slow
 with the start in eighths of an interval and at the nominal rate half an
 interval off, over 20,000 symbols of +/-720, judged from the 4,000th
 interval, at noise 0, sigma 150 and sigma 400 with the SYMBOL_LOOP and
-CHIP_LOOP reset gains and with 0x07010211, and at sigma 750 (2,142 points).
-Clean and at sigma 150 and 400, no symbol was lost or repeated at any word.
-From 2.0 to 2.994 (1,615 points) no stretch of wrong intervals was longer
-than 91 and 72.2% or more of the intervals were right (94.0% or more at
-sigma 150), with two points at 0x7FA00000 and sigma 400 each holding one
-wrong interval whose stray sample lies more than half a sample from the
-edge. Within 0.0006 of three samples (0x5558F98E and 0x55555556, 170 points)
-45 points held stretches of 121 to 365 wrong intervals, over the limits of
-120 and 240. At sigma 750, where a sample's sign is wrong one time in six,
-122 of 357 points failed, 47 of them with symbols lost or repeated. These
-points are the trial's listed misses.
+CHIP_LOOP reset gains, at sigma 150 with 0x07010211, and at sigma 750
+(2,244 points). With the reset gains, clean and at sigma 150 and 400 (1,496
+points), no symbol was lost or repeated at any word, no stretch of wrong
+intervals was longer than 198, and 72.2% or more of the intervals were
+right (94.0% or more clean and at sigma 150); two points at 0x7FA00000 and
+sigma 400 each hold one or two wrong intervals whose stray sample lies more
+than half a sample from the edge. With 0x07010211, 10 of the 17 points at
+2.02 samples lost symbols, as the faster crossing loop follows the edge's
+place in its sample gap, which sweeps only once in 50 symbols there; the
+other 357 points passed. At sigma 750, where a sample's sign is wrong one
+time in six, 118 of 374 points failed, 26 of them with symbols lost or
+repeated. These 130 points are the trial's listed misses.
 
 At the border of the two-sample mode, 0x7FA00000, a clock at the nominal
 rate slips once in 170 intervals, and the model's check

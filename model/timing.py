@@ -10,6 +10,10 @@ BIT31 = 1 << 31
 TWO_SAMPLE_FREQ = 0x7FA00000
 GROUPING_LIMIT  = 15
 
+# The crossing mode slips its grouping at the 32nd net rise of the count,
+# which is 5 bits wide
+CROSSING_LIMIT = 31
+
 # Quiet signal in the two-sample mode: noise and level sums of 2^6
 # intervals, magnitudes held to 15 bits, and the ratios of mag(E) to mag(P)
 # that raise the grouping count by 1, 2, 4 and 8
@@ -18,9 +22,18 @@ QUIET_RATIO  = 6
 MAGNITUDE_15 = (1 << 15) - 1
 RISES        = ((16, 8), (8, 4), (4, 2), (2, 1))
 
-# Crossing mode: from 0x55800000 (2.994 samples an interval) to the
+# Crossing mode: from 0x55600000 (2.9985 samples an interval) to the
 # two-sample mode
-CROSSING_FREQ = 0x55800000
+CROSSING_FREQ = 0x55600000
+
+# Three-sample band of the normal mode, 0x55400000 to 0x555FFFFF (3.0029
+# to 2.9985 samples): a count of wrong boundaries, less right ones, that
+# reaches 16 moves the grouping by one sample. Sample counts of the half
+# sums are held to 7.
+THREE_FREQ   = 0x55400000
+THREE_TOP    = 0x55600000
+WRONG_LIMIT  = 16
+COUNT_LIMIT  = 7
 
 
 def transition(previous, current):
@@ -55,6 +68,11 @@ def timing_loop(stream, freq, loop, boundaries=None, states=None):
     negative = False
     two_sample = freq >= TWO_SAMPLE_FREQ
     crossing = CROSSING_FREQ <= freq < TWO_SAMPLE_FREQ
+    three = THREE_FREQ <= freq < THREE_TOP and not crossing
+    count_1 = 0
+    count_2 = 0
+    last_count_2 = 0
+    wrong = 0
     noise = 0
     level = 0
     previous = None
@@ -63,8 +81,10 @@ def timing_loop(stream, freq, loop, boundaries=None, states=None):
         # half sums and phase step
         if theta & BIT31:
             half_2 = (half_2 + y) & MASK24
+            count_2 = min(count_2 + 1, COUNT_LIMIT)
         else:
             half_1 = (half_1 + y) & MASK24
+            count_1 = min(count_1 + 1, COUNT_LIMIT)
         lead = signed((step >> 1) - theta, 32)
         step = (freq + integ + corr) & MASK32
         following = (theta + step) & MASK32
@@ -91,7 +111,7 @@ def timing_loop(stream, freq, loop, boundaries=None, states=None):
             if crossing:
                 up = magnitude(boundary_sum) > 2 * magnitude(prompt)
                 down = magnitude(prompt) > 2 * magnitude(boundary_sum)
-                if up and grouping == GROUPING_LIMIT:
+                if up and grouping == CROSSING_LIMIT:
                     grouping = 0
                     corr = (corr + BIT31) & MASK32
                 else:
@@ -118,7 +138,29 @@ def timing_loop(stream, freq, loop, boundaries=None, states=None):
                 error = transition(last_prompt, prompt) * boundary_sum
                 integ = (integ + (error << loop.ki)) & MASK32
                 corr = (error << loop.kp) & MASK32
+                # Near three samples an interval the error's sign follows the
+                # halves' sample counts in the right grouping: positive
+                # where the early half holds more samples than the late half
+                # before it, negative where it holds fewer. A boundary with
+                # the other sign is wrong. The move puts the first sample
+                # after the boundary half a step after the wrap, in the gap
+                # one sample earlier for a positive error and one sample
+                # later for a negative one, in place of the correction.
+                if three and error != 0:
+                    if (error > 0) != (count_1 < last_count_2):
+                        wrong = max(wrong - 1, 0)
+                    elif wrong < WRONG_LIMIT - 1:
+                        wrong += 1
+                    else:
+                        wrong = 0
+                        if error > 0:
+                            corr = (freq + (freq >> 1) - theta) & MASK32
+                        else:
+                            corr = (-(freq >> 1) - theta) & MASK32
         previous = (prompt, half_2)
+        last_count_2 = count_2
+        count_1 = 0
+        count_2 = 0
         prompts.append(prompt)
         if boundaries is not None:
             boundaries.append(n)

@@ -46,29 +46,44 @@ module rxb_timing_loop #(
     logic signed [23:0] sample;
     logic               two_sample;
 
+    logic        [2:0]  count_early;
+    logic        [2:0]  count_late;
+
     assign sample     = 24'(mix_q);
     assign theta_next = theta + step;
 
+    // count_early and count_late are the samples in the half sums, held
+    // to 7.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            theta      <= '0;
-            boundary   <= 1'b0;
-            half_early <= '0;
-            half_late  <= '0;
+            theta       <= '0;
+            boundary    <= 1'b0;
+            half_early  <= '0;
+            half_late   <= '0;
+            count_early <= '0;
+            count_late  <= '0;
         end else begin
             if (mix_valid && !theta[31]) begin
                 half_early <= half_early + sample;
+                if (count_early != 3'd7) begin
+                    count_early <= count_early + 3'd1;
+                end
             end
             if (mix_valid && theta[31]) begin
                 half_late <= half_late + sample;
+                if (count_late != 3'd7) begin
+                    count_late <= count_late + 3'd1;
+                end
             end
             if (stage[0]) begin
                 theta    <= theta_next;
                 boundary <= theta[31] && !theta_next[31];
             end
             if (stage[1] && boundary) begin
-                half_early <= '0;
-                half_late  <= '0;
+                half_early  <= '0;
+                half_late   <= '0;
+                count_early <= '0;
+                count_late  <= '0;
             end
         end
     end
@@ -83,7 +98,7 @@ module rxb_timing_loop #(
     // Zero crossings
     // ------------------------------------------------------------------
 
-    // From 2.994 samples an interval to the two-sample mode, a sign change between two
+    // From 2.9985 samples an interval to the two-sample mode, a sign change between two
     // samples puts a symbol edge halfway between them, where theta should
     // wrap. lead is the phase by which that point lies before the wrap,
     // from theta of the second sample and the step that led to it.
@@ -95,7 +110,7 @@ module rxb_timing_loop #(
     logic signed [9:0]  lead_proportional;
     logic signed [7:0]  lead_integral;
 
-    assign crossing_mode = !two_sample && cfg_freq >= 32'h55800000;
+    assign crossing_mode = !two_sample && cfg_freq >= 32'h55600000;
     assign lead          = {1'b0, step[31:1]} - theta;
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -136,7 +151,7 @@ module rxb_timing_loop #(
     logic        [22:0] boundary_magnitude;
     logic               grouping_up;
     logic               grouping_down;
-    logic        [3:0]  grouping;
+    logic        [4:0]  grouping;
     logic               grouping_full;
     logic               grouping_slip;
     logic signed [14:0] hold;
@@ -148,8 +163,16 @@ module rxb_timing_loop #(
     logic        [21:0] level;
     logic               quiet;
     logic        [3:0]  rise;
-    logic        [4:0]  grouping_sum;
+    logic        [5:0]  grouping_sum;
     logic               pair_slip;
+    logic               three_band;
+    logic        [2:0]  count_late_previous;
+    logic        [3:0]  wrong;
+    logic               error_positive;
+    logic               error_negative;
+    logic               wrong_side;
+    logic               gap_shorter;
+    logic               gap_longer;
 
     always_ff @(posedge clk) begin
         if (stage[0]) begin
@@ -168,7 +191,7 @@ module rxb_timing_loop #(
     assign boundary_magnitude = boundary_sum[23] ? ~boundary_sum[22:0] : boundary_sum[22:0];
     assign grouping_up        = {1'b0, boundary_magnitude} > {prompt_magnitude, 1'b0};
     assign grouping_down      = {1'b0, prompt_magnitude} > {boundary_magnitude, 1'b0};
-    assign grouping_full      = grouping_up && grouping == 4'd15;
+    assign grouping_full      = grouping_up && grouping == 5'd31;
 
     // Two-sample mode: magnitudes held to 15 bits, a quiet signal from the
     // noise and level sums, and a rise of 1, 2, 4 or 8 by the ratio of
@@ -192,8 +215,19 @@ module rxb_timing_loop #(
         end
     end
 
-    assign grouping_sum = {1'b0, grouping} + {1'b0, rise};
-    assign pair_slip    = rise != 4'd0 && grouping_sum > 5'd15;
+    assign grouping_sum = {1'b0, grouping} + {2'b0, rise};
+    assign pair_slip    = rise != 4'd0 && grouping_sum > 6'd15;
+
+    // Three-sample band of the normal mode: in the right grouping the
+    // error is positive where the early half holds more samples than the
+    // late half before it and negative where it holds fewer. A boundary with
+    // the other sign is wrong; the count of wrong boundaries less right ones
+    // that reaches 16 moves the grouping by one sample, one sample earlier
+    // for a positive error and one later for a negative one.
+    assign three_band     = cfg_freq >= 32'h55400000 && cfg_freq < 32'h55600000;
+    assign error_positive = (rising && !boundary_sum[23] && boundary_sum != '0) || (falling && boundary_sum[23]);
+    assign error_negative = (rising && boundary_sum[23]) || (falling && !boundary_sum[23] && boundary_sum != '0);
+    assign wrong_side     = error_positive == (count_early < count_late_previous);
 
     // theta lies below 2^31 right after a boundary
     assign hold = 15'sd8192 - 15'(theta[30:17]);
@@ -208,11 +242,18 @@ module rxb_timing_loop #(
             grouping_slip     <= 1'b0;
             noise             <= '0;
             level             <= '0;
+            count_late_previous <= '0;
+            wrong             <= '0;
+            gap_shorter       <= 1'b0;
+            gap_longer        <= 1'b0;
         end else if (stage[1] && boundary) begin
             have_previous     <= 1'b1;
             previous_negative <= prompt[23];
             late_previous     <= half_late;
+            count_late_previous <= count_late;
             grouping_slip     <= 1'b0;
+            gap_shorter       <= 1'b0;
+            gap_longer        <= 1'b0;
             if (two_sample) begin
                 error <= (have_previous && !(cfg_en && pair_slip)) ? 25'(hold) : '0;
                 if (have_previous && cfg_en) begin
@@ -222,7 +263,7 @@ module rxb_timing_loop #(
                     end else if (pair_down && grouping != '0) begin
                         grouping <= grouping - 4'd1;
                     end else begin
-                        grouping <= grouping_sum[3:0];
+                        grouping <= grouping_sum[4:0];
                     end
                     // An interval that is neither up nor down adds to the
                     // noise and level sums.
@@ -240,17 +281,32 @@ module rxb_timing_loop #(
                         grouping      <= '0;
                         grouping_slip <= 1'b1;
                     end else if (grouping_up) begin
-                        grouping <= grouping + 4'd1;
+                        grouping <= grouping + 5'd1;
                     end else if (grouping_down && grouping != '0) begin
-                        grouping <= grouping - 4'd1;
+                        grouping <= grouping - 5'd1;
                     end
                 end
-            end else if (rising) begin
-                error <= 25'(boundary_sum);
-            end else if (falling) begin
-                error <= -25'(boundary_sum);
             end else begin
-                error <= '0;
+                if (rising) begin
+                    error <= 25'(boundary_sum);
+                end else if (falling) begin
+                    error <= -25'(boundary_sum);
+                end else begin
+                    error <= '0;
+                end
+                if (three_band && have_previous && cfg_en && (error_positive || error_negative)) begin
+                    if (!wrong_side) begin
+                        if (wrong != '0) begin
+                            wrong <= wrong - 4'd1;
+                        end
+                    end else if (wrong != 4'd15) begin
+                        wrong <= wrong + 4'd1;
+                    end else begin
+                        wrong       <= '0;
+                        gap_shorter <= error_positive;
+                        gap_longer  <= error_negative;
+                    end
+                end
             end
         end
     end
@@ -306,6 +362,13 @@ module rxb_timing_loop #(
             if (stage[2] && boundary && cfg_en) begin
                 if (crossing_mode) begin
                     correction <= correction + {grouping_slip, 31'b0};
+                end else if (gap_shorter) begin
+                    // The first sample after the boundary moves to half a
+                    // step after the wrap, in the gap one sample earlier
+                    correction <= cfg_freq + (cfg_freq >> 1) - theta;
+                end else if (gap_longer) begin
+                    // or in the gap one sample later
+                    correction <= -(cfg_freq >> 1) - theta;
                 end else begin
                     correction <= (error_wide << cfg_kp) | {grouping_slip, 31'b0};
                 end

@@ -42,9 +42,11 @@ def directed(check_timing):
 
 
 # The start in eighths of an interval with the clock 100 ppm fast and slow,
-# at the two-sample mode's old border, just below it and at three samples
-# an interval, 3,000 symbols each with noise sigma 150
-SWEPT_WORDS = [("pairs", 0x7FC00000), ("border", 0x7FBFFFFF), ("three", 0x55555556)]
+# at the two-sample mode's old border, just below it, at three samples an
+# interval and at both ends of the three-sample band, where the grouping
+# moves, 3,000 symbols each with noise sigma 150
+SWEPT_WORDS = [("pairs", 0x7FC00000), ("border", 0x7FBFFFFF), ("three", 0x55555556),
+               ("band_low", 0x55480000), ("band_high", 0x555FFFFF)]
 
 
 def swept(Stream):
