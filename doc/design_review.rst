@@ -151,19 +151,19 @@ or run that covers each are given in the following table.
 =====  ==========  ==============================================  ==============================================  ==========================================
 ID     Severity    Failing case                                    Fix                                             Covered by
 =====  ==========  ==============================================  ==============================================  ==========================================
-F1     serious     With the crossing mode up to 0x7FDFFFFF, a      The two-sample mode starts at 0x7FC00000        The model's check, cases ``mode_edge``
-                   clock at 0x7FDFFFFF and 0 ppm reaches the       (2.0039 samples an interval), below which the   (0x7FC00000) and
-                   grouping limit once a sweep, and the            edges sweep fast enough for the crossings.      ``slow_100ppm_below_border``
-                   integrator settles at exactly two samples an                                                    (0x7FBFFFFF); ``make
-                   interval: 21 symbols lost in 20,000, and 51 at                                                  timing-crossing-trial`` at 2.004 and
-                   2.003 samples an interval 100 ppm slow.                                                         2.006.
-F2     serious     Near a whole number of samples an interval      None in this release: within 0.0005 of three    ``make timing-crossing-trial``, points
-                   the edges hardly sweep the sample gap. At       samples an interval the points fail and are     at 0x5558F98E and 0x55555556 (listed
-                   0x55555556 with +/-100 ppm the loop leaves      listed misses. At 2.5 the model keeps 95.4% or  misses) and at 2.50.
-                   runs of hundreds of wrong intervals and loses   more right with no stretch over 1 interval at
-                   symbols at sigma 400. At 2.5 samples an         sigma 150 and 400. The sweep period is 1 / d
-                   interval runs of 244 to 266 were reported.      with d the distance from the nearest whole
-                                                                   number, as corrected in section 5.1.
+F1     serious     With the crossing mode up to 0x7FDFFFFF, a      The two-sample mode starts at 0x7FA00000        The model's check, cases mode_edge
+                   clock at 0x7FDFFFFF and 0 ppm reaches the       (2.0059 samples an interval), and the crossing  (0x7FA00000) and slow_100ppm_below_border;
+                   grouping limit once a sweep, and the            mode slips its grouping at the 32nd net rise    make timing-crossing-trial from 2.0 to
+                   integrator settles at exactly two samples an    of its count, since up to 2.006 samples the     2.02; bench cases symbol_border_slow and
+                   interval: 21 symbols lost in 20,000, and 51 at  crossings still settled with grouping slips     chip_border_slow.
+                   2.003 samples an interval 100 ppm slow.         making up the rate.
+F2     serious     Near a whole number of samples an interval the  From 0x55400000 to 0x555FFFFF the normal mode   make timing-crossing-trial at 0x5558F98E,
+                   edges hardly sweep the sample gap. At           holds the grouping, and a count of boundaries   0x55555556 and 2.50; make timing_loop,
+                   0x55555556 with +/-100 ppm the loop leaves      whose error sign disagrees with the halves'     swept cases at both ends of the band;
+                   runs of hundreds of wrong intervals and loses   sample counts moves it by one sample. The       bench case symbol_three_noise.
+                   symbols at sigma 400. At 2.5 samples an         sweep period is 1 / d with d the distance from
+                   interval runs of 244 to 266 were reported.      the nearest whole number, as section 5.1
+                                                                   states.
 F3     moderate    A crossing and the grouping limit on one        Section 5.1 states the sum, as the model and    The unit bench, bit-exact with the phase
                    sample: if the crossing's correction replaced   the RTL compute it.                             state, in cases ``half_interval_2_01``,
                    the 2^31, pull-in took up to 1,961 wrong                                                        ``half_interval_2_05``, ``chip_word_2_01``
