@@ -308,7 +308,10 @@ def t4b_samples(case):
 # five frames and 60 random symbols, the chip cases 18,000 chips of the T4B
 # code. Every case failed on the loops of release 2.2: the first frame is
 # lost at 0x7FC00000, symbols or chips are lost at 0x7FBFFFFF, and symbols are
-# lost near three samples a symbol with noise of sigma 178 on +/-320.
+# lost near three samples a symbol with noise of sigma 178 on +/-320, and
+# chips near three samples a chip with sigma 67. The two cases near three
+# samples also fail where the three-sample band's moves are taken out
+# (frames found 4 of 5, a chip repeated).
 LEVEL       = 320
 RATE_WRITES = [(reg.CARRIER_FREQ, 0x00000000), (reg.CARRIER_LOOP, 0x0000040C),
                (reg.SYMBOL_LOOP, 0x0601040E), (reg.CHIP_LOOP, 0x0401040E)]
@@ -333,7 +336,8 @@ CASES += [
     symbol_rate_case("symbol_pairs_slow", 1061, 0x7FC00000, -1e-4, 0.25),
     symbol_rate_case("symbol_border_slow", 1062, 0x7FBFFFFF, -1e-4, 0.25),
     chip_rate_case("chip_border_slow", 1063, 0x7FBFFFFF, -1e-4, 0.75),
-    symbol_rate_case("symbol_three_noise", 1064, 0x55555556, 1e-4, 0.375, noise=178.0),
+    symbol_rate_case("symbol_three_noise", 1064, 0x55555556, -1e-4, 0.375, noise=178.0),
+    chip_rate_case("chip_three_noise", 1065, 0x55555556, -1e-4, 0.125, noise=67.0),
 ]
 
 

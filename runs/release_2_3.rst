@@ -34,10 +34,14 @@ slow, start 0.25)
 ``chip_border_slow``        bench run ``corr``, both         15,964 chip strobes of 15,994, 8,007 chips
 (0x7FBFFFFF, 100 ppm        levels                           differing, CODE_PHASE 0x8010C197 for
 slow, start 0.75)                                            0x80021113
-``symbol_three_noise``      bench run ``tracking``, both     1 of 5 frames found, 2,075 bits wrong
-(0x55555556, 100 ppm        levels
-fast, start 0.375,
+``symbol_three_noise``      bench run ``tracking``,          2 of 5 frames found, 4 frames taken with 5
+(0x55555556, 100 ppm        released level                   bits wrong
+slow, start 0.375,
 sigma 178)
+``chip_three_noise``        bench run ``corr``, released     15,997 chip strobes of 15,995, 13,157 chips
+(0x55555556, 100 ppm        level                            differing
+slow, start 0.125,
+sigma 67)
 Timing trial, 2,244         ``make timing-crossing-trial``   409 points fail; clean and at sigma 150 and
 points                      with release 2.2's model         400, 289 fail and 86 lose or repeat symbols,
                                                              47 of them within 0.0006 of three samples an
@@ -46,7 +50,14 @@ points                      with release 2.2's model         400, 289 fail and 8
 
 The bench runs on release 2.2's RTL took the tree of this release with
 ``rtl/rxb_timing_loop.sv`` of commit 6c07f6b in its place (``signoff run
-... --only lock,design,bench``).
+... --only lock,design,bench``). The first three cases failed in the same
+way at the derivative's level. The two cases near three samples were also
+run on a copy of this release's RTL with the three-sample band's wrong
+count taken out (``wrong_side`` held at 0, which survived the mutants check
+of an earlier draft, when the near-three case was at 100 ppm fast and
+start 0.375): ``symbol_three_noise`` found 4 of 5 frames and
+``chip_three_noise`` gave 15,996 chip strobes of 15,995, while the first
+three cases passed.
 
 2 Timing loops
 ==============

@@ -766,7 +766,7 @@ module evenlode_rxb_tb;
   // The symbol loop at two samples per symbol, 100 ppm fast, 100 ppm slow,
   // and half a symbol off over four frames, then the same clocks at 2.01
   // samples per symbol. Then five frames after 4,000 symbols at 0x7FC00000
-  // and at 0x7FBFFFFF, 100 ppm slow, and at 0x55555556, 100 ppm fast with
+  // and at 0x7FBFFFFF, 100 ppm slow, and at 0x55555556, 100 ppm slow with
   // noise
   task automatic test_tracking();
     test_case("tracking");
@@ -782,7 +782,8 @@ module evenlode_rxb_tb;
   endtask
 
   // The chip loop at two samples per chip and at 2.01, with the same three
-  // clocks, then 18,000 chips at 0x7FBFFFFF, 100 ppm slow
+  // clocks, then 18,000 chips at 0x7FBFFFFF and at 0x55555556 with noise,
+  // both 100 ppm slow
   task automatic test_corr();
     test_case("corr");
     judge_case("chip_fast");
@@ -792,6 +793,7 @@ module evenlode_rxb_tb;
     judge_case("chip_slow_2_01");
     judge_case("chip_half_2_01");
     judge_case("chip_border_slow");
+    judge_case("chip_three_noise");
   endtask
 
   // Two engines or more keep up with the sample port. One engine falls
