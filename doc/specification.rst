@@ -1226,30 +1226,32 @@ the last half-iteration is 32 and 60 in the two low_snr frames, while some
 mutants of the SISO move an LLR by at most 9 in a half-iteration. The case
 generator refuses the case if its frame decodes without bit errors.
 
-On the released level two more mutants of the default draw survive the
-top-level testbench, and a unit bench catches each. Mutant 18 inverts
-``quiet`` where the status handshake reads it, which takes out the wait
-after a core reset (section 10.1), and no run resets the core just before a
-status capture. ``make ring_status_mutant`` shows the handshake's unit bench
-failing on it. Mutant 98 clears bit 2 of the symbol loop's correction while
-the register holds. Every correction is an error shifted left by kp, so the
-mutant changes nothing at kp 3 or more, and the testbench runs the symbol
-loop at kp 14 and 17. ``make timing_loop_mutant_98`` shows the timing loop's
-unit bench failing on it by its phase state at kp 0. Both stay listed in
+On the released level two more mutants survive the top-level testbench,
+and a unit bench catches each; the draw of release 2.3 numbers them 19 and
+99 (18 and 98 in release 2.2's). Mutant 19 inverts ``quiet`` where the
+status handshake reads it, which takes out the wait after a core reset
+(section 10.1), and no run resets the core just before a status capture.
+``make ring_status_mutant`` shows the handshake's unit bench failing on it.
+Mutant 99 clears bit 2 of the symbol loop's correction while the register
+holds. Every correction but the three-sample band's move is an error
+shifted left by kp, so at kp 3 or more the mutant changes at most a move,
+by 4 / 2^32 of an interval, and the testbench runs the symbol loop at kp 14
+and 17. ``make timing_loop_mutant_98`` shows the timing loop's unit bench
+failing on it by its phase state at kp 0. Both stay listed in
 ``signoff/pending``, because the sign-off's mutants check runs the top-level
 testbench alone.
 
 Three unit benches check what the top-level testbench can reach only by
 chance. The timing loop's unit bench compares both loop widths bit-exactly
-with the model, phase state included, in 80 cases, and judges the soft
+with the model, phase state included, in 112 cases, and judges the soft
 values at symbol level by the rules of the model's check (``make
 timing-check``). At every frequency word no symbol may be lost or repeated,
 a stretch of wrong intervals is at most 120 intervals at sigma 150 and 240
 at 400, and each end of a wrong interval may move across only the sample
 nearest the symbol edge. From 0x7FA00000 up a stretch must also begin within
-two symbols after a rate slip. 48 of the bit-exact cases sweep the start in
+two symbols after a rate slip. 80 of the bit-exact cases sweep the start in
 eighths of an interval with the clock 100 ppm fast and slow at 0x7FC00000,
-0x7FBFFFFF and 0x55555556. The status handshake's unit bench (``make
+0x7FBFFFFF and 0x55555556 and at both ends of the three-sample band. The status handshake's unit bench (``make
 ring_status``) holds ``rxb_ring_status`` behind the core's reset
 synchronizer and sweeps core resets of 1, 2, 3, 5 and 8 clk cycles and of
 200 ns across two handshakes in 5 ns steps, at 16 phases of clk against

@@ -44,7 +44,7 @@ ring_status_bad: $(RING_STATUS_RTL) $(RING_STATUS_BENCH)
 # Surviving mutant of the top-level bench
 # ------------------------------------------------------------------
 
-# Mutant 18 of the default draw inverts quiet wherever it is read, so the
+# Mutant 19 of the default draw (18 of release 2.2) inverts quiet wherever it is read, so the
 # wait after a core reset never starts. The top-level bench has no core
 # reset aligned with a pending capture, and this bench must fail on it.
 RING_STATUS_MUTANT_DIR ?= $(BUILD_DIR)/ring_status_mutant
@@ -61,4 +61,4 @@ ring_status_mutant: $(RING_STATUS_RTL) $(RING_STATUS_BENCH)
 	( $(call unit_sim,ring_status_tb,$(RING_STATUS_MUTANT_RTL) $(filter-out $(RING_STATUS_MODULE),$(RING_STATUS_RTL)) $(RING_STATUS_BENCH),$(RING_STATUS_MUTANT_DIR)/ring_status.log) ) > /dev/null; \
 	test $$? -eq 1
 	grep -E '^FAIL: reset of 1 cycles: .* [1-9][0-9]* reload while the ring can capture' $(RING_STATUS_MUTANT_DIR)/ring_status.log
-	@echo "PASS: the ring status bench fails on mutant 18 of the default draw"
+	@echo "PASS: the ring status bench fails on mutant 19 of the default draw (18 of release 2.2)"

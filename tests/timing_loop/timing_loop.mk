@@ -117,10 +117,11 @@ timing_loop_mutant:
 	! grep '^FAIL: fast_100ppm symbol, .* soft values' $(TIMING_MUTANT_DIR)/bench.log
 	@echo "PASS: the timing loop bench fails on the correction mutant by its phase state"
 
-# Mutant 98 of the default draw clears bit 2 of the correction while the
-# register holds, so a crossing's or a boundary's correction loses it
-# before the next step. The top-level bench cannot see 4 / 2^32 of an
-# interval, and this bench must fail on it by its phase state.
+# Mutant 99 of release 2.3's control draw (98 of release 2.2's) clears
+# bit 2 of the correction while the register holds, so a crossing's or a
+# boundary's correction loses it before the next step. The top-level bench
+# cannot see 4 / 2^32 of an interval, and this bench must fail on it by its
+# phase state.
 TIMING_HOLD_MUTANT_DIR ?= $(BUILD_DIR)/timing_loop_mutant_98
 TIMING_HOLD_MUTANT_RTL  = $(TIMING_HOLD_MUTANT_DIR)/rxb_timing_loop.sv
 
@@ -137,4 +138,4 @@ timing_loop_mutant_98:
 	( $(call unit_sim,timing_loop_tb,$(TIMING_LOOP_RTL) $(TIMING_LOOP_BENCH) +cases=$(TIMING_HOLD_MUTANT_DIR),$(TIMING_HOLD_MUTANT_DIR)/bench.log) ) > /dev/null; \
 	test $$? -eq 1
 	grep '^FAIL: .* phase state differs' $(TIMING_HOLD_MUTANT_DIR)/bench.log | head -n 3
-	@echo "PASS: the timing loop bench fails on mutant 98 by its phase state"
+	@echo "PASS: the timing loop bench fails on mutant 99 (98 of release 2.2) by its phase state"

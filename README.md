@@ -26,6 +26,46 @@ northeast for the receive ADC): engine 0's banks and parity memory against
 the north edge, engine 1's mirrored against the south edge, the ping-pong
 buffers at the southeast and the front end under the notch.
 
+## Release 2.3
+
+Release 2.3 mends the timing loops of release 2.2 between two and three
+samples an interval, in one functional change at both levels, and lays it
+out in a new run of the flow. Both levels are **TBD_STATUS** on it (run
+record of release 2.3). Release 2.3 is commit TBD_RELEASE; releases 2.2
+(2a91df2) and 2.1 (39f1ee8) follow in the next sections.
+
+- Two-sample mode: from 0x7FA00000 up (2.0059 samples an interval). Noise
+  and level sums tell a quiet signal from a noisy one; where it is quiet a
+  wrong interval raises the grouping count by 1, 2, 4 or 8 by the ratio of
+  mag(E) to mag(P), so the grouping slips after one or two transitions in
+  place of about 32 intervals (specification, section 5.1). Bench case
+  `symbol_pairs_slow` (0x7FC00000, 100 ppm slow, five frames after 4,000
+  symbols) found no frame on release 2.2 and finds all five.
+- Top of the crossing mode: the crossing mode now ends below 0x7FA00000 and
+  slips its grouping at the 32nd net rise of a 5-bit count, so it no longer
+  settles where grouping slips make up the rate. Bench cases
+  `symbol_border_slow` and `chip_border_slow` (0x7FBFFFFF, 100 ppm slow)
+  lost symbols and chips on release 2.2 and pass.
+- Near three samples an interval: the crossing mode starts at 0x55600000
+  (2.9985 samples), and from 0x55400000 to 0x555FFFFF the normal mode
+  counts boundaries whose error sign disagrees with the halves' sample
+  counts and, at 16 more wrong than right, moves the grouping by one
+  sample. Bench cases `symbol_three_noise` (0x55555556, sigma 178 on
+  +/-320) and `chip_three_noise` (sigma 67) failed on release 2.2 and on a
+  copy without the moves, and pass.
+- Trial and unit bench: `make timing-crossing-trial` runs 21 words from 2.0
+  to 3 samples an interval with both clock offsets and the start in eighths
+  of an interval, judged from the 4,000th interval (2,244 points). With the
+  reset gains, clean and at sigma 150 and 400 on +/-720, no symbol is lost
+  or repeated at any word (release 2.2's model: 86 points). The unit bench
+  compares 112 cases bit-exactly, 80 of them swept over starts and offsets.
+- Layout: both levels were laid out again by the flow from `rtl/` on the
+  frozen outlines, pins and scripts of release 2.2. The layouts are those of
+  commit 33856b7's RTL, which later commits leave unchanged (`final.def`
+  SHA-256 ab93376e... and 909559e8...).
+
+TBD_RUNS
+
 ## Release 2.2
 
 Release 2.2 mends three defects of release 2.1 in one functional change, at
@@ -341,6 +381,14 @@ Closed:
   clean clone with `record` comparing, both levels' views and their
   checks, and `make ci` from a clean clone (section above, run record of
   release 2.2).
+- Release 2.3's change in the specification, interface, model and RTL,
+  bit-exact with one another: the two-sample mode from 0x7FA00000 with its
+  quiet signal, the crossing mode's 5-bit grouping count from 0x55600000,
+  and the three-sample band's moves, with seven bench cases at the ports
+  judged against the transmitter, each failing on release 2.2's RTL first,
+  the trial over starts and offsets and the unit bench's swept cases (run
+  record of release 2.3).
+TBD_CLOSED
 
 Open:
 - The derivative's carrier mutant 103 survives its bench and stays in
@@ -350,17 +398,32 @@ Open:
   carrier mutants). The sign-off's own mutant analysis still counts it, the
   derivative's mutant 95 and the released loader mutant as survivors, since
   its proof leaves every input free.
-- The released level's mutants 18 (the status handshake's wait taken out)
-  and 98 (bit 2 of the symbol loop's correction cleared while it holds)
-  survive the top-level bench. The unit benches catch both (`make
+- The released level's mutants 19 (the status handshake's wait taken out)
+  and 99 (bit 2 of the symbol loop's correction cleared while it holds),
+  18 and 98 of release 2.2's draw, survive the top-level bench. The unit benches catch both (`make
   ring_status_mutant`, `make timing_loop_mutant_98`, in `make ci`), and
   `signoff/pending` lists them (specification, section 13).
-- The timing loops lose symbols within 0.0005 of three samples an interval
-  (0x5558F98E to 0x55555556), where the edges hardly sweep the sample gap,
-  and in 3 of 42 points at sigma 750 from 2.004 to 2.99 samples an
-  interval (`make timing-crossing-trial`, pending rows `timing_near_three`
-  and `timing_sigma_750`; specification, section 5.1; design review,
-  finding F2).
+- The timing loops still lose or repeat symbols at sigma 750 on +/-720, in
+  26 of the trial's 374 points at that noise (2.0039 and 2.0059 samples an
+  interval, 2.5, and 2.9995), and 118 of them fail the trial's rules
+  (pending row `timing_sigma_750`). With the loop word 0x07010211 the
+  crossing mode loses symbols at 2.02 samples an interval in 10 of 17
+  points at sigma 150, as release 2.2 does (`timing_crossing_gains`). At
+  0x7FA00000 and sigma 400 two points each hold a stray sample more than
+  half a sample from the edge (`timing_pair_border`). All are listed
+  misses of `make timing-crossing-trial` (specification, section 5.1).
+- At sigma 400 on +/-720 the two-sample mode is not quiet and slips its
+  grouping about 40 intervals after an edge crosses a sample, so the
+  receiver model finds and decodes every frame at only 25 of 48 points
+  of 0x7FC00000, 0x7FBFFFFF and 0x7FA00000 (`model/trial_frames.py`,
+  pending row `timing_pair_frames`). No symbol is lost there, and clean
+  every frame is found.
+- The chip cases judged against the transmitter count from the first chip
+  that starts at or after sample 0. For some starts the loop's first
+  whole chip is the one before (starts 1/8 to 3/8 at 0x7FBFFFFF, 3/8 to
+  5/8 at 0x55555556 and 0x5558F98E, in the receiver model), so such a case
+  reads every chip one off; the bench cases use other starts, and the
+  model's trial, which judges the count's changes, covers those starts.
 - Global routing leaves 45 edges of the derivative and 46 of the released
   level one track over the adjusted capacity on release 2.2's layouts, all
   with free tracks, where detailed routing starts (13 and 15 on release
