@@ -341,6 +341,29 @@ CASES += [
 ]
 
 
+# Both loops at 0xF1000000, above half the sample rate, which the
+# two-sample mode also takes: theta falls by 0x0F000000 a sample, so an
+# interval holds 17 or 18 samples. Blocks of 20 samples of q = +/-2047 with
+# random signs make P and E reach past the 15 bits that the two-sample mode
+# holds them to, and each half sum's sample count past 7. Correlations of 16
+# chips start the regenerator early, so that its strobes follow the chip
+# loop. The case holds the model's chips and is judged bit-exactly.
+SATURATION_FREQ = 0xF1000000
+
+CASES += [
+    Case("saturation", 1071, Signal(),
+         writes=[(reg.CARRIER_FREQ, 0x00000000), (reg.CARRIER_LOOP, 0x0000040C),
+                 (reg.CHIP_FREQ, SATURATION_FREQ), (reg.CHIP_LOOP, 0x0401040E), (reg.CORR_LENGTH, 16),
+                 (reg.SYMBOL_FREQ, SATURATION_FREQ), (reg.SYMBOL_LOOP, 0x0601040E)],
+         level=2047),
+]
+
+
+def saturation_samples(case, rng):
+    signs = rng.integers(0, 2, 200) * 2 - 1
+    return [(0, int(case.level * sign)) for sign in signs for _ in range(20)]
+
+
 def level_q(y):
     return -((-y * 512) // 511)
 
@@ -555,11 +578,16 @@ def build(case, out):
         return
     rng = np.random.default_rng(case.seed)
     perm = interleaver()
-    bits, infos = transmit_stream(case, rng, perm)
-    if case.level:
+    if case.level and not case.judge:
+        samples = saturation_samples(case, rng)
+        bits, infos = [], []
+    else:
+        bits, infos = transmit_stream(case, rng, perm)
+    if case.level and case.judge:
         build_judged(case, out, infos, rate_symbol_samples(bits, case, rng))
         return
-    samples = [(0, 0)] * case.quiet + modulate(bits, case.signal, rng)
+    if not case.level:
+        samples = [(0, 0)] * case.quiet + modulate(bits, case.signal, rng)
     if case.judge:
         build_judged(case, out, infos, samples)
         return

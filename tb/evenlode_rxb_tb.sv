@@ -783,7 +783,8 @@ module evenlode_rxb_tb;
 
   // The chip loop at two samples per chip and at 2.01, with the same three
   // clocks, then 18,000 chips at 0x7FBFFFFF and at 0x55555556 with noise,
-  // both 100 ppm slow
+  // both 100 ppm slow, and both loops at 0xF1000000, where the two-sample
+  // mode holds its sums to 15 bits
   task automatic test_corr();
     test_case("corr");
     judge_case("chip_fast");
@@ -794,6 +795,7 @@ module evenlode_rxb_tb;
     judge_case("chip_half_2_01");
     judge_case("chip_border_slow");
     judge_case("chip_three_noise");
+    test_case("saturation");
   endtask
 
   // Two engines or more keep up with the sample port. One engine falls
