@@ -402,23 +402,27 @@ These rules act as follows:
   Gaussian tail gives that at about one transition in seven, which w's fall
   on right boundaries absorbs.
 
-``make timing-crossing-trial`` runs the model at 21 words from 2.0 to 3
-samples per interval, each with the clock 100 ppm fast and 100 ppm slow
-with the start in eighths of an interval and at the nominal rate half an
-interval off, over 20,000 symbols of +/-720, judged from the 4,000th
+``make timing-crossing-trial`` runs the model at 23 words from 2.0 to
+3.01 samples per interval, each with the clock 100 ppm fast and 100 ppm
+slow with the start in eighths of an interval and at the nominal rate half
+an interval off, over 20,000 symbols of +/-720, judged from the 4,000th
 interval, at noise 0, sigma 150 and sigma 400 with the SYMBOL_LOOP and
 CHIP_LOOP reset gains, at sigma 150 with 0x07010211, and at sigma 750
-(2,244 points). With the reset gains, clean and at sigma 150 and 400 (1,496
-points), no symbol was lost or repeated at any word, no stretch of wrong
-intervals was longer than 198, and 72.2% or more of the intervals were
-right (94.0% or more clean and at sigma 150); two points at 0x7FA00000 and
-sigma 400 each hold one or two wrong intervals whose stray sample lies more
-than half a sample from the edge. With 0x07010211, 10 of the 17 points at
-2.02 samples lost symbols, as the faster crossing loop follows the edge's
-place in its sample gap, which sweeps only once in 50 symbols there; the
-other 357 points passed. At sigma 750, where a sample's sign is wrong one
-time in six, 118 of 374 points failed, 26 of them with symbols lost or
-repeated. These 130 points are the trial's listed misses.
+(2,448 points). With the reset gains, clean and at sigma 150 and 400 (1,632
+points), no symbol was lost or repeated at any word and no stretch of wrong
+intervals was longer than 198. Up to three samples 72.2% or more of the
+intervals were right (94.0% or more clean and at sigma 150), and at 3.005
+and 3.01, where the edges cross samples and the normal mode alone moves
+the grouping, 66.2% or more (74.6% clean). Two points at 0x7FA00000 and
+sigma 400 each hold one wrong interval whose stray sample lies more than
+half a sample from the edge, and so do 12 of the 34 points at 3.005
+samples, below the three-sample band, where the normal mode fails the same
+points as in release 2.2. With 0x07010211, 10 of the 17 points at 2.02
+samples lost symbols, as the faster crossing loop follows the edge's place
+in its sample gap, which sweeps only once in 50 symbols there; the other
+391 points of that setting passed. At sigma 750, where a sample's sign is
+wrong one time in six, 152 of 408 points failed, 45 of them with symbols
+lost or repeated. These 176 points are the trial's listed misses.
 
 At the border of the two-sample mode, 0x7FA00000, a clock at the nominal
 rate slips once in 170 intervals, and the model's check
@@ -1062,7 +1066,7 @@ other register.
 12.6 Scan chains
 ----------------
 
-The 14,645 scan flops form 16 chains of 915 or 916 flops, stitched by their
+The 14,765 scan flops form 16 chains of 922 or 923 flops, stitched by their
 placement after the first global placement. The chains are cut out of the
 die by location, so each chain covers a compact area and runs in bands from
 south to north. A chain that holds ``ring_clk`` flops starts with them at
@@ -1548,7 +1552,7 @@ released tree of section 12.4 has 24 to 30 levels.
 14.7 Scan chains
 ----------------
 
-The 24,523 scan flops form 16 chains of 1,532 or 1,533 flops, stitched by
+The 24,643 scan flops form 16 chains of 1,540 or 1,541 flops, stitched by
 location as in section 12.6. Three chains pass from ``ring_clk`` flops to
 ``clk`` flops through a lockup latch. The chain order is written to
 ``build/dual/flow/scan_chains.txt``.
@@ -1625,8 +1629,10 @@ adjustments                                                      -0.221 at
 =======================================  =========  ===========  ============
 
 Thirteen edges, each one track over its adjusted capacity with free tracks,
-remain where detailed routing starts, against 136 on the first pass. The
-global router stops there, and raising its iteration limit changed nothing.
+remained where detailed routing starts in these trials, against 136 on the
+first pass. The global router stops there, and raising its iteration limit
+changed nothing. On the layout of release 2.3 the flow leaves 50 such edges
+(51 tracks), 45 on that of release 2.2; detailed routing ends clean on both.
 Two trials that were not kept set the adjustments for the placer too (153
 edges at 0.70, before the row-end straps) and aimed its routability at 0.9
 of capacity (10 edges, with the spaced a22oi_1).

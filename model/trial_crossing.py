@@ -33,6 +33,8 @@ WORDS = [
     ("2_994", 0x55800000),
     ("2_9995", 0x5558F98E),
     ("3_00", 0x55555556),
+    ("3_005", 0x55380000),
+    ("3_01", 0x550AE3A8),
 ]
 
 # Each clock offset with the start in eighths of an interval, and the

@@ -42,8 +42,8 @@ sigma 178)
 (0x55555556, 100 ppm        level                            differing
 slow, start 0.125,
 sigma 67)
-Timing trial, 2,244         ``make timing-crossing-trial``   409 points fail; clean and at sigma 150 and
-points                      with release 2.2's model         400, 289 fail and 86 lose or repeat symbols,
+Timing trial, 2,448         ``make timing-crossing-trial``   455 points fail; clean and at sigma 150 and
+points                      with release 2.2's model         400, 301 fail and 86 lose or repeat symbols,
                                                              47 of them within 0.0006 of three samples an
                                                              interval and 29 from 2.0039 to 2.0059
 ==========================  ===============================  ==============================================
@@ -127,7 +127,106 @@ ones, each lost symbols with the loop word 0x07010211, whose larger gain
 moves the grouping by itself; a gate on theta's place in the gap with the
 same count failed the stray rule at sigma 400.
 
-3 Results on this release
-=========================
+3 Results in the model and the unit bench
+=========================================
 
-PENDING: filled in from the runs of this release.
+``make timing-crossing-trial`` on this release's model (2,448 points,
+judged from the 4,000th interval) fails exactly the 176 listed points of
+``tests/timing_loop/trial_misses.txt``, against 455 failing points with
+release 2.2's model. With the reset gains, clean and at sigma 150 and 400
+(1,632 points), no symbol is lost or repeated (76 points with release 2.2's
+model) and the longest stretch of wrong intervals is 198; the failing
+points among them are two at 0x7FA00000 (sigma 400, 100 ppm slow from the
+start 6/8, at both loop words), each with one wrong interval whose stray
+sample lies more than half a sample from its edge, and 12 at 3.005 samples
+with sigma 400 on the same rule, which release 2.2's model fails alike.
+With 0x07010211, 10 of the 17 points at 2.02 samples lose 1 to 6 symbols,
+as with release 2.2's model. At sigma 750, 152 of 408 points fail, 45 with
+symbols lost.
+
+``model/trial_frames.py`` runs the receiver model on symbol cases of the
+bench's kind (4,000 random symbols, five frames, 60 random symbols, +/-320,
+carrier loop off) at six words, with the clock 100 ppm fast and slow and
+the start in eighths of a symbol (96 points at each noise). Clean every
+point finds and decodes all five frames with SYNC_STATUS locked and no
+miss. At sigma 178 (400 on +/-720) the points of 0x7FF97247, 0x5558F98E
+and 0x55555556 all pass, and 25 of the 48 at 0x7FC00000, 0x7FBFFFFF and
+0x7FA00000 do (0x7FC00000 and 0x7FBFFFFF 11 of 16 each, 0x7FA00000 3 of
+16), with no symbol lost. With the model of 44187f9, before the
+three-sample band, 5 of the 32 points at 0x5558F98E and 0x55555556 had
+missed a frame or the lock.
+
+``make timing_loop`` compares 112 cases bit-exactly at both widths, phase
+state included, 80 of them sweeping the start in eighths of an interval
+with both clock offsets at 0x7FC00000, 0x7FBFFFFF, 0x55555556, 0x55480000
+and 0x555FFFFF; the grouping moves 186 times in the streams of the
+three-sample band. ``make timing-check``, ``make timing-check-bad``, ``make
+timing_loop_mutant`` and ``make timing_loop_mutant_98`` pass.
+
+4 Layout
+========
+
+Both levels were laid out again by the flow from ``rtl/`` (``make gds`` at
+each level, the released one at 6 threads and the derivative at 9, side by
+side, about 20 minutes), on the outlines, pins and scripts of release 2.2.
+The flow's own reports on the final layouts are given in the following
+table.
+
+=====================  ==================  ==================
+Figure                 evenlode_rxb        evenlode_rxb_dual
+=====================  ==================  ==================
+Setup, func, slow      +0.222 ns           +0.097 ns
+Hold, func, fast       +0.074 ns           +0.060 ns
+Global routing         7 edges over the    50 edges (51
+                       adjusted capacity   tracks), free
+                                           tracks
+Scan flops, chains     14,765; 922 or 923  24,643; 1,540 or
+                                           1,541
+final.def SHA-256      ab93376e...         909559e8...
+=====================  ==================  ==================
+
+5 Sign-off of evenlode_rxb
+==========================
+
+``make signoff-level SIGNOFF_ARGS=--record``, alone on the machine, on the
+tree of af7b697 with documents edited during the run, gave SIGNOFF PASS
+with 29 checks in 49.3 minutes (``record`` wrote 17 figures, commit
+a01e1a7). The DRC checks ended 2,949 s into the run. Excerpts::
+
+    PASS  bench        16 of 16 items passed, 54 s
+    PASS  coverage     6 of 6 items passed, 206 s
+    PASS  mutants      2 of 2 items passed, 782 s
+    PASS  lvs          11 of 11 items passed, 906 s
+    PASS  drc          3 of 3 items passed, 2949 s
+    SIGNOFF PASS evenlode_rxb: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+    slack | setup/func/slow_1p08V_125C | 0.16881 ns (at least 0),
+            u_chipmf.u_symbol_loop.boundary_sum[19] to u_chipmf.u_symbol_loop.noise[19]
+    slack | hold/func/fast_1p32V_m40C | 0.086112 ns (at least 0)
+    coverage | branches | 99.314 % (at least 90), 579 of 583 covered; not
+            rtl/rxb_timing_loop.sv:199 (cond_then), :200 (cond_then), :68 (else), :74 (else)
+    mutants | all | 93.333 % (at least 85), 28 of 30 caught (1 others proved
+            equivalent, 1 set aside)
+    mutants | control | 95 % (at least 70), 19 of 20 caught (2 others proved equivalent)
+    lvs | top/evenlode_rxb | compared 235985 instances, 107684 nets and 120 ports
+    ir | drop/VSS | 0.1425 % (at most 1.5), 1.71 mV
+    power | total | 119.1 mW on the run test=workload, mode func, corner typ_1p20V_25C
+
+The worst setup path is the new noise sum of the two-sample mode, from
+the boundary sum through its magnitude and 15-bit hold. The survivors are
+12 (the loader's ``buffer_free[0]``, which ``make mutant_proof`` proves
+unobservable), 19 (the status handshake's ``quiet``) and 99 (bit 2 of the
+symbol loop's correction while it holds), each caught by a unit bench or
+proof in ``make ci``. Survivor 109 of a run of the mutants check on
+33856b7 (``wrong_side`` of the three-sample band stuck at 0) is caught by
+the bench cases near three samples of af7b697.
+
+The four uncovered branches are the two-sample mode's 15-bit hold of
+mag(P) and mag(E) and the hold of the half sums' sample counts at 7, which
+no legal rate reaches. The bench case ``saturation`` (7287a43) runs both
+loops at 0xF1000000 and reaches them, and ``signoff run ... --only
+lock,design,bench,coverage`` on 7287a43 gave lines 1,267 of 1,267 and
+branches 583 of 583. ``make current`` gave a worst current density of
+0.180 of the limit.
+
+TBD_DUAL_SECTION

@@ -20,7 +20,7 @@ registers), the notes for the chip integrator and the design review are in
 ![Routed layout of evenlode_rxb_dual](doc/images/layout_dual.png)
 
 The picture (`make LEVEL=evenlode_rxb_dual layout_picture`, from the
-layout of this tree's flow run, commit c6e0cff) shows the two-engine block
+layout of this tree's flow run on the RTL of commit 33856b7) shows the two-engine block
 on its frozen L (3,420.48 x 2,283.12 um, notch at the
 northeast for the receive ADC): engine 0's banks and parity memory against
 the north edge, engine 1's mirrored against the south edge, the ping-pong
@@ -53,18 +53,58 @@ record of release 2.3). Release 2.3 is commit TBD_RELEASE; releases 2.2
   sample. Bench cases `symbol_three_noise` (0x55555556, sigma 178 on
   +/-320) and `chip_three_noise` (sigma 67) failed on release 2.2 and on a
   copy without the moves, and pass.
-- Trial and unit bench: `make timing-crossing-trial` runs 21 words from 2.0
-  to 3 samples an interval with both clock offsets and the start in eighths
-  of an interval, judged from the 4,000th interval (2,244 points). With the
-  reset gains, clean and at sigma 150 and 400 on +/-720, no symbol is lost
-  or repeated at any word (release 2.2's model: 86 points). The unit bench
+- Trial and unit bench: `make timing-crossing-trial` runs 23 words from 2.0
+  to 3.01 samples an interval with both clock offsets and the start in
+  eighths of an interval, judged from the 4,000th interval (2,448 points).
+  With the reset gains, clean and at sigma 150 and 400 on +/-720, no symbol
+  is lost or repeated at any word (release 2.2's model: 76 points). The unit bench
   compares 112 cases bit-exactly, 80 of them swept over starts and offsets.
 - Layout: both levels were laid out again by the flow from `rtl/` on the
   frozen outlines, pins and scripts of release 2.2. The layouts are those of
   commit 33856b7's RTL, which later commits leave unchanged (`final.def`
   SHA-256 ab93376e... and 909559e8...).
 
-TBD_RUNS
+The following runs were made on these layouts, each whole sign-off alone
+on the machine.
+
+- `evenlode_rxb`: the whole sign-off gave SIGNOFF PASS with 29 checks in
+  49.3 minutes on the tree of af7b697, writing its figures into
+  `runs/signoff.csv` (`make signoff-level SIGNOFF_ARGS=--record`, commit
+  a01e1a7). It left 4 of 583 branches of the timing loop uncovered, which
+  the bench case `saturation` of 7287a43 covers (`signoff run ... --only
+  coverage`: 583 of 583). TBD_REL_CLONE
+- `evenlode_rxb_dual`: TBD_DUAL_RUN
+- TBD_VIEWS
+
+The figures in the following table come from these runs, unless a row
+names another: the model's and unit benches' targets, `make current`,
+`make handoff`, and the flow's own reports.
+
+| Target | Specification | evenlode_rxb | evenlode_rxb_dual | Run |
+|---|---|---|---|---|
+| Whole sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks, 49.3 min alone | TBD | sign-off |
+| Core clock at slow, 1.08 V, 125 C, 5% OCV, 235 ps | 7.843 ns | setup +0.169 ns (symbol loop, E(m) into the noise sum) | TBD | sign-off |
+| Hold at slow and fast, 50 ps | met | +0.086 ns fast, +0.262 ns slow | TBD | sign-off |
+| Scan shift | 40 ns on 16 chains | setup +18.35 ns, hold +0.086 ns; chains of 922 or 923 flops | TBD; chains of 1,540 or 1,541 flops | sign-off, flow |
+| Ring clock, port budgets, slew, capacitance, fanout | 50 ns asynchronous, 2.75, 3.14, 3.92 ns, 45% of the ring period, limits | met | TBD | sign-off |
+| Die area, frozen L | 4,775,200 to 4,775,300 and 7,809,300 to 7,809,400 um2 | 4,775,269 um2 | TBD | sign-off |
+| DRC, LVS | clean | 0 markers of 862 rules, extra rules in; LVS clean over 235,985 instances (SRAMs as black boxes) | TBD | sign-off |
+| Static IR drop | 1.5% per rail, the block's share | 0.143% (VSS), 0.085% (VDD) | TBD | sign-off |
+| DC current density | technology LEF limits | worst 0.180 of the limit | TBD | `make current` |
+| Power, workload at 127.5 MHz | | 119.1 mW | TBD | sign-off |
+| State-metric loops, slow, no exception | closed | TBD | TBD | `make handoff` (loop report) |
+| Equivalence, final netlist against the RTL | proved | proved | TBD | sign-off (`rtl`, `equiv`) |
+| Timing loops, 0x55555556 to 0x7FF97247, +/-100 ppm, starts in eighths | every symbol and chip | seven rate cases at the ports found every frame and chip; trial: no symbol lost clean and at sigma 150 and 400 with the reset gains; 176 of 2,448 points listed (sigma 750, 0x07010211 at 2.02, two at 0x7FA00000, twelve at 3.005) | same | bench `tracking`, `corr`; `make timing_loop`, `make timing-crossing-trial` |
+| Frames at sigma 400, two-sample mode | | 25 of 48 points find every frame (receiver model) | same | `model/trial_frames.py` |
+| Frame cycles per engine | at most 31,700 | 31,214 | TBD | bench `workload` |
+| Decoded rate at the port's ceiling | derivative at least 7.7 Mbit/s | 7.286 Mbit/s (one engine) | TBD | bench `workload` |
+| Dropped frames at the port's ceiling | derivative 0 | 1 of 20 | TBD | bench `workload` |
+| Coverage | 90% of lines and branches | 100% and 99.3% (100% and 100% with `saturation`, 7287a43) | TBD | sign-off |
+| Mutants | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20; 12 proved equal by `make mutant_proof`, 19 and 99 caught by unit benches and listed | TBD | sign-off, `make mutant_proof` |
+| Cells and flops synthesized | planned 102,000 and 172,000 cells | 94,741 cells in the sign-off's synthesis, 14,765 flops | TBD | sign-off, flow |
+| Router | 0 DRC, no unrouted net | 0 and 0 | TBD | flow, sign-off |
+| Global routing, edges over the adjusted capacity | none | 7 (free tracks) | 50 (free tracks) | flow |
+| Bench simulation | 40 s for all runs (finding E4) | 27.5 s | TBD | sign-off |
 
 ## Release 2.2
 
@@ -97,9 +137,9 @@ both levels, and lays it out in a new run of the flow. Both levels are
   ECO stay in `eco/` and `flow/`, outside the build, and run at commit
   39f1ee8 (`eco/README.rst`).
 
-The layouts are those of commit c6e0cff, which later commits leave
-unchanged (`final.def` SHA-256 49b8120d... and 8a91344a...). The following
-runs were made on them.
+The layouts of release 2.2 are those of commit c6e0cff, which the later
+commits of that release leave unchanged (`final.def` SHA-256 49b8120d...
+and 8a91344a...). The following runs were made on them.
 
 - `make ci` passed on a clean clone of 2a91df2 with an empty home folder in
   17.9 minutes (released 962 s, derivative 1,075 s), and rebuilt both
@@ -404,9 +444,12 @@ Open:
   ring_status_mutant`, `make timing_loop_mutant_98`, in `make ci`), and
   `signoff/pending` lists them (specification, section 13).
 - The timing loops still lose or repeat symbols at sigma 750 on +/-720, in
-  26 of the trial's 374 points at that noise (2.0039 and 2.0059 samples an
-  interval, 2.5, and 2.9995), and 118 of them fail the trial's rules
-  (pending row `timing_sigma_750`). With the loop word 0x07010211 the
+  45 of the trial's 408 points at that noise (2.0039 and 2.0059 samples an
+  interval, 2.5, 2.9995, 3.005 and 3.01), and 152 of them fail the trial's
+  rules (pending row `timing_sigma_750`). At 3.005 samples, below the
+  three-sample band, 12 of 34 points at sigma 400 hold a stray sample more
+  than half a sample from its edge, as in release 2.2 (`timing_above_three`).
+  With the loop word 0x07010211 the
   crossing mode loses symbols at 2.02 samples an interval in 10 of 17
   points at sigma 150, as release 2.2 does (`timing_crossing_gains`). At
   0x7FA00000 and sigma 400 two points each hold a stray sample more than
