@@ -317,8 +317,9 @@ These rules act as follows:
   or both straddle, adds the difference of its magnitudes to N and the
   larger to A, each over about 64 such intervals. N grows with the noise
   and A with the symbols' level, so a clean stream is quiet and a noisy one
-  is not; the trial below finds the rise of up to 8 on at sigma 150 and off
-  at sigma 400 on +/-720. Where it is quiet, a wrong interval whose P is
+  is not: ``model/quiet_share.py`` finds every boundary after the first
+  1,000 quiet at noise 0 and sigma 150 on +/-720, 12% to 14% of them at
+  sigma 250 and none at 400 and 750. Where it is quiet, a wrong interval whose P is
   near 0 raises g by up to 8, and the grouping slips after one or two
   transitions in place of sixteen; where it is not, g rises by 1, since the
   noise then also gives right intervals a small P. From reset N and A are 0
