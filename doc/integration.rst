@@ -251,7 +251,7 @@ scan_*        56       -5.1 ps     -4.0 ps     -3.8 ps     -2.8 ps
 ============  =======  ==========  ==========  ==========  ==========
 
 The loop report ``evenlode_rxb_dual_loops.rpt`` times the 1,056 state-metric
-endpoints with the sign-off's slow parasitics as extracted. Their worst
-slack is +0.660 ns (engine 1's forward unit), with no exception on any loop
-path. The sign-off's own slack check, which reads the same paths with 1.12
+endpoints with the sign-off's slow parasitics as extracted. On the views of
+release 2.3 their worst slack is +0.841 ns (engine 1's forward unit), with
+no exception on any loop path. The sign-off's own slack check, which reads the same paths with 1.12
 times the extracted capacitance, passed.

@@ -229,4 +229,50 @@ lock,design,bench,coverage`` on 7287a43 gave lines 1,267 of 1,267 and
 branches 583 of 583. ``make current`` gave a worst current density of
 0.180 of the limit.
 
-TBD_DUAL_SECTION
+6 Sign-off of evenlode_rxb_dual
+===============================
+
+``make LEVEL=evenlode_rxb_dual signoff-level SIGNOFF_ARGS=--record``, alone
+on the machine, on the tree of 7287a43, gave SIGNOFF PASS with 29 checks
+in 92.8 minutes and wrote its 17 figures into ``runs/signoff.csv``. A first
+start of this run on a01e1a7 was stopped after 3 minutes by hand, to take
+the bench case ``saturation`` in. The DRC checks ended 5,553 s into the
+run; the largest process held 14.2 GB. Excerpts::
+
+    PASS  bench        16 of 16 items passed, 44 s
+    PASS  lvs          11 of 11 items passed, 1388 s
+    PASS  drc          3 of 3 items passed, 5553 s
+    SIGNOFF PASS evenlode_rxb_dual: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+    slack | setup/func/slow_1p08V_125C | 0.12825 ns (at least 0),
+            u_core.g_engine[1].u_engine.u_siso.siso_time[0] to ...u_backward.both_negated[8]
+    lvs | top/evenlode_rxb_dual | compared 384897 instances, 174649 nets and 120 ports
+    ir | drop/VSS | 0.091833 % (at most 1.5), 1.1 mV
+    coverage | lines | 100 % (at least 90), 1277 of 1277 covered
+    coverage | branches | 100 % (at least 90), 589 of 589 covered
+    mutants | all | 96.667 % (at least 85), 29 of 30 caught (1 others proved
+            equivalent, 1 set aside)
+    mutants | control | 85 % (at least 70), 17 of 20 caught (1 others proved equivalent)
+    figures: ... power_mw=140 setup_slack_ns=0.12825 hold_slack_ns=0.090973 ...
+
+Survivors: 0 (``rising`` inverted in the first term of the chip loop's
+``error_negative``) and 106 (the second term of the symbol loop's
+``error_negative`` stuck at 0) change which boundaries of the three-sample
+band count, and so when its moves come; the bench still finds every frame
+and chip. ``make timing_loop_band_mutants`` (added to ``make ci``) shows the
+timing loop's unit bench failing on both by its phase state, in
+band_low_fast_start_0 from interval 682. 95 and 103 are the carrier's, as
+in release 2.2 (``make mutant_proof``). The four are listed in
+``signoff/pending`` or proved.
+
+7 Views
+=======
+
+``make handoff``, ``make check_views`` (Liberty models within 20 ps of the
+flat timing), ``make check_views_bad`` and ``make current`` passed at both
+levels in the working tree, from each level's sign-off above. Current
+density: worst 0.180 (released) and 0.231 (derivative) of the limit. Loop
+reports: 528 endpoints, worst +0.838 ns, and 1,056 endpoints, worst +0.841
+ns, with none of the six exceptions reaching a loop path.
+
+TBD_CI_SECTION

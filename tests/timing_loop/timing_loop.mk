@@ -139,3 +139,26 @@ timing_loop_mutant_98:
 	test $$? -eq 1
 	grep '^FAIL: .* phase state differs' $(TIMING_HOLD_MUTANT_DIR)/bench.log | head -n 3
 	@echo "PASS: the timing loop bench fails on mutant 99 (98 of release 2.2) by its phase state"
+
+# Survivors 0 and 106 of the derivative's draw in release 2.3 change which
+# boundaries of the three-sample band count as negative errors, so the
+# band's count and its moves come a few boundaries earlier or later. The
+# top-level bench still finds every frame and chip, and this bench must fail
+# on each by its phase state in the swept cases of the band.
+TIMING_BAND_MUTANTS    = band_rising band_falling
+TIMING_BAND_MUTANT_DIR ?= $(BUILD_DIR)/timing_loop_band_mutants
+
+.PHONY: timing_loop_band_mutants
+
+timing_loop_band_mutants:
+	for mutant in $(TIMING_BAND_MUTANTS); do \
+	    dir=$(TIMING_BAND_MUTANT_DIR)/$$mutant; \
+	    mkdir -p $$dir; rm -f $$dir/cases.txt $$dir/bench.log $$dir/*/rtl_*.txt; \
+	    sed -f tests/timing_loop/$$mutant.sed rtl/rxb_timing_loop.sv > $$dir/rxb_timing_loop.sv; \
+	    test $$(diff rtl/rxb_timing_loop.sv $$dir/rxb_timing_loop.sv | grep -c '^[<>]') -eq 2 || exit 1; \
+	    $(TIMING_STIMULUS) write --out $$dir $(TIMING_MODEL_OPTION) > $$dir/write.log || exit 1; \
+	    ( $(call unit_sim,timing_loop_tb,$$dir/rxb_timing_loop.sv $(TIMING_LOOP_BENCH) +cases=$$dir,$$dir/bench.log) ) > /dev/null; \
+	    test $$? -eq 1 || exit 1; \
+	    grep '^FAIL: band_.* phase state differs' $$dir/bench.log | head -n 2 || exit 1; \
+	    echo "PASS: the timing loop bench fails on $$mutant by its phase state"; \
+	done

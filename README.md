@@ -73,8 +73,12 @@ on the machine.
   a01e1a7). It left 4 of 583 branches of the timing loop uncovered, which
   the bench case `saturation` of 7287a43 covers (`signoff run ... --only
   coverage`: 583 of 583). TBD_REL_CLONE
-- `evenlode_rxb_dual`: TBD_DUAL_RUN
-- TBD_VIEWS
+- `evenlode_rxb_dual`: the whole sign-off gave SIGNOFF PASS with 29
+  checks in 92.8 minutes on the tree of 7287a43 (the bench case
+  `saturation` included), writing its figures into `runs/signoff.csv`.
+- `make handoff` wrote each level's views from its sign-off's parasitics,
+  and `make check_views`, `make check_views_bad` and `make current` passed
+  at both levels.
 
 The figures in the following table come from these runs, unless a row
 names another: the model's and unit benches' targets, `make current`,
@@ -82,29 +86,29 @@ names another: the model's and unit benches' targets, `make current`,
 
 | Target | Specification | evenlode_rxb | evenlode_rxb_dual | Run |
 |---|---|---|---|---|
-| Whole sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks, 49.3 min alone | TBD | sign-off |
-| Core clock at slow, 1.08 V, 125 C, 5% OCV, 235 ps | 7.843 ns | setup +0.169 ns (symbol loop, E(m) into the noise sum) | TBD | sign-off |
-| Hold at slow and fast, 50 ps | met | +0.086 ns fast, +0.262 ns slow | TBD | sign-off |
-| Scan shift | 40 ns on 16 chains | setup +18.35 ns, hold +0.086 ns; chains of 922 or 923 flops | TBD; chains of 1,540 or 1,541 flops | sign-off, flow |
-| Ring clock, port budgets, slew, capacitance, fanout | 50 ns asynchronous, 2.75, 3.14, 3.92 ns, 45% of the ring period, limits | met | TBD | sign-off |
-| Die area, frozen L | 4,775,200 to 4,775,300 and 7,809,300 to 7,809,400 um2 | 4,775,269 um2 | TBD | sign-off |
-| DRC, LVS | clean | 0 markers of 862 rules, extra rules in; LVS clean over 235,985 instances (SRAMs as black boxes) | TBD | sign-off |
-| Static IR drop | 1.5% per rail, the block's share | 0.143% (VSS), 0.085% (VDD) | TBD | sign-off |
-| DC current density | technology LEF limits | worst 0.180 of the limit | TBD | `make current` |
-| Power, workload at 127.5 MHz | | 119.1 mW | TBD | sign-off |
-| State-metric loops, slow, no exception | closed | TBD | TBD | `make handoff` (loop report) |
-| Equivalence, final netlist against the RTL | proved | proved | TBD | sign-off (`rtl`, `equiv`) |
+| Whole sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks, 49.3 min alone | **SIGNOFF PASS**, 29 checks, 92.8 min alone | sign-off |
+| Core clock at slow, 1.08 V, 125 C, 5% OCV, 235 ps | 7.843 ns | setup +0.169 ns (symbol loop, E(m) into the noise sum) | setup +0.128 ns (engine 1's SISO) | sign-off |
+| Hold at slow and fast, 50 ps | met | +0.086 ns fast, +0.262 ns slow | +0.091 ns fast, +0.313 ns slow | sign-off |
+| Scan shift | 40 ns on 16 chains | setup +18.35 ns, hold +0.086 ns; chains of 922 or 923 flops | setup +18.02 ns, hold +0.091 ns; chains of 1,540 or 1,541 flops | sign-off, flow |
+| Ring clock, port budgets, slew, capacitance, fanout | 50 ns asynchronous, 2.75, 3.14, 3.92 ns, 45% of the ring period, limits | met | met | sign-off |
+| Die area, frozen L | 4,775,200 to 4,775,300 and 7,809,300 to 7,809,400 um2 | 4,775,269 um2 | 7,809,366 um2 | sign-off |
+| DRC, LVS | clean | 0 markers of 862 rules, extra rules in; LVS clean over 235,985 instances (SRAMs as black boxes) | 0 markers of 862 rules, extra rules in; LVS clean over 384,897 instances (SRAMs as black boxes) | sign-off |
+| Static IR drop | 1.5% per rail, the block's share | 0.143% (VSS), 0.085% (VDD) | 0.092% (VSS), 0.087% (VDD) | sign-off |
+| DC current density | technology LEF limits | worst 0.180 of the limit | worst 0.231 of the limit | `make current` |
+| Power, workload at 127.5 MHz | | 119.1 mW | 140.0 mW | sign-off |
+| State-metric loops, slow, no exception | closed | 528 endpoints, worst +0.838 ns | 1,056 endpoints, worst +0.841 ns | `make handoff` (loop report) |
+| Equivalence, final netlist against the RTL | proved | proved | proved | sign-off (`rtl`, `equiv`) |
 | Timing loops, 0x55555556 to 0x7FF97247, +/-100 ppm, starts in eighths | every symbol and chip | seven rate cases at the ports found every frame and chip; trial: no symbol lost clean and at sigma 150 and 400 with the reset gains; 176 of 2,448 points listed (sigma 750, 0x07010211 at 2.02, two at 0x7FA00000, twelve at 3.005) | same | bench `tracking`, `corr`; `make timing_loop`, `make timing-crossing-trial` |
 | Frames at sigma 400, two-sample mode | | 25 of 48 points find every frame (receiver model) | same | `model/trial_frames.py` |
-| Frame cycles per engine | at most 31,700 | 31,214 | TBD | bench `workload` |
-| Decoded rate at the port's ceiling | derivative at least 7.7 Mbit/s | 7.286 Mbit/s (one engine) | TBD | bench `workload` |
-| Dropped frames at the port's ceiling | derivative 0 | 1 of 20 | TBD | bench `workload` |
-| Coverage | 90% of lines and branches | 100% and 99.3% (100% and 100% with `saturation`, 7287a43) | TBD | sign-off |
-| Mutants | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20; 12 proved equal by `make mutant_proof`, 19 and 99 caught by unit benches and listed | TBD | sign-off, `make mutant_proof` |
-| Cells and flops synthesized | planned 102,000 and 172,000 cells | 94,741 cells in the sign-off's synthesis, 14,765 flops | TBD | sign-off, flow |
-| Router | 0 DRC, no unrouted net | 0 and 0 | TBD | flow, sign-off |
+| Frame cycles per engine | at most 31,700 | 31,214 | 31,214 | bench `workload` |
+| Decoded rate at the port's ceiling | derivative at least 7.7 Mbit/s | 7.286 Mbit/s (one engine) | 7.810 Mbit/s | bench `workload` |
+| Dropped frames at the port's ceiling | derivative 0 | 1 of 20 | 0 of 20 | bench `workload` |
+| Coverage | 90% of lines and branches | 100% and 99.3% (100% and 100% with `saturation`, 7287a43) | 100% and 100% | sign-off |
+| Mutants | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20; 12 proved equal by `make mutant_proof`, 19 and 99 caught by unit benches and listed | 29 of 30 and 17 of 20; 95 proved equal, 0 and 106 caught by the unit bench and listed, 103 listed | sign-off, `make mutant_proof` |
+| Cells and flops synthesized | planned 102,000 and 172,000 cells | 94,741 cells in the sign-off's synthesis, 14,765 flops | 153,349 cells in the sign-off's synthesis, 24,643 flops | sign-off, flow |
+| Router | 0 DRC, no unrouted net | 0 and 0 | 0 and 0 | flow, sign-off |
 | Global routing, edges over the adjusted capacity | none | 7 (free tracks) | 50 (free tracks) | flow |
-| Bench simulation | 40 s for all runs (finding E4) | 27.5 s | TBD | sign-off |
+| Bench simulation | 40 s for all runs (finding E4) | 27.5 s | 34.4 s | sign-off |
 
 ## Release 2.2
 
@@ -431,6 +435,11 @@ Closed:
 TBD_CLOSED
 
 Open:
+- The derivative's timing loop mutants 0 and 106 of release 2.3's draw
+  (negative errors of the three-sample band's count) survive its bench,
+  which still finds every frame and chip; the timing loop's unit bench
+  fails on both (`make timing_loop_band_mutants`, in `make ci`), and
+  `signoff/pending` lists them.
 - The derivative's carrier mutant 103 survives its bench and stays in
   `signoff/pending`: it acts as a CARRIER_FREQ write arriving one cycle
   later, which the interface allows, so no test written from the interface
@@ -467,11 +476,11 @@ Open:
   5/8 at 0x55555556 and 0x5558F98E, in the receiver model), so such a case
   reads every chip one off; the bench cases use other starts, and the
   model's trial, which judges the count's changes, covers those starts.
-- Global routing leaves 45 edges of the derivative and 46 of the released
-  level one track over the adjusted capacity on release 2.2's layouts, all
-  with free tracks, where detailed routing starts (13 and 15 on release
-  2.1's). Detailed routing ends clean on both (specification, section
-  14.8).
+- Global routing leaves 50 edges of the derivative (51 tracks) and 7 of
+  the released level one track over the adjusted capacity on release
+  2.3's layouts, all with free tracks, where detailed routing starts (45
+  and 46 on release 2.2's). Detailed routing ends clean on both
+  (specification, section 14.8).
 - The derivative's worst drop lies under the carrier's multiplier, in the
   middle of a VSS span: 12.2 mV of the 16.2 mV share at the timer's default
   300 mW, fed at the TopMetal2 crossings. Only a closer strap pitch would
@@ -497,13 +506,13 @@ Open:
   alone. On release 2.2's new layouts the DRC checks ended 2,767 s
   (released) and 5,649 s (derivative) into their sign-offs.
 - The sign-off's `--release` bars were not run for any release: they allow
-  nothing open, and `signoff/pending` holds five open rows.
-- The derivative's bench runs take 45.8 s of simulation in its whole
-  sign-off of release 2.2, alone on the machine, over the 40 s that
-  finding E4 of the design review sets and over which the sign-off notes
-  that gatesim and mutants slow down. The released level's take 38.6 s.
-  In release 2.1's whole sign-offs they took 45.0 s and 25.4 s, and the
-  bench case `residual` of release 2.2 adds 2% to 3% of bench cycles.
+  nothing open, and `signoff/pending` holds ten open rows.
+- Bench simulation time: the whole sign-offs of release 2.3, alone on the
+  machine, took 34.4 s (derivative) and 27.5 s (released) of simulation,
+  under the 40 s of finding E4, against 45.8 s and 38.6 s in release 2.2's;
+  the seven rate cases and `saturation` of release 2.3 add bench cycles,
+  so the drop is not the bench's own and the margin is not assured on a
+  loaded machine.
 - The data channel shares the quadrature arm with the ranging chips, so at
   four symbols per chip the data dominates the prompt chips and the workload
   case's code phase decisions are not the transmitted phase.
