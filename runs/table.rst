@@ -169,4 +169,18 @@ Date        Commit   Stage reached     WNS (ns)    TNS (ns)  Hold (ns)   Overflo
                      whole sign-off
                      PASS, record
                      compared
+2026-12-23  33856b7  GDS, released,    +0.222      0.000     +0.074      7 GR       0      1,794,110   release 2.3
+                     release 2.3,      (+0.169               (+0.086 SO  edges,            SO
+                     new flow run;     SO)                   fast)       free
+                     whole sign-off                                      tracks
+                     alone PASS
+                     (af7b697),
+                     record written
+2026-12-23  33856b7  GDS, derivative,  +0.097      0.000     +0.060      50 GR      0      2,965,900   release 2.3
+                     release 2.3,      (+0.128               (+0.091 SO  edges,            SO
+                     new flow run;     SO)                   fast)       free
+                     whole sign-off                                      tracks
+                     alone PASS
+                     (7287a43),
+                     record written
 ==========  =======  ================  ==========  ========  ==========  =========  =====  ==========  ================
