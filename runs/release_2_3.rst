@@ -275,4 +275,30 @@ density: worst 0.180 (released) and 0.231 (derivative) of the limit. Loop
 reports: 528 endpoints, worst +0.838 ns, and 1,056 endpoints, worst +0.841
 ns, with none of the six exceptions reaching a loop path.
 
-TBD_CI_SECTION
+8 From a clean clone
+====================
+
+``make ci`` (``.ci/run``) on a clean clone of bd4ddc6 under ``/work``, with
+an empty home folder, passed in 20.4 minutes: the released level in 1,184
+s, the derivative in 1,225 s. Both layouts were rebuilt bit for bit
+(``final.def`` SHA-256 ab93376e... and 909559e8...). ``make
+timing_loop_band_mutants``, added to ``make ci`` after that commit, passed
+in the same clone at 965a637.
+
+In the same clone at 965a637, beside the locked limits, the released
+level's whole sign-off (``make signoff-level``, alone on the machine) gave
+SIGNOFF PASS with 30 checks in 45.7 minutes, ``record`` passing 19 of 19
+items against the figures of section 5; coverage 1,267 of 1,267 lines and
+583 of 583 branches, mutants 28 of 30 and 19 of 20 (survivors 12, 19 and
+99). The bench cases counted as rate cases in the commit message of af7b697
+("seven") are five.
+
+9 Not run
+=========
+
+- The derivative's whole sign-off was not run again from a clean clone with
+  ``record`` comparing; its one whole run is that of section 6.
+- The sign-off's ``--release`` bars, which allow nothing open.
+- The frames trial (``model/trial_frames.py``) and the share of quiet
+  boundaries (``model/quiet_share.py``) run the model only; the bench runs
+  the five rate cases at the ports.

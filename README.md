@@ -30,8 +30,8 @@ buffers at the southeast and the front end under the notch.
 
 Release 2.3 mends the timing loops of release 2.2 between two and three
 samples an interval, in one functional change at both levels, and lays it
-out in a new run of the flow. Both levels are **TBD_STATUS** on it (run
-record of release 2.3). Release 2.3 is commit TBD_RELEASE; releases 2.2
+out in a new run of the flow. Both levels are **signed off** on it (run
+record of release 2.3). Release 2.3 is the commit that follows this section's figures (tag release-2.3); releases 2.2
 (2a91df2) and 2.1 (39f1ee8) follow in the next sections.
 
 - Two-sample mode: from 0x7FA00000 up (2.0059 samples an interval). Noise
@@ -72,13 +72,27 @@ on the machine.
   `runs/signoff.csv` (`make signoff-level SIGNOFF_ARGS=--record`, commit
   a01e1a7). It left 4 of 583 branches of the timing loop uncovered, which
   the bench case `saturation` of 7287a43 covers (`signoff run ... --only
-  coverage`: 583 of 583). TBD_REL_CLONE
+  coverage`: 583 of 583). A second whole sign-off, from a clean clone of 965a637
+  beside the locked limits (`make signoff-level`), gave SIGNOFF PASS with
+  30 checks in 45.7 minutes, `record` comparing all its figures, with
+  coverage 100% and 100% and mutants 28 of 30 and 19 of 20.
 - `evenlode_rxb_dual`: the whole sign-off gave SIGNOFF PASS with 29
   checks in 92.8 minutes on the tree of 7287a43 (the bench case
   `saturation` included), writing its figures into `runs/signoff.csv`.
 - `make handoff` wrote each level's views from its sign-off's parasitics,
   and `make check_views`, `make check_views_bad` and `make current` passed
   at both levels.
+- `make ci` passed on a clean clone of bd4ddc6 with an empty home folder
+  in 20.4 minutes (released 1,184 s, derivative 1,225 s), and rebuilt both
+  layouts bit for bit.
+
+Not met by this release, and listed (section "Closed and open",
+`signoff/pending`): at sigma 400 on +/-720 the two-sample mode finds every
+frame at only 25 of 48 points of the frames trial, though no symbol is
+lost; symbols are still lost at sigma 750 and with the loop word 0x07010211
+at 2.02 samples an interval; and stray samples lie more than half a sample
+from the edge at two points at 0x7FA00000 and twelve at 3.005 with sigma
+400.
 
 The figures in the following table come from these runs, unless a row
 names another: the model's and unit benches' targets, `make current`,
@@ -98,7 +112,7 @@ names another: the model's and unit benches' targets, `make current`,
 | Power, workload at 127.5 MHz | | 119.1 mW | 140.0 mW | sign-off |
 | State-metric loops, slow, no exception | closed | 528 endpoints, worst +0.838 ns | 1,056 endpoints, worst +0.841 ns | `make handoff` (loop report) |
 | Equivalence, final netlist against the RTL | proved | proved | proved | sign-off (`rtl`, `equiv`) |
-| Timing loops, 0x55555556 to 0x7FF97247, +/-100 ppm, starts in eighths | every symbol and chip | seven rate cases at the ports found every frame and chip; trial: no symbol lost clean and at sigma 150 and 400 with the reset gains; 176 of 2,448 points listed (sigma 750, 0x07010211 at 2.02, two at 0x7FA00000, twelve at 3.005) | same | bench `tracking`, `corr`; `make timing_loop`, `make timing-crossing-trial` |
+| Timing loops, 0x55555556 to 0x7FF97247, +/-100 ppm, starts in eighths | every symbol and chip | five rate cases at the ports found every frame and chip; trial: no symbol lost clean and at sigma 150 and 400 with the reset gains; 176 of 2,448 points listed (sigma 750, 0x07010211 at 2.02, two at 0x7FA00000, twelve at 3.005) | same | bench `tracking`, `corr`; `make timing_loop`, `make timing-crossing-trial` |
 | Frames at sigma 400, two-sample mode | | 25 of 48 points find every frame (receiver model) | same | `model/trial_frames.py` |
 | Frame cycles per engine | at most 31,700 | 31,214 | 31,214 | bench `workload` |
 | Decoded rate at the port's ceiling | derivative at least 7.7 Mbit/s | 7.286 Mbit/s (one engine) | 7.810 Mbit/s | bench `workload` |
@@ -428,11 +442,15 @@ Closed:
 - Release 2.3's change in the specification, interface, model and RTL,
   bit-exact with one another: the two-sample mode from 0x7FA00000 with its
   quiet signal, the crossing mode's 5-bit grouping count from 0x55600000,
-  and the three-sample band's moves, with seven bench cases at the ports
+  and the three-sample band's moves, with five bench cases at the ports
   judged against the transmitter, each failing on release 2.2's RTL first,
   the trial over starts and offsets and the unit bench's swept cases (run
   record of release 2.3).
-TBD_CLOSED
+- Release 2.3: both levels laid out again by the flow, each whole sign-off
+  alone on the machine with SIGNOFF PASS, the released level again from a
+  clean clone with `record` comparing, both levels' views and their checks,
+  and `make ci` from a clean clone (section above, run record of release
+  2.3).
 
 Open:
 - The derivative's timing loop mutants 0 and 106 of release 2.3's draw
@@ -510,7 +528,7 @@ Open:
 - Bench simulation time: the whole sign-offs of release 2.3, alone on the
   machine, took 34.4 s (derivative) and 27.5 s (released) of simulation,
   under the 40 s of finding E4, against 45.8 s and 38.6 s in release 2.2's;
-  the seven rate cases and `saturation` of release 2.3 add bench cycles,
+  the five rate cases and `saturation` of release 2.3 add bench cycles,
   so the drop is not the bench's own and the margin is not assured on a
   loaded machine.
 - The data channel shares the quadrature arm with the ranging chips, so at
@@ -560,15 +578,16 @@ equivalence check of the final netlist against the RTL, the scan shift and
 reset checks and the loop report; with the released level also the model's
 self-checks (`make model-check`, `make t4b-check`, `make t4b-check-bad`,
 `make timing-check`, `make timing-check-bad`, `make
-timing-crossing-trial`), the timing loop's unit bench and its two mutants
+timing-crossing-trial`), the timing loop's unit bench and its four mutants
 (`make timing_loop`, `make timing_loop_mutant`, `make
-timing_loop_mutant_98`), the ring reset sweep, the status handshake's
+timing_loop_mutant_98`, `make timing_loop_band_mutants`), the ring reset sweep, the status handshake's
 sweep with its bad input and mutant (`make ring_status`, `make
 ring_status_bad`, `make ring_status_mutant`) and the mutant proofs. `make signoff` rebuilds each level to
 GDS and runs its whole sign-off, one after the other, since two do not fit
 in the machine's 47 GB side by side (`make signoff-level` for the level
 that `LEVEL` names; the derivative's took 2.2 hours on release 2.0's
-layout, 4.1 hours on the ECO'd one and 1.6 hours on release 2.2's, with
+layout, 4.1 hours on the ECO'd one, 1.6 hours on release 2.2's and 1.5
+hours on release 2.3's, with
 up to 45 GB in use), `make handoff` writes the views for the
 chip integrator and `make check_views` checks them. A stage is rebuilt when
 the content of its inputs changes. Every target takes
