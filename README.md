@@ -31,7 +31,7 @@ buffers at the southeast and the front end under the notch.
 Release 2.3 mends the timing loops of release 2.2 between two and three
 samples an interval, in one functional change at both levels, and lays it
 out in a new run of the flow. Both levels are **signed off** on it (run
-record of release 2.3). Release 2.3 is the commit that follows this section's figures (tag release-2.3); releases 2.2
+record of release 2.3). Release 2.3 is commit 9fdf888 (tag release-2.3); releases 2.2
 (2a91df2) and 2.1 (39f1ee8) follow in the next sections.
 
 - Two-sample mode: from 0x7FA00000 up (2.0059 samples an interval). Noise
