@@ -113,6 +113,35 @@ dict for {clock entries} $arrivals {
     }
 }
 
+# The clock pins of the clock gates, against which the enable paths
+# into the gates are timed.
+lappend lines ""
+lappend lines [format "%-50s %-10s %8s %8s" "Clock gate clock pin" Clock Delay "To mean"]
+set gate_pins 0
+foreach cell [get_cells -hierarchical *] {
+    if {![regexp {gcp} [get_property $cell ref_name]]} {
+        continue
+    }
+    foreach pin [get_pins -of_objects $cell] {
+        if {[get_property $pin lib_pin_name] ne "CLK"} {
+            continue
+        }
+        with_output_to_variable text {report_arrival -digits 4 $pin}
+        foreach line [split $text \n] {
+            if {[regexp {^\((\S+) \^\) r ([-0-9.]+):([-0-9.]+)} $line -> clock early late]} {
+                set delay [expr {($early + $late) / 2.0}]
+                incr gate_pins
+                lappend lines [format "%-50s %-10s %8.3f %+8.3f" [get_full_name $pin] $clock $delay \
+                    [expr {$delay - [dict get $register_mean $clock]}]]
+            }
+        }
+    }
+}
+if {$gate_pins == 0} {
+    puts "report_clocks: no clock reaches a clock gate in $db_file"
+    exit 1
+}
+
 # ------------------------------------------------------------------
 # Tree depth
 # ------------------------------------------------------------------
