@@ -176,8 +176,8 @@ F4     moderate    At 2.0041 samples an interval, +100 ppm and     None: the mod
 F5     minor       The gains quoted for the crossing mode were     Corrected: a crossing corrects 1/256 of its     Section 5.1.
                    twice too high, and the integrator's pull-in    lead; the pull-in time is no longer quoted.
                    time was not reached.
-F6     minor       The 32-cycle wait after a core reset holds      The interface states ring_clk at 20 MHz, a      Interface, section 1.
-                   only for a ring clock of 15.9 MHz or more.      period of at most 50 ns.
+F6     minor       The 32-cycle wait after a core reset holds      The interface states that the waits hold for a  Interface, section 1.
+                   only for a ring clock of 15.9 MHz or more.      ring_clk period of up to 62 ns.
 F7     minor       Within 3 us of a core reset a status read can   The interface states this exception.            Interface, section 3.1.
                    return a value older than 3 us.
 F8     minor       The Legendre sequence's element 0 and the T4B   Section 6.1 states element 0 as +1 and keeps    ``make t4b-check``; bench run

@@ -46,16 +46,18 @@ the core follows them.
 ``clk`` and ``ring_clk`` are asynchronous. The port budgets are counted from
 the mean clock arrival at the block's registers, so the integrator balances
 the chip's clock to that arrival. The following table gives the insertion
-delays from the clock ports of the routed layout, with extracted wires
-(``make report_clocks CLOCK_DB=build/flow/6_final.odb``).
+delays, the mean of the early and late arrival, from the clock ports to the
+registers of the layout of release 2.3, with extracted wires (``make
+report_clocks CLOCK_DB=build/flow/6_final.odb``). The specification,
+sections 12.4 and 12.5, gives the trees and the SRAM clock pins.
 
 ==========  ======  =========  =========  =========  =========
 Clock       Corner  Minimum    Mean       Maximum    Skew
 ==========  ======  =========  =========  =========  =========
-clk         slow    2.493 ns   2.586 ns   2.842 ns   0.349 ns
-clk         fast    1.090 ns   1.129 ns   1.209 ns   0.119 ns
-ring_clk    slow    2.577 ns   2.588 ns   2.596 ns   0.020 ns
-ring_clk    fast    1.097 ns   1.103 ns   1.106 ns   0.009 ns
+clk         slow    2.416 ns   2.483 ns   2.666 ns   0.250 ns
+clk         fast    1.031 ns   1.069 ns   1.124 ns   0.092 ns
+ring_clk    slow    2.523 ns   2.556 ns   2.603 ns   0.081 ns
+ring_clk    fast    1.073 ns   1.089 ns   1.095 ns   0.021 ns
 ==========  ======  =========  =========  =========  =========
 
 The Liberty models carry this latency in their clock arcs. In shift both
@@ -89,9 +91,9 @@ Chip grid, from the pads to the crossings   1.5%      16.2 mV
 
 The block's own drop was computed by the flow's grid analysis with sources
 only at the crossings of TopMetal2 straps at a 200 um pitch for each net
-(``make ir_crossings``, run record of the release). At the timer's default
-activity, 193 mW and about twice the workload's power, the worst drop is
-0.87% on VDD and 1.15% on VSS, against 0.80% and 1.10% with every TopMetal1
+(``make ir_crossings`` on the layout of release 2.3). At the timer's default
+activity, 194 mW and about 1.6 times the workload's power, the worst drop is
+0.83% on VDD and 0.95% on VSS, against 0.74% and 0.88% with every TopMetal1
 pin fed. The sign-off's own analysis at the workload's power is in the
 README.
 
@@ -100,12 +102,13 @@ README.
 
 The tester uses the three modes of the specification, section 2.3. In shift
 ``test_mode`` and ``scan_en`` are high and both clocks are driven in phase
-at 40 ns or slower. The 16 chains run from ``scan_in[n]`` to ``scan_out[n]``,
-915 or 916 flops each, and ``build/flow/scan_chains.txt`` lists their flops
-in shift order. Three chains pass from ``ring_clk`` flops to ``clk`` flops
-through a lockup latch. In capture ``test_mode`` is high and ``scan_en`` low,
-the reset synchronizers are bypassed, and ``rst_n`` and ``ring_rst_n`` must
-be held high by the tester unless a pattern uses them. The SRAM DOUT capture
+at 40 ns or slower. The 16 chains run from ``scan_in[n]`` to
+``scan_out[n]``, 922 or 923 flops each in the layout of release 2.3, and
+``build/flow/scan_chains.txt`` lists their flops in shift order. Three
+chains pass from ``ring_clk`` flops to ``clk`` flops through a lockup latch.
+In capture ``test_mode`` is high and ``scan_en`` low, the reset
+synchronizers are bypassed, and ``rst_n`` and ``ring_rst_n`` must be held
+high by the tester unless a pattern uses them. The SRAM DOUT capture
 registers read unknown content in capture and are unknown sources for
 pattern generation. In func both pins are held low.
 
@@ -180,8 +183,7 @@ the same ports, pin sides, modes, resets, test and supply rules as sections 2
 to 8 give, and with the differences below. Its views are written by ``make
 LEVEL=evenlode_rxb_dual handoff`` into ``build/dual/handoff``, with the
 level's name in every file name and cell name, and ``make
-LEVEL=evenlode_rxb_dual check_views`` checks them. The figures of this
-section come from the layout of release 2.0 (run record of release 2.0).
+LEVEL=evenlode_rxb_dual check_views`` checks them.
 
 9.1 Outline and pins
 --------------------
@@ -195,17 +197,18 @@ edge. The samples enter on the notch's south-facing edge.
 9.2 Clocks
 ----------
 
-The insertion delays from the clock ports of the routed layout, with
-extracted wires, are given in the following table (``make
+The insertion delays to the registers of the layout of release 2.3, with
+extracted wires, are given in the following table as in section 3 (``make
 LEVEL=evenlode_rxb_dual report_clocks CLOCK_DB=build/dual/flow/6_final.odb``).
+The specification, section 14.6, gives the trees and the SRAM clock pins.
 
 ==========  ======  =========  =========  =========  =========
 Clock       Corner  Minimum    Mean       Maximum    Skew
 ==========  ======  =========  =========  =========  =========
-clk         slow    2.100 ns   2.225 ns   2.328 ns   0.228 ns
-clk         fast    0.936 ns   0.990 ns   1.045 ns   0.109 ns
-ring_clk    slow    2.425 ns   2.448 ns   2.458 ns   0.032 ns
-ring_clk    fast    1.043 ns   1.052 ns   1.057 ns   0.014 ns
+clk         slow    2.093 ns   2.265 ns   2.389 ns   0.296 ns
+clk         fast    0.974 ns   1.025 ns   1.078 ns   0.105 ns
+ring_clk    slow    2.330 ns   2.371 ns   2.383 ns   0.053 ns
+ring_clk    fast    1.017 ns   1.031 ns   1.034 ns   0.017 ns
 ==========  ======  =========  =========  =========  =========
 
 9.3 Supply
@@ -217,17 +220,17 @@ VSS at 865.48, 2,049.38, 2,582.66 and 3,407.30 um), which are supply pins
 too and must be crossed by the chip's TopMetal2 like the others
 (specification, section 14.5). The block keeps to the same share of 1.5%
 (16.2 mV). Fed only at TopMetal2 crossings at a 200 um pitch, at the timer's
-default activity of 300 mW, the worst drop is 0.56% on VDD and 1.13% on VSS,
-against 0.52% and 1.07% with every TopMetal1 pin fed (``make
-LEVEL=evenlode_rxb_dual ir_crossings``).
+default activity of 309 mW, the worst drop is 0.67% on VDD and 1.13% on VSS,
+against 0.61% and 1.06% with every TopMetal1 pin fed (``make
+LEVEL=evenlode_rxb_dual ir_crossings`` on the layout of release 2.3).
 
 9.4 Test
 --------
 
-The 16 chains hold 1,532 or 1,533 flops each, listed in
-``build/dual/flow/scan_chains.txt``. Three chains pass from ``ring_clk`` flops
-to ``clk`` flops through a lockup latch. The twelve SRAMs are tied off as in
-section 6, and their 20 enables stay low in shift.
+In the layout of release 2.3 the 16 chains hold 1,540 or 1,541 flops each,
+listed in ``build/dual/flow/scan_chains.txt``. Three chains pass from
+``ring_clk`` flops to ``clk`` flops through a lockup latch. The twelve SRAMs
+are tied off as in section 6, and their 20 enables stay low in shift.
 
 9.5 Timing models
 -----------------

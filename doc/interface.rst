@@ -41,9 +41,9 @@ scan_in          in     16     clk         scan chain inputs
 scan_out         out    16     clk         scan chain outputs
 ===============  =====  =====  ==========  ===========================================
 
-``clk`` runs at up to 127.5 MHz and ``ring_clk`` at 20 MHz, with periods of
-at least 7.843 ns and at most 50 ns. The core's reset waits of section 4
-are counted in clk cycles and hold only for a ring period of 50 ns or less.
+``clk`` runs at up to 127.5 MHz, a period of at least 7.843 ns, and
+``ring_clk`` at 20 MHz. The core's reset waits of section 4 are counted in
+clk cycles and hold for a ring_clk period of up to 62 ns.
 
 1.1 Reset values and first cycles
 ---------------------------------

@@ -1022,27 +1022,27 @@ keeps its grid. The derivative adds a strap at each such row end (section
 
 Each clock has its own buffer tree from its port. Every level of both trees
 drives at most eight pins, which is the fanout limit of the cell library. The
-``clk`` tree reaches 13,987 registers and the 11 SRAM clock pins. The seven
+``clk`` tree reaches 14,165 registers and the 11 SRAM clock pins. The seven
 clock gates (``rxb_clock_gate``) are sinks of its upper levels, and the
 registers behind each gate hang on a subtree of its own, which is balanced
-against the ungated branches. A gate therefore sees its clock about 1.3 ns
-before its registers do, and the enable path into the gate is timed against
-that earlier edge. The ``ring_clk`` tree reaches 600 registers and the scan
-lockup latches.
+against the ungated branches. A gate therefore sees its clock 0.3 to 1.4 ns
+(slow corner) before the mean register arrival, and the enable path into
+the gate is timed against that earlier edge. The ``ring_clk`` tree reaches
+600 registers and the scan lockup latches.
 
-The trees are given in the following table, from the routed layout with
-extracted wires. The insertion delay is the mean of the early and late
-arrival at each clock pin.
+The trees of the layout of release 2.3 are given in the following table,
+with their levels of buffers, inverters and gates from the port (``make
+report_clocks CLOCK_DB=build/flow/6_final.odb``). Their insertion delays and
+skew are given in the integration notes, section 3.
 
-========  ======  =====  ====================  ====================
-Clock     Sinks   Cells  Insertion delay (ns)  Register skew (ns)
-                         slow / fast           slow / fast
-========  ======  =====  ====================  ====================
-clk       13,998  2,679  2.71 / 1.17           0.24 / 0.10
-ring_clk  603     148    2.91 / 1.24           0.08 / 0.02
-========  ======  =====  ====================  ====================
+========  ======  =====  ==========
+Clock     Sinks   Cells  Levels
+========  ======  =====  ==========
+clk       14,176  2,531  25 to 29
+ring_clk  603     136    22 to 23
+========  ======  =====  ==========
 
-The ``ring_clk`` tree is 16 buffers longer at its root than it needs to be.
+The ``ring_clk`` tree is 11 buffers longer at its root than it needs to be.
 The tester runs both clocks in phase in shift mode, where the paths between
 the domains are timed as ordinary paths, so the root buffers bring the mean
 ``ring_clk`` arrival up to that of ``clk``. In functional mode the two clocks
@@ -1055,8 +1055,8 @@ The SRAM clock pins are balanced with the registers as ordinary sinks of the
 ``clk`` tree, with no skew on purpose. Their Liberty views give no internal
 clock delay, so an early or late SRAM clock would only move slack between
 the read path and the address and write paths, both of which meet timing.
-The SRAM clock pins lie between 0.01 ns before and 0.10 ns after the mean
-register arrival at the slow corner, and within 0.03 ns of it at the fast
+The SRAM clock pins lie between 0.02 ns before and 0.08 ns after the mean
+register arrival at the slow corner, and within 0.02 ns of it at the fast
 corner.
 
 Hold into the SRAM inputs is the tightest of the design at the fast corner,
@@ -1509,7 +1509,7 @@ VSS at the carrier              12.7 mV                12.2 mV
 14.6 Clock trees
 ----------------
 
-The ``clk`` tree reaches 23,865 registers and the 20 SRAM clock pins (two
+The ``clk`` tree reaches 24,043 registers and the 20 SRAM clock pins (two
 for each of the eight two-port banks and one for each of the four 512x64
 memories). It is built from the clock port at the south edge. Its trunk is
 made of the strongest buffer (``sg13g2_buf_16``) with at most 700 um
@@ -1521,34 +1521,32 @@ The eight clock gates (``rxb_clock_gate``: the SISO gate of each engine and
 the six of the correlator bank) are sinks of the trunk. Behind them stand
 20,164 of the registers, each gate with a subtree of its own. The tree
 builder balances each gated branch against the ungated ones, so that the
-ungated registers sit as many levels below the port as the gated ones (14
-to 17). A gate therefore sees its clock about 1.4 ns before its registers
-do, and the enable path into the gate is timed against that earlier edge.
-The tree's depth, in buffers, inverters and gates from the port, is given in
-the following table with the insertion delays, from the routed layout of
-commit 42a3bd3 with extracted wires (``make report_clocks``).
+ungated registers sit as many levels below the port as the gated ones. A
+gate therefore sees its clock 0.6 to 1.2 ns (slow corner) before the mean
+register arrival, and the enable path into the gate is timed against that
+earlier edge. The trees of the layout of release 2.3 are given in the
+following table as in section 12.4 (``make LEVEL=evenlode_rxb_dual
+report_clocks CLOCK_DB=build/dual/flow/6_final.odb``). Their insertion
+delays and skew are given in the integration notes, section 9.2.
 
-========  ======  =====  ===========  ====================  ====================
-Clock     Sinks   Cells  Levels       Insertion delay (ns)  Register skew (ns)
-                         min to max   slow / fast           slow / fast
-========  ======  =====  ===========  ====================  ====================
-clk       23,885  3,875  14 to 17     2.40 / 1.07           0.27 / 0.14
-ring_clk  604     118    20           2.58 / 1.10           0.02 / 0.01
-========  ======  =====  ===========  ====================  ====================
+========  ======  =====  ==========
+Clock     Sinks   Cells  Levels
+========  ======  =====  ==========
+clk       24,063  4,078  14 to 19
+ring_clk  603     114    17 to 18
+========  ======  =====  ==========
 
-A gated register is 8.4 levels below the port to its gate and 6.2 levels
-below the gate, on the mean. Of the 3,875 cells of the ``clk`` tree, 78 drive
-a single pin. The SRAM clock pins arrive 0.07 ns before the mean register
-arrival at the slow corner and 0.02 ns before it at the fast corner, with no
-skew on purpose, as in section 12.5. The ``ring_clk`` tree has ten buffers at
-its root, which bring its mean arrival up to that of ``clk`` for the shift
-mode, as in section 12.4.
+A gated register is 8.3 levels below the port to its gate and 6.2 levels
+below the gate, on the mean. Of the 4,078 cells of the ``clk`` tree, 71 drive
+a single pin. The SRAM clock pins arrive 0.01 to 0.18 ns before the mean
+register arrival at the slow corner and 0.01 to 0.06 ns before it at the
+fast corner, with no skew on purpose, as in section 12.5. The ``ring_clk``
+tree has ten buffers at its root, which bring its mean arrival up to that of
+``clk`` for the shift mode, as in section 12.4.
 
-On the first full pass the tree had 14 to 16 levels and 2.29 ns (slow) and
-1.02 ns (fast) of insertion delay. The tree builder's own choice, with its
-picked cells at 200 um, gave 36 to 43 levels and 3.19 to 3.27 ns of
-insertion delay on the derivative. The
-released tree of section 12.4 has 24 to 30 levels.
+The tree builder's own choice, with its picked cells at 200 um, gave 36 to
+43 levels and 3.19 to 3.27 ns of insertion delay on the derivative (run
+record of the derivative's first full pass, section 3).
 
 14.7 Scan chains
 ----------------

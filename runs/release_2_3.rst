@@ -275,6 +275,26 @@ density: worst 0.180 (released) and 0.231 (derivative) of the limit. Loop
 reports: 528 endpoints, worst +0.838 ns, and 1,056 endpoints, worst +0.841
 ns, with none of the six exceptions reaching a loop path.
 
+``make report_clocks`` (with ``CLOCK_DB`` set to each level's
+``6_final.odb``) and ``make ir_crossings`` on the same layouts, at 4
+threads each, gave the figures of the specification, sections 12.4, 12.5
+and 14.6, and of the integration notes, sections 3, 5, 9.2 and 9.3.
+Their figures at the slow corner (ns), the clock gates' clock pins against
+the mean register arrival::
+
+    evenlode_rxb       clk       registers 14165  2.416  2.483  2.666  0.250
+                       ring_clk  registers   603  2.523  2.556  2.603  0.081
+                       clk levels 25 to 29, tree cells 2531; ring_clk 22 to 23, 136
+                       clock gates -1.390 (SISO) to -0.334 (correlator clock)
+                       drop fed at crossings, 194 mW: VDD 8.930 mV (0.827%),
+                       VSS 10.300 mV (0.954%)
+    evenlode_rxb_dual  clk       registers 24043  2.093  2.265  2.389  0.296
+                       ring_clk  registers   603  2.330  2.371  2.383  0.053
+                       clk levels 14 to 19, tree cells 4078; ring_clk 17 to 18, 114
+                       clock gates -1.221 (SISO 1) to -0.554 (correlator clock)
+                       drop fed at crossings, 309 mW: VDD 7.230 mV (0.669%),
+                       VSS 12.200 mV (1.130%)
+
 8 From a clean clone
 ====================
 

@@ -82,6 +82,10 @@ on the machine.
 - `make handoff` wrote each level's views from its sign-off's parasitics,
   and `make check_views`, `make check_views_bad` and `make current` passed
   at both levels.
+- `make report_clocks` and `make ir_crossings` on these layouts gave the
+  clock trees and insertion delays and the drop at the TopMetal2 crossings
+  that the specification (sections 12.4, 12.5 and 14.6) and the
+  integration notes (sections 3, 5, 9.2 and 9.3) give.
 - `make ci` passed on a clean clone of bd4ddc6 with an empty home folder
   in 20.4 minutes (released 1,184 s, derivative 1,225 s), and rebuilt both
   layouts bit for bit.
