@@ -37,7 +37,8 @@ TRANSMITTER  = "the transmitter's figures"
 class Case:
     def __init__(self, name, seed, signal, writes=(), frames=(), lead=200, spacing=4,
                  expected=None, exact=True, tail_errors=False, quiet=0, judge=0, first_frame=0,
-                 ranging_chips=0, residual=False, level=0, trail=TRAIL_SYMBOLS):
+                 ranging_chips=0, residual=False, level=0, trail=TRAIL_SYMBOLS,
+                 erasure=0.0, inverted_erasures=0, beside=(), stretch=0):
         self.name = name
         self.seed = seed
         self.signal = signal
@@ -55,6 +56,10 @@ class Case:
         self.residual = residual
         self.level = level
         self.trail = trail
+        self.erasure = erasure
+        self.inverted_erasures = inverted_erasures
+        self.beside = beside
+        self.stretch = stretch
 
 
 # ------------------------------------------------------------------
@@ -375,10 +380,35 @@ def level_samples(levels, noise, rng):
     return [(0, level_q(int(v))) for v in np.rint(y).astype(np.int64).tolist()]
 
 
+# Code symbols sent at level 0
+def erased_symbols(case, count, rng):
+    erased = np.zeros(count, dtype=bool)
+    for f, kind in enumerate(case.frames):
+        first = case.lead + f * FRAME_SYMBOLS + MARKER_LENGTH
+        code = erased[first:first + CODE_SYMBOLS]
+        if case.erasure:
+            code |= rng.random(CODE_SYMBOLS) < case.erasure
+        if kind == "inverted" and case.inverted_erasures:
+            code[rng.choice(CODE_SYMBOLS, case.inverted_erasures, replace=False)] = True
+    return erased
+
+
+# Level of the stream beside the judged one, taken in turn over stretches
+def beside_levels(case, count):
+    return np.asarray(case.beside)[np.arange(count) // case.stretch % len(case.beside)]
+
+
 def rate_symbol_samples(bits, case, rng):
     signal = case.signal
     count = sample_count(len(bits), signal)
-    levels = case.level * (2 * np.asarray(bits)[symbol_index(np.arange(count), signal)] - 1)
+    n = np.arange(count)
+    symbols = case.level * (2 * np.asarray(bits) - 1)
+    if case.erasure or case.inverted_erasures:
+        symbols[erased_symbols(case, len(bits), rng)] = 0
+    levels = symbols[symbol_index(n, signal)]
+    if case.beside:
+        chips = ccsds_t4b_chips(chip_index(n, signal) + signal.code_phase)
+        levels = levels + beside_levels(case, count) * (2 * chips - 1)
     return level_samples(levels, signal.noise, rng)
 
 
@@ -386,8 +416,84 @@ def rate_chip_samples(case, rng):
     signal = case.signal
     rate = clock_rate(signal.chip_freq, signal.chip_clock_offset)
     count = int((case.ranging_chips - signal.chip_phase) / rate)
-    chips = ccsds_t4b_chips(chip_index(np.arange(count), signal) + signal.code_phase)
-    return level_samples(case.level * (2 * chips - 1), signal.noise, rng)
+    n = np.arange(count)
+    chips = ccsds_t4b_chips(chip_index(n, signal) + signal.code_phase)
+    levels = case.level * (2 * chips - 1)
+    if case.beside:
+        symbols = symbol_index(n, signal)
+        data = rng.integers(0, 2, int(symbols[-1]) + 1)
+        levels = levels + beside_levels(case, count) * (2 * data[symbols] - 1)
+    return level_samples(levels, signal.noise, rng)
+
+
+# ------------------------------------------------------------------
+# Two samples an interval with the loops closed
+# ------------------------------------------------------------------
+
+PAIR_FREQ         = 0x80000000
+EIGHT_SAMPLE_FREQ = 0x20000000
+PAIR_WRITES       = RATE_WRITES + [(reg.SYNC, 0x00000204)]
+PAIR_BESIDE       = (280, 260)
+PAIR_FRAMES       = ["normal"] * 5
+SLOW_OFFSET       = -1e-4
+PAIR_NOISE        = 178.0
+PAIR_CORR_LENGTH  = 4000
+
+
+def pair_symbol_case(name, seed, signal, frames=PAIR_FRAMES, writes=(), **options):
+    options.setdefault("level", LEVEL)
+    return Case(name, seed, signal,
+                writes=PAIR_WRITES + [(reg.SYMBOL_FREQ, signal.symbol_freq)] + list(writes),
+                frames=frames, lead=4000, trail=60, judge=JUDGE_FRAMES, first_frame=0, **options)
+
+
+# The chip cases correlate over 4,000 chips, because at 2,000 the data beside
+# the chips pulls some decisions to a wrong C5 or C6 phase even with exact
+# chip timing.
+def pair_chip_case(name, seed, signal):
+    return Case(name, seed, signal,
+                writes=PAIR_WRITES + [(reg.CHIP_FREQ, signal.chip_freq), (reg.CORR_LENGTH, PAIR_CORR_LENGTH)],
+                judge=JUDGE_CHIPS, ranging_chips=RATE_CHIPS, level=LEVEL,
+                beside=PAIR_BESIDE, stretch=4000)
+
+
+# Symbols occupy samples 2k and 2k+1. The ranging chips of pair_ranging
+# start on odd samples, inside a symbol, and those of pair_ranging_edges on
+# even ones, with the symbols. The data beside the chips of pair_chips starts
+# on odd samples, inside a chip. Cases of one seed carry the same data.
+CASES += [
+    pair_symbol_case("pair_erasures", 1081,
+                     Signal(symbol_freq=PAIR_FREQ, symbol_phase=0.25),
+                     erasure=1 / 12),
+    pair_symbol_case("pair_ranging", 1082,
+                     Signal(symbol_freq=PAIR_FREQ, symbol_phase=0.25,
+                            chip_freq=EIGHT_SAMPLE_FREQ, chip_phase=0.375, code_phase=5000),
+                     beside=PAIR_BESIDE, stretch=2 * FRAME_SYMBOLS),
+    pair_symbol_case("pair_ranging_edges", 1082,
+                     Signal(symbol_freq=PAIR_FREQ, symbol_phase=0.25,
+                            chip_freq=EIGHT_SAMPLE_FREQ, chip_phase=0.25, code_phase=5000),
+                     beside=PAIR_BESIDE, stretch=2 * FRAME_SYMBOLS),
+    pair_symbol_case("pair_saturated", 1083,
+                     Signal(symbol_freq=PAIR_FREQ, symbol_phase=0.25),
+                     frames=["normal", "inverted", "normal", "normal", "inverted", "normal"],
+                     writes=[(reg.SYMBOL_LOOP, 0x0101040E)], level=31, spacing=5,
+                     inverted_erasures=300),
+    pair_chip_case("pair_chips", 1084,
+                   Signal(chip_freq=PAIR_FREQ, chip_phase=0.25, code_phase=60000,
+                          symbol_freq=EIGHT_SAMPLE_FREQ, symbol_phase=0.375)),
+    pair_chip_case("pair_chips_slow", 1084,
+                   Signal(chip_freq=0x7FC00000, chip_clock_offset=SLOW_OFFSET, chip_phase=0.25,
+                          code_phase=60000, symbol_freq=EIGHT_SAMPLE_FREQ, symbol_phase=0.375)),
+    pair_symbol_case("pair_noise_slow", 1085,
+                     Signal(symbol_freq=0x7FC00000, symbol_clock_offset=SLOW_OFFSET, symbol_phase=0.75,
+                            noise=PAIR_NOISE)),
+    pair_symbol_case("pair_noise_border", 1086,
+                     Signal(symbol_freq=0x7FBFFFFF, symbol_clock_offset=SLOW_OFFSET, symbol_phase=0.25,
+                            noise=PAIR_NOISE)),
+    pair_symbol_case("pair_noise_lowest", 1087,
+                     Signal(symbol_freq=0x7FA00000, symbol_clock_offset=SLOW_OFFSET, symbol_phase=0.125,
+                            noise=PAIR_NOISE)),
+]
 
 
 # ------------------------------------------------------------------

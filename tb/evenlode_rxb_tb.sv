@@ -767,7 +767,11 @@ module evenlode_rxb_tb;
   // and half a symbol off over four frames, then the same clocks at 2.01
   // samples per symbol. Then five frames after 4,000 symbols at 0x7FC00000
   // and at 0x7FBFFFFF, 100 ppm slow, and at 0x55555556, 100 ppm slow with
-  // noise
+  // noise. The pair cases follow at exactly two samples per symbol, with
+  // erased code symbols, with ranging chips on the line whose edges fall
+  // inside the symbols or on their edges, and with saturated soft symbols
+  // and two inverted frames. The last three carry noise at 0x7FC00000,
+  // 0x7FBFFFFF and 0x7FA00000, 100 ppm slow.
   task automatic test_tracking();
     test_case("tracking");
     judge_case("symbol_fast");
@@ -779,12 +783,21 @@ module evenlode_rxb_tb;
     judge_case("symbol_pairs_slow");
     judge_case("symbol_border_slow");
     judge_case("symbol_three_noise");
+    judge_case("pair_erasures");
+    judge_case("pair_ranging");
+    judge_case("pair_ranging_edges");
+    judge_case("pair_saturated");
+    judge_case("pair_noise_slow");
+    judge_case("pair_noise_border");
+    judge_case("pair_noise_lowest");
   endtask
 
   // The chip loop at two samples per chip and at 2.01, with the same three
   // clocks, then 18,000 chips at 0x7FBFFFFF and at 0x55555556 with noise,
-  // both 100 ppm slow, and both loops at 0xF1000000, where the two-sample
-  // mode holds its sums to 15 bits
+  // both 100 ppm slow. The pair cases hold 18,000 chips at 0x80000000 and at
+  // 0x7FC00000, 100 ppm slow, with data of +/-280 and +/-260 beside them.
+  // Last, both loops run at 0xF1000000, where the two-sample mode holds its
+  // sums to 15 bits.
   task automatic test_corr();
     test_case("corr");
     judge_case("chip_fast");
@@ -795,6 +808,8 @@ module evenlode_rxb_tb;
     judge_case("chip_half_2_01");
     judge_case("chip_border_slow");
     judge_case("chip_three_noise");
+    judge_case("pair_chips");
+    judge_case("pair_chips_slow");
     test_case("saturation");
   endtask
 
