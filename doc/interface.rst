@@ -88,7 +88,11 @@ word (specification, section 5.1). With the reset loop gains the model's
 trial over these rates, with the clock 100 ppm fast and slow and the start
 in eighths of an interval, lost or repeated no symbol clean or at noise
 sigma 150 and 400 on +/-720; at sigma 750 symbols are still lost at some
-rates, and with the loop word 0x07010211 at 2.02 samples an interval.
+rates, and with the loop word 0x07010211 at 2.02 samples an interval. In the
+two-sample mode no symbol was lost either on clean streams whose symbols
+have several levels, with one symbol in 12 at level 0 or with a second
+component beside them at up to 7/8 of their level, such as ranging chips
+beside the data.
 
 1.3 Decoded stream
 ------------------

@@ -275,55 +275,68 @@ With a frequency word of 0x7FA00000 or more, an interval holds two samples
 and at most 2.0059 on average. Each half sum then holds one sample, so E(m)
 no longer depends on theta's fraction, and t has no steady sign where each
 interval straddles a symbol boundary. In this two-sample mode the boundary
-of interval m >= 1 uses a 4-bit grouping count g (reset 0), 22-bit noise and
-level sums N and A (reset 0) and theta's own phase in place of e(m). With
-mag(x) the ones' complement magnitude of a 24-bit sum (x for x >= 0, -x-1
+of interval m >= 1 compares the two samples of the interval with the two on
+either side of its start. It uses a 23-bit grouping sum G, 23-bit noise and
+level sums N and A, a 9-bit count c of the boundaries that the sums have
+taken (all reset 0) and theta's own phase in place of e(m). With mag(x) the
+ones' complement magnitude of a 24-bit value (x for x >= 0, -x-1
 otherwise), held to 32,767::
 
-    p     = min(mag(P(m)), 32767)       b = min(mag(E(m)), 32767)
-    up    = b > 2 * p
-    down  = p > 2 * b
-    quiet = 6 * N < A
-    r     = 8 if quiet and b > 16 * p,  4 if quiet and b > 8 * p,
-            2 if quiet and b > 4 * p,   else 1 if up,  else 0
-    h     = 2^13 - (theta(n+1) >> 17)
+    u = min(mag(H2(m) - H1(m)), 32767)       v = min(mag(H1(m) - H2(m-1)), 32767)
+    k = 18 if 16 N >= 6 A,  plus 4 if 16 N >= 9 A,  plus 8 if 16 N >= 10 A
+    L = max(8 A, k N) >> min(floor(log2(c)), 8)
+    h = 2^13 - (theta(n+1) >> 17)
 
-theta(n+1) is the phase of the first sample after the boundary, below 2^31,
-so h lies in -8,191 to 8,192. When the loop is enabled the boundary sets::
+Both differences wrap at 24 bits like the half sums. theta(n+1) is the phase
+of the first sample after the boundary, below 2^31, so h lies in -8,191 to
+8,192. When the loop is enabled the boundary sets, with N, A and c as they
+were before it::
 
-    if r > 0 and g + r > 15:  g = 0, corr = 2^31
-    else:                     g = g + r, or g - 1 if down and g > 0
-                              corr = h << kp
-    if not up and not down:   N = N - (N >> 6) + |b - p|
-                              A = A - (A >> 6) + max(b, p)
+    if c >= 32:  s = max(G + u - v, 0),  slip = s > L
+    else:        s = 0,                  slip = false
+    if slip:     G = 0, corr = 2^31
+    else:        G = s, corr = h << kp
+    if c < 256:  N = N + min(u, v),               A = A + |u - v|,               c = c + 1
+    else:        N = N - (N >> 8) + min(u, v),    A = A - (A >> 8) + |u - v|
 
-and integ keeps its value. When the loop is disabled g, N and A hold, as
-integ and corr do in the normal mode. N and A stay below 2^21.
+and integ keeps its value. When the loop is disabled G, N, A and c hold, as
+integ and corr do in the normal mode. N and A stay below 2^23, and L below
+2^23.
 
 These rules act as follows:
 
-- In the right grouping, where each interval lies inside one symbol, a
-  transition gives E near 0 and a large P, so g falls. h pulls theta(n+1)
-  to 2^30, half a sample from either edge of the grouping, which is the only
-  timing left at two samples an interval. With kp = 14 each boundary
-  corrects one eighth of the phase error.
-- In the wrong grouping, where each interval straddles a boundary, a
-  transition gives P near 0 and a large E, so g rises. When it would pass
-  15 the correction adds 2^31 to one step, so the next interval holds three
-  samples and the grouping moves one sample later. The correction always
-  has this sign, since a received rate at or below half the sample rate can
-  only fall behind the loop.
-- An interval that is neither up nor down, where both sums hold one symbol
-  or both straddle, adds the difference of its magnitudes to N and the
-  larger to A, each over about 64 such intervals. N grows with the noise
-  and A with the symbols' level, so a clean stream is quiet and a noisy one
-  is not: ``model/quiet_share.py`` finds every boundary after the first
-  1,000 quiet at noise 0 and sigma 150 on +/-720, 12% to 14% of them at
-  sigma 250 and none at 400 and 750. Where it is quiet, a wrong interval whose P is
-  near 0 raises g by up to 8, and the grouping slips after one or two
-  transitions in place of sixteen; where it is not, g rises by 1, since the
-  noise then also gives right intervals a small P. From reset N and A are 0
-  and the stream is not quiet.
+- In the right grouping, where each interval lies inside one symbol, u is
+  0 but for noise and v is the step between two symbols, so G stays near 0.
+  The rule compares the samples of one symbol with each other, so a symbol
+  of any level counts as right: a soft symbol of 0 after one of full level
+  gives u = 0 and v = the full level, and a stream whose symbols have
+  several levels, such as data with the ranging chips beside it, gives the
+  same signs.
+- In the wrong grouping, where each interval straddles a boundary, u is the
+  step and v is 0 but for noise, so G grows by each transition. When it
+  passes L the correction adds 2^31 to one step, so the next interval
+  holds three samples and the grouping moves one sample later. The
+  correction always has this sign, since a received rate at or below half
+  the sample rate can only fall behind the loop.
+- A / 256 is the mean magnitude of u - v over 256 intervals, which is the
+  symbols' level at any noise, and N / 256 the mean of the smaller
+  difference, about 0.9 sigma of the noise per sample. On a clean stream
+  L is 8 times that level, the steps of about four transitions. A second
+  component of another level whose edges fall inside the intervals of the
+  right grouping adds to G at each of its own transitions, and the 256
+  intervals of A keep L at its value over a run of equal symbols in which
+  only that component moves. With noise, runs of intervals without a
+  transition carry G up by noise alone, so from 16 N = 6 A (sigma near 300
+  on +/-720) L follows k N, which keeps the chance of such a run reaching
+  L of the same order at every noise. At sigma 400 on +/-720 L is about 18
+  N.
+- From reset the sums add their first 256 boundaries whole, and L scales
+  them by the power of 2 at or below their count, which gives a limit up to
+  twice the final one. The grouping sum starts at the 32nd boundary, so a
+  loop that starts in the wrong grouping moves after about 40 intervals.
+- h pulls theta(n+1) to 2^30, half a sample from either edge of the
+  grouping, which is the only timing left at two samples an interval. With
+  kp = 14 each boundary corrects one eighth of the phase error.
 - integ does not change, so a correction leaves no bias in it. From reset it
   is 0, and h holds theta with an offset of about 16 x (2^31 - freq - integ)
   at kp = 14, 1.0 x 10^8 (9.4% of 2^30) at 0x7FA00000 and 7 x 10^6 at
@@ -408,26 +421,33 @@ These rules act as follows:
 slow with the start in eighths of an interval and at the nominal rate half
 an interval off, over 20,000 symbols of +/-720, judged from the 4,000th
 interval, at noise 0, sigma 150 and sigma 400 with the SYMBOL_LOOP and
-CHIP_LOOP reset gains, at sigma 150 with 0x07010211, and at sigma 750
-(2,448 points). With the reset gains, clean and at sigma 150 and 400 (1,632
-points), no symbol was lost or repeated at any word and no stretch of wrong
-intervals was longer than 198. Up to three samples 72.2% or more of the
-intervals were right (94.0% or more clean and at sigma 150), and at 3.005
-and 3.01, where the edges cross samples and the normal mode alone moves
-the grouping, 66.2% or more (74.6% clean). Two points at 0x7FA00000 and
-sigma 400 each hold one wrong interval whose stray sample lies more than
-half a sample from the edge, and so do 12 of the 34 points at 3.005
-samples, below the three-sample band, where the normal mode fails the same
-points as in release 2.2. With 0x07010211, 10 of the 17 points at 2.02
-samples lost symbols, as the faster crossing loop follows the edge's place
-in its sample gap, which sweeps only once in 50 symbols there; the other
-391 points of that setting passed. At sigma 750, where a sample's sign is
-wrong one time in six, 152 of 408 points failed, 45 of them with symbols
-lost or repeated. These 176 points are the trial's listed misses.
+CHIP_LOOP reset gains, at sigma 150 with 0x07010211, and at sigma 750. At
+the five words of the two-sample mode it also runs clean symbols of several
+levels: one in 12 at level 0, and a second component of 8 samples a symbol
+beside them at 7/8 of their level (SYMBOL_LOOP gains) and at 13/16 (CHIP_LOOP
+gains), whose edges the clock offset moves into the intervals (2,703
+points). With the reset
+gains, clean and at sigma 150 and 400 (1,632 points), no symbol was lost or
+repeated at any word and no stretch of wrong intervals was longer than 198.
+Up to three samples 90.2% or more of the intervals were right (93.2% or
+more clean and at sigma 150), and at 3.005 and 3.01, where the edges cross
+samples and the normal mode alone moves the grouping, 66.2% or more (74.6%
+clean). In the two-sample mode the longest stretch of wrong intervals was
+28 clean and at sigma 150 and 56 at sigma 400, and every point of the
+streams of several levels passed, with stretches of at most 37. At 3.005
+samples, below the three-sample band, 12 of the 34 points at sigma 400 hold
+wrong intervals whose stray sample lies more than half a sample from the
+edge, where the normal mode fails the same points as in release 2.2. With
+0x07010211, 10 of the 17 points at 2.02 samples lost symbols, as the faster
+crossing loop follows the edge's place in its sample gap, which sweeps only
+once in 50 symbols there; the other 391 points of that setting passed. At
+sigma 750, where a sample's sign is wrong one time in six, 115 of 408 points
+failed, 34 of them with symbols lost or repeated, one of those in the
+two-sample mode. These 137 points are the trial's listed misses.
 
 At the border of the two-sample mode, 0x7FA00000, a clock at the nominal
 rate slips once in 170 intervals, and the model's check
-(``make timing-check``, case ``mode_edge``) groups 94.5% of the intervals
+(``make timing-check``, case ``mode_edge``) groups 93.8% of the intervals
 right there at sigma 150. The border lies at 0x7FA00000 because the crossing
 mode settled with its integrator of the wrong sign, where grouping slips and
 not the integrator make up the rate, at words closer to two samples an

@@ -46,6 +46,7 @@ class Stream:
         self.samples_per_chip = 8.0
         self.chip_phase = 0.0
         self.noise = 150.0
+        self.erasure = 0.0
         self.integers = 0
         self.acquisition = 200
         self.stretch_limit = 120
@@ -64,7 +65,12 @@ def make_stream(stream):
     # data symbols and the slower second component
     symbol_index = np.floor(n * rate + stream.phase).astype(np.int64)
     bits = rng.integers(0, 2, stream.symbols + 1) * 2 - 1
-    clean = stream.amplitude * bits[symbol_index]
+    levels = stream.amplitude * bits
+
+    # erased symbols, at level 0
+    if stream.erasure:
+        levels = np.where(rng.random(stream.symbols + 1) < stream.erasure, 0.0, levels)
+    clean = levels[symbol_index]
     chip_index = np.floor(n / stream.samples_per_chip + stream.chip_phase).astype(np.int64)
     chips = rng.integers(0, 2, chip_index[-1] + 1) * 2 - 1
     clean = clean + stream.chip_amplitude * chips[chip_index]

@@ -8,19 +8,21 @@ BIT31 = 1 << 31
 
 # Two-sample mode: frequency words from 0x7FA00000 up
 TWO_SAMPLE_FREQ = 0x7FA00000
-GROUPING_LIMIT  = 15
 
 # The crossing mode slips its grouping at the 32nd net rise of the count,
 # which is 5 bits wide
 CROSSING_LIMIT = 31
 
-# Quiet signal in the two-sample mode: noise and level sums of 2^6
-# intervals, magnitudes held to 15 bits, and the ratios of mag(E) to mag(P)
-# that raise the grouping count by 1, 2, 4 and 8
-QUIET_LEAK   = 6
-QUIET_RATIO  = 6
+# Two-sample mode: differences held to 15 bits, noise and level sums of
+# 2^8 intervals, and the limit of the grouping sum, the larger of 8 times
+# the level sum and the noise sum times a gain that grows by each step
+# where 16 N reaches the given multiple of A. From reset the sums add their
+# first 2^8 boundaries whole, and the grouping sum starts at the 32nd.
+PAIR_LEAK    = 8
 MAGNITUDE_15 = (1 << 15) - 1
-RISES        = ((16, 8), (8, 4), (4, 2), (2, 1))
+LEVEL_GAIN   = 8
+NOISE_STEPS  = ((6, 18), (9, 4), (10, 8))
+PAIR_START   = 32
 
 # Crossing mode: from 0x55600000 (2.9985 samples an interval) to the
 # two-sample mode
@@ -48,13 +50,11 @@ def magnitude(value):
     return value if value >= 0 else -value - 1
 
 
-def rise_of(me, mp, quiet):
-    if not quiet:
-        return 1 if me > 2 * mp else 0
-    for ratio, rise in RISES:
-        if me > ratio * mp:
-            return rise
-    return 0
+# The sums of the first boundaries from reset are scaled by the power of 2
+# at or below their count.
+def pair_limit(noise, level, count):
+    gain = sum(step for multiple, step in NOISE_STEPS if 16 * noise >= multiple * level)
+    return max(LEVEL_GAIN * level, gain * noise) >> min(count.bit_length() - 1, PAIR_LEAK)
 
 
 def timing_loop(stream, freq, loop, boundaries=None, states=None):
@@ -75,6 +75,7 @@ def timing_loop(stream, freq, loop, boundaries=None, states=None):
     wrong = 0
     noise = 0
     level = 0
+    taken = 0
     previous = None
     prompts = []
     for n, y in enumerate(stream):
@@ -117,21 +118,25 @@ def timing_loop(stream, freq, loop, boundaries=None, states=None):
                 else:
                     grouping += up - (down and grouping > 0)
             elif two_sample:
-                me = min(magnitude(boundary_sum), MAGNITUDE_15)
-                mp = min(magnitude(prompt), MAGNITUDE_15)
-                up = me > 2 * mp
-                down = mp > 2 * me
-                # An interval that is neither adds to the noise and level
-                # sums, which hold their values over the others.
-                if not up and not down:
-                    noise += abs(me - mp) - (noise >> QUIET_LEAK)
-                    level += max(me, mp) - (level >> QUIET_LEAK)
-                rise = rise_of(me, mp, QUIET_RATIO * noise < level)
-                if rise and grouping + rise > GROUPING_LIMIT:
+                # The difference of the two samples in the interval and of
+                # the two on either side of its start
+                within = min(magnitude(signed(half_2 - half_1, 24)), MAGNITUDE_15)
+                across = min(magnitude(signed(half_1 - last_half_2, 24)), MAGNITUDE_15)
+                slip = False
+                if taken >= PAIR_START:
+                    grouping = max(grouping + within - across, 0)
+                    slip = grouping > pair_limit(noise, level, taken)
+                if taken < 1 << PAIR_LEAK:
+                    noise += min(within, across)
+                    level += abs(within - across)
+                    taken += 1
+                else:
+                    noise += min(within, across) - (noise >> PAIR_LEAK)
+                    level += abs(within - across) - (level >> PAIR_LEAK)
+                if slip:
                     grouping = 0
                     corr = BIT31
                 else:
-                    grouping += rise - (down and grouping > 0)
                     hold = (1 << 13) - (theta >> 17)
                     corr = (hold << loop.kp) & MASK32
             else:

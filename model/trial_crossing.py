@@ -53,6 +53,17 @@ SETTINGS = [
     ("reset_sigma_750", SYMBOL_WORD, dict(noise=750.0, stretch_limit=480)),
 ]
 
+# In the two-sample mode also clean symbols of several levels: one in 12
+# erased to 0, and a second component of 8 samples a symbol beside them at
+# 7/8 and 13/16 of their level. The clock offset moves the symbols' edges
+# against the component's, so that these also fall inside the intervals.
+TWO_SAMPLE_SETTINGS = [
+    ("reset_erasures", SYMBOL_WORD, dict(noise=0.0, erasure=1 / 12)),
+    ("reset_beside", SYMBOL_WORD, dict(noise=0.0, chip_amplitude=630.0, chip_phase=0.0)),
+    ("chip_beside", CHIP_WORD, dict(noise=0.0, chip_amplitude=585.0, chip_phase=0.5)),
+]
+TWO_SAMPLE_FREQ = 0x7FA00000
+
 # Points are judged from the 4,000th interval on, after the pull-in
 ACQUISITION = 4000
 FIGURES    = ["intervals", "slips", "stretches", "longest", "right", "lost", "offedge", "stray", "signs",
@@ -71,8 +82,9 @@ def make_points():
     points = []
     seed = FIRST_SEED
     for label, freq in WORDS:
+        extra = TWO_SAMPLE_SETTINGS if freq >= TWO_SAMPLE_FREQ else []
         for condition, settings in CONDITIONS:
-            for setting, word, bounds in SETTINGS:
+            for setting, word, bounds in SETTINGS + extra:
                 name = f"rate_{label}_{condition}_{setting}"
                 points.append(Stream(name, seed, SYMBOLS, freq=freq, loop=word, acquisition=ACQUISITION,
                                      **settings, **bounds))

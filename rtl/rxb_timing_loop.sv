@@ -155,15 +155,23 @@ module rxb_timing_loop #(
     logic               grouping_full;
     logic               grouping_slip;
     logic signed [14:0] hold;
-    logic        [14:0] prompt_level;
-    logic        [14:0] boundary_level;
-    logic               pair_up;
-    logic               pair_down;
-    logic        [21:0] noise;
-    logic        [21:0] level;
-    logic               quiet;
-    logic        [3:0]  rise;
-    logic        [5:0]  grouping_sum;
+    logic signed [23:0] inner_difference;
+    logic signed [23:0] outer_difference;
+    logic        [22:0] inner_magnitude;
+    logic        [22:0] outer_magnitude;
+    logic        [14:0] inner_level;
+    logic        [14:0] outer_level;
+    logic        [14:0] pair_smaller;
+    logic        [14:0] pair_spread;
+    logic signed [24:0] pair_next;
+    logic        [22:0] pair_sum;
+    logic        [22:0] pair_limit;
+    logic        [27:0] noise_limit;
+    logic        [27:0] sum_limit;
+    logic        [22:0] noise;
+    logic        [22:0] level;
+    logic        [8:0]  taken;
+    logic               started;
     logic               pair_slip;
     logic               three_band;
     logic        [2:0]  count_late_previous;
@@ -176,8 +184,10 @@ module rxb_timing_loop #(
 
     always_ff @(posedge clk) begin
         if (stage[0]) begin
-            prompt       <= half_early + half_late;
-            boundary_sum <= late_previous + half_early;
+            prompt           <= half_early + half_late;
+            boundary_sum     <= late_previous + half_early;
+            inner_difference <= half_late - half_early;
+            outer_difference <= half_early - late_previous;
         end
     end
 
@@ -193,30 +203,50 @@ module rxb_timing_loop #(
     assign grouping_down      = {1'b0, prompt_magnitude} > {boundary_magnitude, 1'b0};
     assign grouping_full      = grouping_up && grouping == 5'd31;
 
-    // Two-sample mode: magnitudes held to 15 bits, a quiet signal from the
-    // noise and level sums, and a rise of 1, 2, 4 or 8 by the ratio of
-    // mag(E) to mag(P) where it is quiet
-    assign prompt_level   = |prompt_magnitude[22:15] ? 15'h7FFF : prompt_magnitude[14:0];
-    assign boundary_level = |boundary_magnitude[22:15] ? 15'h7FFF : boundary_magnitude[14:0];
-    assign pair_up        = {1'b0, boundary_level} > {prompt_level, 1'b0};
-    assign pair_down      = {1'b0, prompt_level} > {boundary_level, 1'b0};
-    assign quiet          = ({2'b0, noise} << 2) + ({2'b0, noise} << 1) < {2'b0, level};
+    // Two-sample mode: the differences inside the interval and across its
+    // start, held to 15 bits, and the grouping sum against its limit
+    assign inner_magnitude = inner_difference[23] ? ~inner_difference[22:0] : inner_difference[22:0];
+    assign outer_magnitude = outer_difference[23] ? ~outer_difference[22:0] : outer_difference[22:0];
+    assign inner_level     = |inner_magnitude[22:15] ? 15'h7FFF : inner_magnitude[14:0];
+    assign outer_level     = |outer_magnitude[22:15] ? 15'h7FFF : outer_magnitude[14:0];
+    assign pair_smaller    = inner_level < outer_level ? inner_level : outer_level;
+    assign pair_spread     = inner_level > outer_level ? inner_level - outer_level : outer_level - inner_level;
+    assign pair_next       = 25'(pair_sum) + 25'(inner_level) - 25'(outer_level);
+    assign started         = |taken[8:5];
+    assign pair_slip       = started && !pair_next[24] && pair_next > 25'(pair_limit);
 
+    // The limit is the larger of 8 A and N times 18, 22 or 30 where 16 N
+    // reaches 6 A, 9 A or 10 A, over the 256 boundaries that the sums hold,
+    // or over the power of 2 at or below the count of those they have taken
+    // since reset. It follows N and A a cycle late, well before the next
+    // boundary.
     always_comb begin
-        rise = pair_up ? 4'd1 : 4'd0;
-        if (quiet) begin
-            if ({4'b0, boundary_level} > {prompt_level, 4'b0}) begin
-                rise = 4'd8;
-            end else if ({3'b0, boundary_level} > {prompt_level, 3'b0}) begin
-                rise = 4'd4;
-            end else if ({2'b0, boundary_level} > {prompt_level, 2'b0}) begin
-                rise = 4'd2;
-            end
+        noise_limit = '0;
+        if ({noise, 3'b0} >= {level, 1'b0} + {1'b0, level}) begin
+            noise_limit = noise_limit + {1'b0, noise, 4'b0} + {4'b0, noise, 1'b0};
         end
+        if ({noise, 4'b0} >= {level, 3'b0} + {3'b0, level}) begin
+            noise_limit = noise_limit + {3'b0, noise, 2'b0};
+        end
+        if ({noise, 3'b0} >= {level, 2'b0} + {2'b0, level}) begin
+            noise_limit = noise_limit + {2'b0, noise, 3'b0};
+        end
+        sum_limit = noise_limit > {2'b0, level, 3'b0} ? noise_limit : {2'b0, level, 3'b0};
     end
 
-    assign grouping_sum = {1'b0, grouping} + {2'b0, rise};
-    assign pair_slip    = rise != 4'd0 && grouping_sum > 6'd15;
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pair_limit <= '0;
+        end else if (taken[8]) begin
+            pair_limit <= 23'(sum_limit >> 8);
+        end else if (taken[7]) begin
+            pair_limit <= 23'(sum_limit >> 7);
+        end else if (taken[6]) begin
+            pair_limit <= 23'(sum_limit >> 6);
+        end else begin
+            pair_limit <= 23'(sum_limit >> 5);
+        end
+    end
 
     // Three-sample band of the normal mode: in the right grouping the
     // error is positive where the early half holds more samples than the
@@ -242,6 +272,8 @@ module rxb_timing_loop #(
             grouping_slip     <= 1'b0;
             noise             <= '0;
             level             <= '0;
+            pair_sum          <= '0;
+            taken             <= '0;
             count_late_previous <= '0;
             wrong             <= '0;
             gap_shorter       <= 1'b0;
@@ -257,21 +289,23 @@ module rxb_timing_loop #(
             if (two_sample) begin
                 error <= (have_previous && !(cfg_en && pair_slip)) ? 25'(hold) : '0;
                 if (have_previous && cfg_en) begin
+                    // The grouping sum starts at the 32nd boundary, and the
+                    // noise and level sums add their first 256 whole.
                     if (pair_slip) begin
-                        grouping      <= '0;
+                        pair_sum      <= '0;
                         grouping_slip <= 1'b1;
-                    end else if (pair_down && grouping != '0) begin
-                        grouping <= grouping - 4'd1;
+                    end else if (started && !pair_next[24]) begin
+                        pair_sum <= pair_next[22:0];
                     end else begin
-                        grouping <= grouping_sum[4:0];
+                        pair_sum <= '0;
                     end
-                    // An interval that is neither up nor down adds to the
-                    // noise and level sums.
-                    if (!pair_up && !pair_down) begin
-                        noise <= noise - (noise >> 6) + 22'(boundary_level > prompt_level ?
-                                 boundary_level - prompt_level : prompt_level - boundary_level);
-                        level <= level - (level >> 6) + 22'(boundary_level > prompt_level ?
-                                 boundary_level : prompt_level);
+                    if (!taken[8]) begin
+                        taken <= taken + 9'd1;
+                        noise <= noise + 23'(pair_smaller);
+                        level <= level + 23'(pair_spread);
+                    end else begin
+                        noise <= noise - (noise >> 8) + 23'(pair_smaller);
+                        level <= level - (level >> 8) + 23'(pair_spread);
                     end
                 end
             end else if (crossing_mode) begin
