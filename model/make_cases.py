@@ -29,9 +29,13 @@ TAIL_ERROR_SYMBOLS = [3560, 3563, 3568, 3571, 3573, 3574]
 TWO_SAMPLE_FREQ = 0x7FF97247
 
 # Criteria of the transmitter cases, as bits of criteria.hex
-JUDGE_FRAMES = 1
-JUDGE_CHIPS  = 2
-TRANSMITTER  = "the transmitter's figures"
+JUDGE_FRAMES       = 1
+JUDGE_CHIPS        = 2
+JUDGE_CHIP_OFFSETS = 4
+TRANSMITTER        = "the transmitter's figures"
+
+# Count offsets 0 to 4 taken by JUDGE_CHIP_OFFSETS
+CHIP_OFFSETS = 5
 
 
 class Case:
@@ -453,7 +457,7 @@ def pair_symbol_case(name, seed, signal, frames=PAIR_FRAMES, writes=(), **option
 def pair_chip_case(name, seed, signal):
     return Case(name, seed, signal,
                 writes=PAIR_WRITES + [(reg.CHIP_FREQ, signal.chip_freq), (reg.CORR_LENGTH, PAIR_CORR_LENGTH)],
-                judge=JUDGE_CHIPS, ranging_chips=RATE_CHIPS, level=LEVEL,
+                judge=JUDGE_CHIP_OFFSETS, ranging_chips=RATE_CHIPS, level=LEVEL,
                 beside=PAIR_BESIDE, stretch=4000)
 
 
@@ -589,21 +593,46 @@ def code_phase_of(index):
     return code_phase_word([index % 2] + [index % len(pattern) for pattern, _ in COMPONENTS])
 
 
+# First chip that starts at or after sample 0, and the whole chips from it
+def counted_chips(case, count):
+    index = chip_index(np.arange(-1, count + 1), case.signal)
+    first = int(index[1]) + int(index[0] == index[1])
+    return first, int(index[-1]) - first
+
+
+# Chips after the last decision
+def decision_margin(whole, length):
+    decisions = (whole + SKIPPED_CHIPS) // (length + SKIPPED_CHIPS)
+    return whole - ((decisions - 1) * (length + SKIPPED_CHIPS) + length - 1)
+
+
 # The chip loop counts from the first chip that starts at or after sample 0
 # and ends with the last whole chip. Its decisions are the phases of the code
-# at that first chip. The margin counts the chips after the last decision.
+# at that first chip.
 def transmitted_chips(case, count):
     signal = case.signal
-    index = chip_index(np.arange(-1, count + 1), signal)
-    first = int(index[1]) + int(index[0] == index[1])
-    whole = int(index[-1]) - first
+    first, whole = counted_chips(case, count)
     length = reg.Config(case.writes).corr_length
     span = np.arange(first + length + SKIPPED_CHIPS, first + whole)
     code = ccsds_t4b_chips if case.ranging_chips else t4b_chips
     regenerated = code(span + signal.code_phase)
-    decisions = (whole + SKIPPED_CHIPS) // (length + SKIPPED_CHIPS)
-    margin = whole - ((decisions - 1) * (length + SKIPPED_CHIPS) + length - 1)
-    return regenerated.tolist(), code_phase_of(first + signal.code_phase), margin
+    return regenerated.tolist(), code_phase_of(first + signal.code_phase), decision_margin(whole, length)
+
+
+# At count offset k the last sample of interval m lies in chip first + k + m.
+# The loop then regenerates that chip at count m, gives the code phase of
+# chip first + k and counts k chips fewer. The chips run CHIP_OFFSETS - 1 past
+# the span at offset 0, and the margin is taken at the largest offset.
+def offset_chips(case, count):
+    signal = case.signal
+    first, whole = counted_chips(case, count)
+    length = reg.Config(case.writes).corr_length
+    span = np.arange(first + length + SKIPPED_CHIPS, first + whole + CHIP_OFFSETS - 1)
+    phases = [code_phase_of(first + k + signal.code_phase) for k in range(CHIP_OFFSETS)]
+    if len(set(phases)) != CHIP_OFFSETS:
+        sys.exit(f"{case.name}: two count offsets give one code phase")
+    margin = decision_margin(whole - (CHIP_OFFSETS - 1), length)
+    return ccsds_t4b_chips(span + signal.code_phase).tolist(), phases, margin
 
 
 def frame_end_samples(case, count):
@@ -612,7 +641,7 @@ def frame_end_samples(case, count):
     return [int(np.nonzero(index == last)[0][-1]) for last in lasts]
 
 
-def model_misses(case, result, infos, meta, chips):
+def model_misses(case, result, infos, meta, chips, phases=()):
     misses = []
     if case.judge & JUDGE_FRAMES:
         wanted = range(case.first_frame, len(infos))
@@ -632,6 +661,17 @@ def model_misses(case, result, infos, meta, chips):
             misses.append(f"{differing} chips differing")
         if result.code_phase != meta["code_phase"]:
             misses.append(f"CODE_PHASE 0x{result.code_phase:08x} for 0x{meta['code_phase']:08x}")
+    if case.judge & JUDGE_CHIP_OFFSETS:
+        if result.code_phase not in phases:
+            misses.append(f"CODE_PHASE 0x{result.code_phase:08x} at no count offset")
+        else:
+            offset = phases.index(result.code_phase)
+            expected = len(chips) - (CHIP_OFFSETS - 1) - offset
+            differing = sum(a != b for a, b in zip(result.chip_out, chips[offset:]))
+            if len(result.chip_out) != expected:
+                misses.append(f"{len(result.chip_out)} chips of {expected} at count offset {offset}")
+            if differing:
+                misses.append(f"{differing} chips differing at count offset {offset}")
     return misses
 
 
@@ -650,8 +690,13 @@ def build_judged(case, out, infos, samples):
         "code_phase":      0,
     }
     chips = []
-    if case.judge & JUDGE_CHIPS:
-        chips, meta["code_phase"], margin = transmitted_chips(case, count)
+    phases = []
+    if case.judge & (JUDGE_CHIPS | JUDGE_CHIP_OFFSETS):
+        if case.judge & JUDGE_CHIPS:
+            chips, meta["code_phase"], margin = transmitted_chips(case, count)
+        else:
+            chips, phases, margin = offset_chips(case, count)
+            meta["code_phase"] = phases[0]
         meta["chips"] = len(chips)
         if margin < DECISION_MARGIN:
             sys.exit(f"{case.name}: last decision too close to the end")
@@ -662,10 +707,12 @@ def build_judged(case, out, infos, samples):
     ends = frame_end_samples(case, count)
     write_case(out / case.name, meta, case.writes, samples, chips, words, ends, TRANSMITTER)
     write_hex(out / case.name / "criteria.hex", [case.judge, case.first_frame], 8, TRANSMITTER)
+    if phases:
+        write_hex(out / case.name / "code_phases.hex", phases, 8, TRANSMITTER)
 
     # The files hold the transmitter's figures whatever the model gives.
     result = receive(case.writes, samples)
-    misses = model_misses(case, result, infos, meta, chips)
+    misses = model_misses(case, result, infos, meta, chips, phases)
     verdict = "meets the criteria" if not misses else "misses them: " + ", ".join(misses)
     print(f"{case.name:11s} samples {count:6d}  chips {len(chips):5d}  frames {len(infos)} "
           f"from frame {case.first_frame}  long intervals {long}  model {verdict}")

@@ -239,9 +239,10 @@ module evenlode_rxb_tb;
   // Chip checker
   // ----------------------------------------------------------------
 
-  int chip_count      = 0;
-  int chip_mismatches = 0;
-  bit chips_checked   = 1'b1;
+  int         chip_count      = 0;
+  int         chip_mismatches = 0;
+  bit         chips_checked   = 1'b1;
+  logic [0:0] chips_out [MAX_CHIPS];
 
   // A case judged against the transmitter collects its chips and words,
   // which are compared once its pass has ended.
@@ -252,6 +253,8 @@ module evenlode_rxb_tb;
       if (judged) begin
         if (chip_count < chip_total && chip_out !== chips_expected[chip_count][0])
           chip_mismatches++;
+        if (chip_count < MAX_CHIPS)
+          chips_out[chip_count] = chip_out;
       end else if (chips_checked && chip_count >= chip_total)
         fail($sformatf("%s: chip %0d beyond the %0d expected", case_name, chip_count, chip_total));
       else if (chips_checked && chip_out !== chips_expected[chip_count][0])
@@ -641,10 +644,13 @@ module evenlode_rxb_tb;
   // Cases judged against the transmitter
   // ----------------------------------------------------------------
 
-  localparam int JUDGE_FRAMES = 1;
-  localparam int JUDGE_CHIPS  = 2;
+  localparam int JUDGE_FRAMES       = 1;
+  localparam int JUDGE_CHIPS        = 2;
+  localparam int JUDGE_CHIP_OFFSETS = 4;
+  localparam int CHIP_OFFSETS       = 5;
 
-  logic [31:0] criteria [2];
+  logic [31:0] criteria    [2];
+  logic [31:0] code_phases [CHIP_OFFSETS];
 
   // Each output frame is compared with its nearest transmitted frame. Frames
   // before the case's first judged frame may be missing or wrong.
@@ -743,6 +749,50 @@ module evenlode_rxb_tb;
                      meta[9]));
   endtask
 
+  // The count offset k is the transmitted chip in which an interval's last
+  // sample lies, less the interval's count. CODE_PHASE must be the phase sent
+  // at one offset from 0 to 4, and at that offset strobe c must carry chip
+  // c + k of the file and the count must end k chips before offset 0's.
+  task automatic judge_chip_offsets();
+    logic [31:0] phase;
+    int          offset;
+    int          strobes;
+    int          compared;
+    int          differing;
+
+    $readmemh({"tests/cases/", case_name, "/code_phases.hex"}, code_phases);
+    ring.read(ADDR_CODE_PHASE, phase);
+    offset = -1;
+    for (int k = 0; k < CHIP_OFFSETS && offset < 0; k++) begin
+      if (phase === code_phases[k])
+        offset = k;
+    end
+    if (offset < 0) begin
+      $display("%s: %0d chip strobes, CODE_PHASE 0x%08h at no count offset", case_name, chip_count, phase);
+      fail($sformatf("%s: CODE_PHASE 0x%08h is the transmitted code phase at no count offset from 0 to %0d",
+                     case_name, phase, CHIP_OFFSETS - 1));
+      return;
+    end
+
+    strobes   = chip_total - (CHIP_OFFSETS - 1) - offset;
+    compared  = 0;
+    differing = 0;
+    for (int c = 0; c < chip_count && c < MAX_CHIPS && c + offset < chip_total; c++) begin
+      compared++;
+      if (chips_out[c] !== chips_expected[c + offset][0])
+        differing++;
+    end
+    $display("%s: count offset %0d, %0d chip strobes of %0d, %0d differing, CODE_PHASE 0x%08h",
+             case_name, offset, chip_count, strobes, differing, phase);
+
+    if (chip_count != strobes)
+      fail($sformatf("%s: %0d chip strobes, expected %0d at count offset %0d", case_name, chip_count, strobes,
+                     offset));
+    if (differing != 0)
+      fail($sformatf("%s: %0d of %0d regenerated chips differ from the chips sent at count offset %0d", case_name,
+                     differing, compared, offset));
+  endtask
+
   task automatic judge_case(input string name);
     load_case(name);
     $readmemh({"tests/cases/", name, "/criteria.hex"}, criteria);
@@ -754,12 +804,19 @@ module evenlode_rxb_tb;
     judged = 1'b1;
     begin_pass();
     feed_samples();
-    wait_outputs(word_total, chip_total);
+    // The file runs four chips past the count at offset 0, which the largest
+    // offset shortens by four more.
+    if (criteria[0] & JUDGE_CHIP_OFFSETS)
+      wait_outputs(word_total, chip_total - 2 * (CHIP_OFFSETS - 1));
+    else
+      wait_outputs(word_total, chip_total);
     #(CONFIG_WAIT);
     if (criteria[0] & JUDGE_FRAMES)
       judge_frames();
     if (criteria[0] & JUDGE_CHIPS)
       judge_chips();
+    if (criteria[0] & JUDGE_CHIP_OFFSETS)
+      judge_chip_offsets();
     judged = 1'b0;
   endtask
 
@@ -795,7 +852,8 @@ module evenlode_rxb_tb;
   // The chip loop at two samples per chip and at 2.01, with the same three
   // clocks, then 18,000 chips at 0x7FBFFFFF and at 0x55555556 with noise,
   // both 100 ppm slow. The pair cases hold 18,000 chips at 0x80000000 and at
-  // 0x7FC00000, 100 ppm slow, with data of +/-280 and +/-260 beside them.
+  // 0x7FC00000, 100 ppm slow, with data of +/-280 and +/-260 beside them,
+  // and are judged at the count offset that CODE_PHASE gives.
   // Last, both loops run at 0xF1000000, where the two-sample mode holds its
   // sums to 15 bits.
   task automatic test_corr();
