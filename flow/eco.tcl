@@ -98,6 +98,40 @@ foreach line [split $limits_text \n] {
 }
 puts "eco: $slew_fixes macro pins buffered for slew"
 
+# The timer propagates a tie cell's constant and gives its net no slew,
+# while sign-off times the net from its driver, so a long tied net left a
+# BIST input of an SRAM over its slew limit (0.630 against 0.595 ns). A
+# macro input on a constant net with more wire than tie_wire_limit gets a
+# buffer beside the pin.
+set tie_wire_limit 0.06
+set tie_fixes 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL"} {
+            continue
+        }
+        set pin_name [$inst getName]/[[$iterm getMTerm] getName]
+        if {[sta::pin_sim_logic_value [get_pins $pin_name]] ni {0 1}} {
+            continue
+        }
+        with_output_to_variable net_text {report_net -digits 4 [$net getName]}
+        if {![regexp {Wire capacitance: ([0-9.]+)} $net_text -> wire] || $wire <= $tie_wire_limit} {
+            continue
+        }
+        set micron [$block getDbUnitsPerMicron]
+        lassign [$iterm getAvgXY] found x y
+        insert_buffer -buffer_cell $slew_fix_buffer -load_pins [get_pins $pin_name] \
+            -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
+            -buffer_name tie_fix_$tie_fixes -net_name tie_fix_net_$tie_fixes
+        incr tie_fixes
+    }
+}
+puts "eco: $tie_fixes tied macro pins buffered"
+
 set masters_after [cell_masters]
 set added {}
 set removed {}

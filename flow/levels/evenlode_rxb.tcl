@@ -75,3 +75,12 @@ set strap_offset        13.6
 
 set place_density   0.70
 
+
+# ------------------------------------------------------------------
+# Post-route repair
+# ------------------------------------------------------------------
+
+# The routed timing is read with sign-off's capacitance factors, as on the
+# derivative, so that the repair sees the delays and slews that sign-off
+# reads.
+set extracted_cap_scale {slow 1.12 fast 0.88}
