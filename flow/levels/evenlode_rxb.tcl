@@ -69,6 +69,12 @@ set strap_width         2.2
 set strap_pitch         75.6
 set strap_offset        13.6
 
+# The rails east of the last VSS strap run 72 um to the core edge, and in
+# the layout of release 2.4's RTL the symbol loop's cells there read 54.9 mV
+# with the grid fed at the TopMetal2 crossings, so the row ends get straps
+# as on the derivative.
+set row_end_straps      1
+
 # ------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------
