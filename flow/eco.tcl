@@ -99,12 +99,14 @@ foreach line [split $limits_text \n] {
 puts "eco: $slew_fixes macro pins buffered for slew"
 
 # The timer propagates a tie cell's constant and gives its net no slew,
-# while sign-off times the net from its driver, so a long tied net left a
-# BIST input of an SRAM over its slew limit (0.630 against 0.595 ns). A
-# macro input on a constant net with more wire than tie_wire_limit gets a
-# buffer beside the pin.
+# while sign-off times the net from its driver, so long tied nets left BIST
+# inputs of an SRAM over their slew limit (0.630 and 0.608 ns against
+# 0.595 ns). A buffer or inverter that drives a macro input on a constant
+# net with more wire than tie_wire_limit takes its strongest size. A buffer
+# placed at such a pin was legalized 290 um away, outside the macro's halo,
+# so the driver is sized in place instead.
 set tie_wire_limit 0.06
-set tie_fixes 0
+set tie_fixes {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
         continue
@@ -122,15 +124,23 @@ foreach inst [$block getInsts] {
         if {![regexp {Wire capacitance: ([0-9.]+)} $net_text -> wire] || $wire <= $tie_wire_limit} {
             continue
         }
-        set micron [$block getDbUnitsPerMicron]
-        lassign [$iterm getAvgXY] found x y
-        insert_buffer -buffer_cell $slew_fix_buffer -load_pins [get_pins $pin_name] \
-            -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
-            -buffer_name tie_fix_$tie_fixes -net_name tie_fix_net_$tie_fixes
-        incr tie_fixes
+        foreach driver [$net getITerms] {
+            if {![$driver isOutputSignal]} {
+                continue
+            }
+            set driver_inst [$driver getInst]
+            set driver_master [[$driver_inst getMaster] getName]
+            if {![regexp {^(sg13g2_(buf|inv))_[0-9]+$} $driver_master -> family]} {
+                error "eco: $pin_name is tied over $wire pF by $driver_master, which has no stronger size"
+            }
+            if {$driver_master ne "${family}_16"} {
+                replace_cell [get_cells [$driver_inst getName]] [get_lib_cells ${family}_16]
+                lappend tie_fixes [$driver_inst getName]
+            }
+        }
     }
 }
-puts "eco: $tie_fixes tied macro pins buffered"
+puts "eco: [llength $tie_fixes] drivers of tied macro pins sized up: $tie_fixes"
 
 set masters_after [cell_masters]
 set added {}
