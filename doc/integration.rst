@@ -47,17 +47,17 @@ the core follows them.
 the mean clock arrival at the block's registers, so the integrator balances
 the chip's clock to that arrival. The following table gives the insertion
 delays, the mean of the early and late arrival, from the clock ports to the
-registers of the layout of release 2.3, with extracted wires (``make
+registers of the layout of release 2.4, with extracted wires (``make
 report_clocks CLOCK_DB=build/flow/6_final.odb``). The specification,
 sections 12.4 and 12.5, gives the trees and the SRAM clock pins.
 
 ==========  ======  =========  =========  =========  =========
 Clock       Corner  Minimum    Mean       Maximum    Skew
 ==========  ======  =========  =========  =========  =========
-clk         slow    2.416 ns   2.483 ns   2.666 ns   0.250 ns
-clk         fast    1.031 ns   1.069 ns   1.124 ns   0.092 ns
-ring_clk    slow    2.523 ns   2.556 ns   2.603 ns   0.081 ns
-ring_clk    fast    1.073 ns   1.089 ns   1.095 ns   0.021 ns
+clk         slow    2.499 ns   2.552 ns   2.696 ns   0.197 ns
+clk         fast    1.061 ns   1.105 ns   1.149 ns   0.088 ns
+ring_clk    slow    2.696 ns   2.706 ns   2.757 ns   0.061 ns
+ring_clk    fast    1.155 ns   1.160 ns   1.169 ns   0.014 ns
 ==========  ======  =========  =========  =========  =========
 
 The Liberty models carry this latency in their clock arcs. In shift both
@@ -75,9 +75,12 @@ south-facing edge, facing the ADC.
 ========
 
 The block's supply pins are its TopMetal1 straps, VDD and VSS, 2.2 um wide at
-a pitch of 75.6 um for each net. The chip's TopMetal2 straps must cross them
-at a pitch of 200 um or less for each net, with vias at every crossing.
-TopMetal2 over the block is the chip's.
+a pitch of 75.6 um for each net. In the layout of release 2.4 six more
+full-height TopMetal1 straps stand at row ends (VDD at x = 13.18, 837.82 and
+1,827.88 um, VSS at 865.48, 1,601.08 and 2,659.48 um), which are supply pins
+too (specification, section 12.3). The chip's TopMetal2 straps must cross
+all of them at a pitch of 200 um or less for each net, with vias at every
+crossing. TopMetal2 over the block is the chip's.
 
 The static drop limit of 3% per rail is shared as follows. The two drops add,
 so each level keeps to its own share.
@@ -91,26 +94,26 @@ Chip grid, from the pads to the crossings   1.5%      16.2 mV
 
 The block's own drop was computed by the flow's grid analysis with sources
 only at the crossings of TopMetal2 straps at a 200 um pitch for each net
-(``make ir_crossings`` on the layout of release 2.3). At the timer's default
-activity, 194 mW and about 1.6 times the workload's power, the worst drop is
-0.83% on VDD and 0.95% on VSS, against 0.74% and 0.88% with every TopMetal1
-pin fed. The sign-off's own analysis at the workload's power is in the
-README.
+(``make ir_crossings`` on the layout of release 2.4). At the timer's default
+activity of 211 mW, the worst drop is 12.3 mV (1.139%) on VDD and 13.2 mV
+(1.222%) on VSS, against 12.1 mV (1.120%) and 12.5 mV (1.157%) with every
+TopMetal1 pin fed. The sign-off's own analysis at the workload's power is in
+the README.
 
 6 Test
 ======
 
 The tester uses the three modes of the specification, section 2.3. In shift
-``test_mode`` and ``scan_en`` are high and both clocks are driven in phase
-at 40 ns or slower. The 16 chains run from ``scan_in[n]`` to
-``scan_out[n]``, 922 or 923 flops each in the layout of release 2.3, and
-``build/flow/scan_chains.txt`` lists their flops in shift order. Three
-chains pass from ``ring_clk`` flops to ``clk`` flops through a lockup latch.
-In capture ``test_mode`` is high and ``scan_en`` low, the reset
-synchronizers are bypassed, and ``rst_n`` and ``ring_rst_n`` must be held
-high by the tester unless a pattern uses them. The SRAM DOUT capture
-registers read unknown content in capture and are unknown sources for
-pattern generation. In func both pins are held low.
+``test_mode`` and ``scan_en`` are high and both clocks are driven in phase at
+40 ns or slower. The 16 chains run from ``scan_in[n]`` to ``scan_out[n]``, 935
+or 936 flops each in the layout of release 2.4, and
+``build/flow/scan_chains.txt`` lists their flops in shift order. Three chains
+(11, 13 and 14) pass from ``ring_clk`` flops to ``clk`` flops through a lockup
+latch. In capture ``test_mode`` is high and ``scan_en`` low, the reset
+synchronizers are bypassed, and ``rst_n`` and ``ring_rst_n`` must be held high
+by the tester unless a pattern uses them. The SRAM DOUT capture registers read
+unknown content in capture and are unknown sources for pattern generation. In
+func both pins are held low.
 
 The SRAMs' BIST ports are not used. Every ``*_BIST_*`` input, including
 ``A_BIST_EN`` and ``B_BIST_EN``, is tied low in the SRAM wrappers, and
@@ -197,7 +200,7 @@ edge. The samples enter on the notch's south-facing edge.
 9.2 Clocks
 ----------
 
-The insertion delays to the registers of the layout of release 2.3, with
+The insertion delays to the registers of the layout of release 2.4, with
 extracted wires, are given in the following table as in section 3 (``make
 LEVEL=evenlode_rxb_dual report_clocks CLOCK_DB=build/dual/flow/6_final.odb``).
 The specification, section 14.6, gives the trees and the SRAM clock pins.
@@ -205,32 +208,33 @@ The specification, section 14.6, gives the trees and the SRAM clock pins.
 ==========  ======  =========  =========  =========  =========
 Clock       Corner  Minimum    Mean       Maximum    Skew
 ==========  ======  =========  =========  =========  =========
-clk         slow    2.093 ns   2.265 ns   2.389 ns   0.296 ns
-clk         fast    0.974 ns   1.025 ns   1.078 ns   0.105 ns
-ring_clk    slow    2.330 ns   2.371 ns   2.383 ns   0.053 ns
-ring_clk    fast    1.017 ns   1.031 ns   1.034 ns   0.017 ns
+clk         slow    2.330 ns   2.433 ns   2.502 ns   0.172 ns
+clk         fast    1.035 ns   1.084 ns   1.120 ns   0.084 ns
+ring_clk    slow    2.612 ns   2.635 ns   2.655 ns   0.044 ns
+ring_clk    fast    1.117 ns   1.127 ns   1.137 ns   0.021 ns
 ==========  ======  =========  =========  =========  =========
 
 9.3 Supply
 ----------
 
-The grid and the supply pins are those of section 5, with six more
-full-height TopMetal1 straps at row ends (VDD at x = 13.18 and 1,697.08 um,
-VSS at 865.48, 2,049.38, 2,582.66 and 3,407.30 um), which are supply pins
-too and must be crossed by the chip's TopMetal2 like the others
-(specification, section 14.5). The block keeps to the same share of 1.5%
-(16.2 mV). Fed only at TopMetal2 crossings at a 200 um pitch, at the timer's
-default activity of 309 mW, the worst drop is 0.67% on VDD and 1.13% on VSS,
-against 0.61% and 1.06% with every TopMetal1 pin fed (``make
-LEVEL=evenlode_rxb_dual ir_crossings`` on the layout of release 2.3).
+The grid and the supply pins are those of section 5, with the derivative's
+own six row-end straps in the layout of release 2.4 (VDD at x = 13.18 and
+1,697.08 um, VSS at 865.48, 2,049.38, 2,582.66 and 3,407.30 um), which must
+be crossed by the chip's TopMetal2 like the others (specification, section
+14.5). The block keeps to the same share of 1.5% (16.2 mV). Fed only at
+TopMetal2 crossings at a 200 um pitch, at the timer's default activity of
+344 mW, the worst drop is 11.5 mV (1.065%) on VDD and 10.2 mV (0.944%) on
+VSS, against 11.2 mV (1.037%) and 9.26 mV (0.857%) with every TopMetal1 pin
+fed (``make LEVEL=evenlode_rxb_dual ir_crossings`` on the layout of release
+2.4).
 
 9.4 Test
 --------
 
-In the layout of release 2.3 the 16 chains hold 1,540 or 1,541 flops each,
-listed in ``build/dual/flow/scan_chains.txt``. Three chains pass from
-``ring_clk`` flops to ``clk`` flops through a lockup latch. The twelve SRAMs
-are tied off as in section 6, and their 20 enables stay low in shift.
+In the layout of release 2.4 the 16 chains hold 1,553 or 1,554 flops each,
+listed in ``build/dual/flow/scan_chains.txt``. Four chains (12 to 15) pass
+from ``ring_clk`` flops to ``clk`` flops through a lockup latch. The twelve
+SRAMs are tied off as in section 6, and their 20 enables stay low in shift.
 
 9.5 Timing models
 -----------------

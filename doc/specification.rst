@@ -964,7 +964,8 @@ west edge of the core and each VDD strap half a pitch east of its VSS strap.
 The Metal1 rails are 0.44 um wide on every row boundary, and the Metal5
 straps over the SRAMs are 2.0 um wide at a pitch of 20 um. The L holds 35
 straps of each net, 21 over the whole core height of 1,762 um and 14 of
-1,148 um beside the notch.
+1,148 um beside the notch, and the row-end straps described below are added
+to them.
 
 These figures are checked in the following table against the current, the
 current density and the drop measured on release 1.0. The current is that of
@@ -1024,8 +1025,8 @@ The strap density is thus set by neither the current limits nor the drop
 share, and the platform's TopMetal1 pitch is denser than the block needs.
 The pitch still sets the span of the Metal1 rails and the current of each
 via stack, whose drop grows with the span. A sparser pitch would therefore
-add drop in the lower layers, where the flow already reads 12.4 mV of the
-16.2 mV share at 193 mW. No sparser grid has been run.
+add drop in the lower layers, where the flow read 12.4 mV of the 16.2 mV
+share at 193 mW on release 1.0. No sparser grid has been run.
 
 Both worst points of ``make ir_crossings`` on release 1.0 lie at the west
 ends of rows that start beside a macro's halo, where the nearest strap of
@@ -1033,24 +1034,35 @@ that net stops just short of the rows. The rows beside the bank pairs start
 at 857.76 um and the VSS strap at 854.18 um misses them, so their VSS rails
 are fed from 73 um in (12.4 mV at 860, 1221 um). The rows beside the parity
 memory start at 834.72 um and the VDD strap at 816.38 um misses them, so
-their VDD rails are fed from 57 um in (9.4 mV at 837, 1157 um). Release 1.0
-keeps its grid. The derivative adds a strap at each such row end (section
-14.5).
+their VDD rails are fed from 57 um in (9.4 mV at 837, 1157 um).
+
+The VSS rails at the core's east edge are fed the same way, from the last VSS
+strap 72 um in. On a layout of release 2.4's RTL without further straps, the
+flow's analysis fed at the crossings read 54.9 mV (5.08%) on VSS at the symbol
+loop's cells there, over the block's share. From release 2.4 the released
+level therefore takes the derivative's row-end straps (section 14.5). A row
+end whose first strap of a net lies more than half a pitch in gets a
+full-height TopMetal1 strap of that net just inside it. The layout of release
+2.4 has six such straps, at the row ends beside the core's west edge (VDD),
+the parity memory (VDD), the bank pairs (VSS), the notch (VSS), the ping-pong
+buffers (VDD) and the core's east edge (VSS). They are supply pins like the
+grid's straps. Their positions and the drop that the flow reads with them are
+given in the integration notes, section 5.
 
 12.4 Clock trees
 ----------------
 
 Each clock has its own buffer tree from its port. Every level of both trees
-drives at most eight pins, which is the fanout limit of the cell library. The
-``clk`` tree reaches 14,165 registers and the 11 SRAM clock pins. The seven
-clock gates (``rxb_clock_gate``) are sinks of its upper levels, and the
-registers behind each gate hang on a subtree of its own, which is balanced
-against the ungated branches. A gate therefore sees its clock 0.3 to 1.4 ns
-(slow corner) before the mean register arrival, and the enable path into
-the gate is timed against that earlier edge. The ``ring_clk`` tree reaches
-600 registers and the scan lockup latches.
+drives at most eight pins, which is the fanout limit of the cell library. In
+the layout of release 2.4 the ``clk`` tree reaches 14,375 registers and the
+11 SRAM clock pins. The seven clock gates (``rxb_clock_gate``) are sinks of
+its upper levels, and the registers behind each gate hang on a subtree of its
+own, which is balanced against the ungated branches. A gate therefore sees
+its clock 0.3 to 1.4 ns (slow corner) before the mean register arrival, and
+the enable path into the gate is timed against that earlier edge. The
+``ring_clk`` tree reaches 600 registers and the scan lockup latches.
 
-The trees of the layout of release 2.3 are given in the following table,
+The trees of the layout of release 2.4 are given in the following table,
 with their levels of buffers, inverters and gates from the port (``make
 report_clocks CLOCK_DB=build/flow/6_final.odb``). Their insertion delays and
 skew are given in the integration notes, section 3.
@@ -1058,15 +1070,16 @@ skew are given in the integration notes, section 3.
 ========  ======  =====  ==========
 Clock     Sinks   Cells  Levels
 ========  ======  =====  ==========
-clk       14,176  2,531  25 to 29
-ring_clk  603     136    22 to 23
+clk       14,386  2,592  25 to 31
+ring_clk  603     186    25
 ========  ======  =====  ==========
 
-The ``ring_clk`` tree is 11 buffers longer at its root than it needs to be.
 The tester runs both clocks in phase in shift mode, where the paths between
-the domains are timed as ordinary paths, so the root buffers bring the mean
-``ring_clk`` arrival up to that of ``clk``. In functional mode the two clocks
-stay asynchronous and the extra delay has no effect.
+the domains are timed as ordinary paths. Buffers are therefore added at the
+root of the ``ring_clk`` tree, beyond what its fanout needs, until its mean
+register arrival at the slow corner, estimated from the placement, is that of
+``clk``, 12 buffers in the layout of release 2.4. In functional mode the two
+clocks stay asynchronous and the extra delay has no effect.
 
 12.5 SRAM clocks
 ----------------
@@ -1075,9 +1088,9 @@ The SRAM clock pins are balanced with the registers as ordinary sinks of the
 ``clk`` tree, with no skew on purpose. Their Liberty views give no internal
 clock delay, so an early or late SRAM clock would only move slack between
 the read path and the address and write paths, both of which meet timing.
-The SRAM clock pins lie between 0.02 ns before and 0.08 ns after the mean
-register arrival at the slow corner, and within 0.02 ns of it at the fast
-corner.
+In the layout of release 2.4 the SRAM clock pins lie between 0.03 ns before
+and 0.09 ns after the mean register arrival at the slow corner, and within
+0.03 ns of it at the fast corner.
 
 Hold into the SRAM inputs is the tightest of the design at the fast corner,
 so it is met with delay cells on the address, data and enable paths. The
@@ -1087,15 +1100,16 @@ other register.
 12.6 Scan chains
 ----------------
 
-The 14,765 scan flops form 16 chains of 922 or 923 flops, stitched by their
-placement after the first global placement. The chains are cut out of the
-die by location, so each chain covers a compact area and runs in bands from
-south to north. A chain that holds ``ring_clk`` flops starts with them at
-``scan_in``, passes to its ``clk`` flops through a lockup latch
-(``sg13g2_dllrq_1``, open while ``ring_clk`` is low, with ``RESET_B`` tied
-high) and ends on a ``clk`` flop at ``scan_out``. Three chains carry such a
-latch. No chain ends on, or passes into a lockup latch from, the first stage
-of a synchronizer. ``scan_en`` reaches the flops through a buffer tree.
+The scan flops form 16 chains, stitched by their placement after the first
+global placement. The chains are cut out of the die by location, so each chain
+covers a compact area and runs in bands from south to north. A chain that
+holds ``ring_clk`` flops starts with them at ``scan_in``, passes to its
+``clk`` flops through a lockup latch (``sg13g2_dllrq_1``, open while
+``ring_clk`` is low, with ``RESET_B`` tied high) and ends on a ``clk`` flop at
+``scan_out``. No chain ends on, or passes into a lockup latch from, the first
+stage of a synchronizer. ``scan_en`` reaches the flops through a buffer tree.
+In the layout of release 2.4 the 14,975 scan flops form chains of 935 or 936
+flops, and three chains carry a lockup latch.
 
 The chain order is written for the scan shift simulation in
 ``build/flow/scan_chains.txt``, one line for each chain with its length and
@@ -1105,13 +1119,27 @@ ports, followed by its flops and latch in shift order from ``scan_in``.
 ----------------------
 
 The routed layout is extracted and timed in func, shift and capture at the
-slow and fast corners, and repaired once more before the final checks.
-Setup is repaired to 0.05 ns, because the layout's own extraction read setup
-0.043 ns above the sign-off's on the layout of the first full sign-off. Hold
-keeps the flow's margin of 0.05 ns, with 0.1 ns more at the SRAM clock pins.
-Slew, capacitance and fanout are repaired to their limits. Only new and
-resized cells move, and only the nets on their pins are routed again. A
-repair that changes nothing passes the routed database on unchanged.
+slow and fast corners, and repaired once more before the final checks. From
+release 2.4 the routed timing is read with the sign-off's capacitance
+factors, the extraction rules' capacitance times 1.12 at the slow corner and
+0.88 at the fast one, as on the derivative (section 14.9). Setup is repaired
+to 0.05 ns, because the layout's own extraction read setup 0.043 ns above the
+sign-off's on the layout of the first full sign-off. Hold keeps the flow's
+margin of 0.05 ns, with 0.1 ns more at the SRAM clock pins. Slew,
+capacitance and fanout are repaired to their limits. Only new and resized
+cells move, and only the nets on their pins are routed again. A repair that
+changes nothing passes the routed database on unchanged.
+
+An SRAM input that the repair leaves over its slew limit behind a driver
+with no stronger size then gets a buffer beside the pin. An SRAM input on a
+constant (tied) net with more than 0.06 pF of wire has its driver, a buffer
+or inverter, sized to its strongest cell. The flow's timer propagates the
+constant and reads no slew on such a net, while the sign-off times it from
+its driver, and the first sign-off of release 2.4 read 0.630 ns at a BIST
+input of ``u_loader.u_buffer_1`` against the limit of 0.595 ns. A buffer
+placed at such a pin is legalized outside the macro's halo, up to 290 um
+away, so the driver is sized in place. In the layout of release 2.4 one
+such driver is sized up and no input is buffered for slew.
 
 13 Verification
 ===============
@@ -1178,7 +1206,12 @@ corr              both           correlator decisions and regenerated chips; the
                                  CODE_PHASE; the same three clocks at 2.01 samples
                                  per chip (0x7F5CF9A2), about 6,000 chips each
                                  (``chip_fast_2_01``, ``chip_slow_2_01``,
-                                 ``chip_half_2_01``)
+                                 ``chip_half_2_01``); chips at two samples a
+                                 chip with data of +/-280 and +/-260 beside
+                                 them, at 0x80000000 and at 0x7FC00000 100 ppm
+                                 slow (``pair_chips``, ``pair_chips_slow``),
+                                 judged from the first decision at the count
+                                 offset that CODE_PHASE reads
 low_snr           both           frames with channel errors in the tail steps,
                                  then a frame that the decoder leaves with bit
                                  errors (``residual``); on the derivative each
@@ -1197,7 +1230,18 @@ tracking          both           three samples per symbol with both timing loops
                                  clocks at 2.01 samples per symbol (0x7F5CF9A2),
                                  two frames after 3,000 symbols each
                                  (``symbol_fast_2_01``, ``symbol_slow_2_01``,
-                                 ``symbol_half_2_01``)
+                                 ``symbol_half_2_01``); at two samples a
+                                 symbol, five frames after 4,000 symbols with
+                                 one code symbol in 12 at 0
+                                 (``pair_erasures``), with the T4B chips beside
+                                 the data, their edges inside and on the
+                                 symbols' (``pair_ranging``,
+                                 ``pair_ranging_edges``), six saturated frames
+                                 with erasures in the inverted ones
+                                 (``pair_saturated``), and at sigma 178 on
+                                 +/-320 at 0x7FC00000, 0x7FBFFFFF and
+                                 0x7FA00000, 100 ppm slow (``pair_noise_slow``,
+                                 ``pair_noise_border``, ``pair_noise_lowest``)
 ================  =============  ====================================================
 
 The cases ``sustained`` (20 frames), ``engines`` (10 frames) and ``quiet``
@@ -1452,17 +1496,19 @@ crossings                             half each way, / 2.2 um
 Metal1 rail between straps            7.56 um x 75.6 um x 42.0 nA/um2 = 24.0 uA,      27.3 uA/um        0.027 of 1 mA/um
                                       half each way, / 0.44 um
 Via1 to Via4 under a strap, 5 cuts    24.0 uA / 5                                     4.8 uA per cut    0.012 of 0.4 mA
-Measured, every pin fed               ``make ir_crossings``, 300 mW, with the         5.62 mV VDD,      35% and 72% of 16.2 mV
-                                      row-end straps                                  11.60 mV VSS
-Measured, fed at the crossings        ``make ir_crossings``, 300 mW, with the         6.02 mV VDD,      37% and 75% of 16.2 mV
-                                      row-end straps                                  12.20 mV VSS
+Measured, every pin fed               ``make ir_crossings``, 300 mW, first layout     5.62 mV VDD,      35% and 72% of 16.2 mV
+                                      with the row-end straps                         11.60 mV VSS
+Measured, fed at the crossings        ``make ir_crossings``, 300 mW, first layout     6.02 mV VDD,      37% and 75% of 16.2 mV
+                                      with the row-end straps                         12.20 mV VSS
 ====================================  ==============================================  ================  ========================
 
 The straps stay below a quarter of their current limit even if a strap were
 fed from one end. The crossings add 0.4 to 0.6 mV to the drop with every pin
-fed, so the drop lies in the Metal1 rails and via stacks under the cells, as
-on the released level. A sparser TopMetal1 pitch would lengthen the rail
-spans and add drop there, so the released density is kept.
+fed, and 0.3 mV (VDD) and 0.9 mV (VSS) on the layout of release 2.4, whose
+drop is given in the integration notes, section 9.3. The drop therefore lies
+in the Metal1 rails and via stacks under the cells, as on the released level.
+A sparser TopMetal1 pitch would lengthen the rail spans and add drop there, so
+the released density is kept.
 
 The worst drop is set by where the rails end and where the busiest cells
 stand against the straps, not by the grid's mean current. On the first full
@@ -1478,7 +1524,8 @@ half a pitch (37.8 um) drops more than any full span. The drop of each net
 thus depends on where the macro halos, the notch and the core edges fall
 against the strap offset, and the two nets of one grid differ. The row ends
 of the derivative are listed in the following table, with the distance from
-each end to the first strap of each net.
+each end to the first strap of each net and the strap added in the layout of
+release 2.4.
 
 ============================  ======  =============  =============  ==============
 Row end                       Rows    VDD strap      VSS strap      Strap added
@@ -1502,16 +1549,16 @@ left out a strap 3.3 um from another without a message. The six straps are
 also supply pins.
 
 The second difference between the nets comes from the carrier's multiplier,
-whose cells draw the most current per area at the default activity. They
-sit on a VDD strap and half a span from the nearest VSS straps, so their
-VSS rails carry their current 38 um each way and their VDD rails hardly at
-all. They read 12.7 mV on VSS against 5.8 mV on VDD on the first pass, and
-12.2 mV against 6.0 mV with the row-end straps. This is the drop in the
-middle of a full span, which any net shows under a cluster that busy, and
-which only a closer pitch would lower. It is within the share, so the pitch
-is kept. The drop before and after the row-end straps is given in the
+whose cells draw the most current per area at the default activity. They sit
+on a VDD strap and half a span from the nearest VSS straps, so their VSS rails
+carry their current 38 um each way and their VDD rails hardly at all. They
+read 12.7 mV on VSS against 5.8 mV on VDD on the first pass, and 12.2 mV
+against 6.0 mV on the first layout with the row-end straps. This is the drop
+in the middle of a full span, which any net shows under a cluster that busy,
+and which only a closer pitch would lower. It is within the share, so the
+pitch is kept. The drop before and after the row-end straps is given in the
 following table, from ``make ir_crossings`` at 300 mW with the 200 um
-crossings.
+crossings on the first full pass and on the first layout with the straps.
 
 ==============================  =====================  =====================
 Figure                          First pass             Row-end straps
@@ -1529,22 +1576,22 @@ VSS at the carrier              12.7 mV                12.2 mV
 14.6 Clock trees
 ----------------
 
-The ``clk`` tree reaches 24,043 registers and the 20 SRAM clock pins (two
-for each of the eight two-port banks and one for each of the four 512x64
-memories). It is built from the clock port at the south edge. Its trunk is
-made of the strongest buffer (``sg13g2_buf_16``) with at most 700 um
-between cells, since the farthest engine registers lie about 5 mm from the
-port. Below the trunk, every level drives at most eight pins, the fanout
-limit of the cell library.
+In the layout of release 2.4 the ``clk`` tree reaches 24,253 registers and the
+20 SRAM clock pins (two for each of the eight two-port banks and one for each
+of the four 512x64 memories). It is built from the clock port at the south
+edge. Its trunk is made of the strongest buffer (``sg13g2_buf_16``) with at
+most 700 um between cells, since the farthest engine registers lie about 5 mm
+from the port. Below the trunk, every level drives at most eight pins, the
+fanout limit of the cell library.
 
 The eight clock gates (``rxb_clock_gate``: the SISO gate of each engine and
 the six of the correlator bank) are sinks of the trunk. Behind them stand
 20,164 of the registers, each gate with a subtree of its own. The tree
 builder balances each gated branch against the ungated ones, so that the
 ungated registers sit as many levels below the port as the gated ones. A
-gate therefore sees its clock 0.6 to 1.2 ns (slow corner) before the mean
+gate therefore sees its clock 0.4 to 1.2 ns (slow corner) before the mean
 register arrival, and the enable path into the gate is timed against that
-earlier edge. The trees of the layout of release 2.3 are given in the
+earlier edge. The trees of the layout of release 2.4 are given in the
 following table as in section 12.4 (``make LEVEL=evenlode_rxb_dual
 report_clocks CLOCK_DB=build/dual/flow/6_final.odb``). Their insertion
 delays and skew are given in the integration notes, section 9.2.
@@ -1552,17 +1599,17 @@ delays and skew are given in the integration notes, section 9.2.
 ========  ======  =====  ==========
 Clock     Sinks   Cells  Levels
 ========  ======  =====  ==========
-clk       24,063  4,078  14 to 19
-ring_clk  603     114    17 to 18
+clk       24,273  3,907  15 to 19
+ring_clk  604     115    20
 ========  ======  =====  ==========
 
-A gated register is 8.3 levels below the port to its gate and 6.2 levels
-below the gate, on the mean. Of the 4,078 cells of the ``clk`` tree, 71 drive
-a single pin. The SRAM clock pins arrive 0.01 to 0.18 ns before the mean
-register arrival at the slow corner and 0.01 to 0.06 ns before it at the
-fast corner, with no skew on purpose, as in section 12.5. The ``ring_clk``
-tree has ten buffers at its root, which bring its mean arrival up to that of
-``clk`` for the shift mode, as in section 12.4.
+A gated register is 9.4 levels below the port to its gate and 5.8 levels
+below the gate, on the mean. Of the 3,907 cells of the ``clk`` tree, 108
+drive a single pin. The SRAM clock pins arrive 0.04 to 0.12 ns before the
+mean register arrival at the slow corner and 0.01 to 0.04 ns before it at
+the fast corner, with no skew on purpose, as in section 12.5. The
+``ring_clk`` tree reaches 600 registers and the four lockup latches, and it
+gets 13 buffers at its root for the shift mode, as in section 12.4.
 
 The tree builder's own choice, with its picked cells at 200 um, gave 36 to
 43 levels and 3.19 to 3.27 ns of insertion delay on the derivative (run
@@ -1571,9 +1618,10 @@ record of the derivative's first full pass, section 3).
 14.7 Scan chains
 ----------------
 
-The 24,643 scan flops form 16 chains of 1,540 or 1,541 flops, stitched by
-location as in section 12.6. Three chains pass from ``ring_clk`` flops to
-``clk`` flops through a lockup latch. The chain order is written to
+The scan flops form 16 chains, stitched by location as in section 12.6. In
+the layout of release 2.4 the 24,853 scan flops form chains of 1,553 or
+1,554 flops, and four chains pass from ``ring_clk`` flops to ``clk`` flops
+through a lockup latch. The chain order is written to
 ``build/dual/flow/scan_chains.txt``.
 
 
@@ -1650,8 +1698,9 @@ adjustments                                                      -0.221 at
 Thirteen edges, each one track over its adjusted capacity with free tracks,
 remained where detailed routing starts in these trials, against 136 on the
 first pass. The global router stops there, and raising its iteration limit
-changed nothing. On the layout of release 2.3 the flow leaves 50 such edges
-(51 tracks), 45 on that of release 2.2; detailed routing ends clean on both.
+changed nothing. On the layout of release 2.4 the flow leaves two edges over
+the adjusted capacity, both with free tracks, against 50 on that of release
+2.3 and 45 on that of release 2.2, where detailed routing ended clean.
 Two trials that were not kept set the adjustments for the placer too (153
 edges at 0.70, before the row-end straps) and aimed its routability at 0.9
 of capacity (10 edges, with the spaced a22oi_1).
@@ -1670,6 +1719,13 @@ sign-off by more than the flow's margin. The post-route repair of the
 derivative therefore reads the routed parasitics with the sign-off's factors
 in every mode (``flow/extracted.tcl``) and repairs setup to 0.10 ns on them.
 It then read the path at -0.188 ns before the repair and the worst setup at
-+0.109 ns after it, with 354 cells added. The released level keeps the
-repair of section 12.7.
++0.109 ns after it, with 354 cells added. From release 2.4 the released
+level reads its routed timing with the same factors but keeps the setup
+margin of section 12.7.
+
+The drivers of tied SRAM inputs with long wires are sized up as in section
+12.7. The first sign-off of release 2.4 read 0.608 ns of slew at four BIST
+inputs of ``u_core.u_loader.u_buffer_1`` against 0.595 ns, and the layout
+of release 2.4 has seven such drivers sized up and no input buffered for
+slew.
 
