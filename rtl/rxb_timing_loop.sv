@@ -161,6 +161,7 @@ module rxb_timing_loop #(
     logic        [22:0] outer_magnitude;
     logic        [14:0] inner_level;
     logic        [14:0] outer_level;
+    logic signed [15:0] pair_difference;
     logic        [14:0] pair_smaller;
     logic        [14:0] pair_spread;
     logic signed [24:0] pair_next;
@@ -186,8 +187,8 @@ module rxb_timing_loop #(
         if (stage[0]) begin
             prompt           <= half_early + half_late;
             boundary_sum     <= late_previous + half_early;
-            inner_difference <= half_late - half_early;
-            outer_difference <= half_early - late_previous;
+            inner_level      <= |inner_magnitude[22:15] ? 15'h7FFF : inner_magnitude[14:0];
+            outer_level      <= |outer_magnitude[22:15] ? 15'h7FFF : outer_magnitude[14:0];
         end
     end
 
@@ -205,13 +206,14 @@ module rxb_timing_loop #(
 
     // Two-sample mode: the differences inside the interval and across its
     // start, held to 15 bits, and the grouping sum against its limit
-    assign inner_magnitude = inner_difference[23] ? ~inner_difference[22:0] : inner_difference[22:0];
-    assign outer_magnitude = outer_difference[23] ? ~outer_difference[22:0] : outer_difference[22:0];
-    assign inner_level     = |inner_magnitude[22:15] ? 15'h7FFF : inner_magnitude[14:0];
-    assign outer_level     = |outer_magnitude[22:15] ? 15'h7FFF : outer_magnitude[14:0];
-    assign pair_smaller    = inner_level < outer_level ? inner_level : outer_level;
-    assign pair_spread     = inner_level > outer_level ? inner_level - outer_level : outer_level - inner_level;
-    assign pair_next       = 25'(pair_sum) + 25'(inner_level) - 25'(outer_level);
+    assign inner_difference = half_late - half_early;
+    assign outer_difference = half_early - late_previous;
+    assign inner_magnitude  = inner_difference[23] ? ~inner_difference[22:0] : inner_difference[22:0];
+    assign outer_magnitude  = outer_difference[23] ? ~outer_difference[22:0] : outer_difference[22:0];
+    assign pair_difference  = $signed({1'b0, inner_level}) - $signed({1'b0, outer_level});
+    assign pair_smaller     = pair_difference[15] ? inner_level : outer_level;
+    assign pair_spread      = pair_difference[15] ? 15'(-pair_difference) : pair_difference[14:0];
+    assign pair_next        = $signed(25'(pair_sum)) + 25'(pair_difference);
     assign started         = |taken[8:5];
     assign pair_slip       = started && !pair_next[24] && pair_next > 25'(pair_limit);
 
