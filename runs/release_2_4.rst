@@ -236,6 +236,12 @@ made on them, with their results:
 - The final layouts exceed the utilization target's tolerance (section 5).
   The timing loops' two-sample logic must shrink, or its area be found
   elsewhere, before the layouts can be signed off and the change can land.
+  Its synthesis adds 3,735 cells to the released level against release 2.3
+  (98,476 against 94,741). be113ff registers the differences' 15-bit levels
+  and takes the grouping sum, the smaller difference and the spread from one
+  subtraction, bit-exact (``make timing_loop``, ``make bench``), which
+  brings the released synthesis to 97,863 cells and 6,064 um2 less; no
+  layout was run on it.
 - The whole sign-off of both levels, the hand-off views, ``make current``
   and ``make check_views`` on this release's layouts were not run to their
   end.
