@@ -241,7 +241,12 @@ made on them, with their results:
   and takes the grouping sum, the smaller difference and the spread from one
   subtraction, bit-exact (``make timing_loop``, ``make bench``), which
   brings the released synthesis to 97,863 cells and 6,064 um2 less; no
-  layout was run on it.
+  layout was run on it. In copies synthesized and not kept, the limit's
+  noise part (the three comparisons of N with multiples of A and the sum
+  of 18, 4 and 8 times N) accounted for 2,543 cells and 27,626 um2 of the
+  two loops, and a register between that sum and the limit's maximum and
+  shift saved 55 cells but added area. A limit computed from narrower sums
+  changes the function, and so the model, the trial and the specification.
 - The whole sign-off of both levels, the hand-off views, ``make current``
   and ``make check_views`` on this release's layouts were not run to their
   end.
