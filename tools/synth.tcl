@@ -36,7 +36,9 @@ read_sdc -read_dir /opt/signoff $mode_sdc(func)
 # otherwise go.
 set_dont_touch [get_cells -filter "ref_name == sg13g2_slgcp_1" *]
 
-synthesize -stages $out_dir/stages
+# At the default effort the final layouts of release 2.4 exceeded the
+# utilization tolerance; max maps the same RTL in about 1% less area.
+synthesize -effort max -stages $out_dir/stages
 
 report_results
 report_results             > $out_dir/synth_results.rpt
