@@ -30,7 +30,15 @@ unset_case_analysis [get_ports scan_en]
 # Global placement
 # ------------------------------------------------------------------
 
-global_placement -timing_driven -routability_driven -density $place_density
+# Timing-driven placement repairs the netlist twice, at overflows of 0.3
+# and 0.18. At the first, cells still lie far from their final places; on
+# release 2.4's netlist that pass added 85,348 um2 of buffers, which stayed.
+# Only the second pass is kept now, the first being timed and undone: the
+# final layouts of release 2.4 then took 5,396 um2 (released level) and
+# 5,636 um2 (derivative) less, which keeps them inside the utilization
+# tolerance (run record of release 2.4, section 5).
+global_placement -timing_driven -routability_driven -density $place_density \
+    -keep_resize_below_overflow 0.2
 
 # ------------------------------------------------------------------
 # Scan chains
