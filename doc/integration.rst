@@ -54,10 +54,10 @@ sections 12.4 and 12.5, gives the trees and the SRAM clock pins.
 ==========  ======  =========  =========  =========  =========
 Clock       Corner  Minimum    Mean       Maximum    Skew
 ==========  ======  =========  =========  =========  =========
-clk         slow    2.499 ns   2.552 ns   2.696 ns   0.197 ns
-clk         fast    1.061 ns   1.105 ns   1.149 ns   0.088 ns
-ring_clk    slow    2.696 ns   2.706 ns   2.757 ns   0.061 ns
-ring_clk    fast    1.155 ns   1.160 ns   1.169 ns   0.014 ns
+clk         slow    2.604 ns   2.676 ns   2.868 ns   0.264 ns
+clk         fast    1.124 ns   1.164 ns   1.227 ns   0.103 ns
+ring_clk    slow    2.762 ns   2.779 ns   2.785 ns   0.023 ns
+ring_clk    fast    1.176 ns   1.184 ns   1.188 ns   0.012 ns
 ==========  ======  =========  =========  =========  =========
 
 The Liberty models carry this latency in their clock arcs. In shift both
@@ -95,8 +95,8 @@ Chip grid, from the pads to the crossings   1.5%      16.2 mV
 The block's own drop was computed by the flow's grid analysis with sources
 only at the crossings of TopMetal2 straps at a 200 um pitch for each net
 (``make ir_crossings`` on the layout of release 2.4). At the timer's default
-activity of 211 mW, the worst drop is 12.3 mV (1.139%) on VDD and 13.2 mV
-(1.222%) on VSS, against 12.1 mV (1.120%) and 12.5 mV (1.157%) with every
+activity of 197 mW, the worst drop is 9.24 mV (0.856%) on VDD and 6.29 mV
+(0.582%) on VSS, against 8.61 mV (0.797%) and 5.65 mV (0.523%) with every
 TopMetal1 pin fed. The sign-off's own analysis at the workload's power is in
 the README.
 
@@ -105,10 +105,10 @@ the README.
 
 The tester uses the three modes of the specification, section 2.3. In shift
 ``test_mode`` and ``scan_en`` are high and both clocks are driven in phase at
-40 ns or slower. The 16 chains run from ``scan_in[n]`` to ``scan_out[n]``, 935
-or 936 flops each in the layout of release 2.4, and
-``build/flow/scan_chains.txt`` lists their flops in shift order. Three chains
-(11, 13 and 14) pass from ``ring_clk`` flops to ``clk`` flops through a lockup
+40 ns or slower. The 16 chains run from ``scan_in[n]`` to ``scan_out[n]``, 933
+or 934 flops each in the layout of release 2.4, and
+``build/flow/scan_chains.txt`` lists their flops in shift order. Four chains
+(12 to 15) pass from ``ring_clk`` flops to ``clk`` flops through a lockup
 latch. In capture ``test_mode`` is high and ``scan_en`` low, the reset
 synchronizers are bypassed, and ``rst_n`` and ``ring_rst_n`` must be held high
 by the tester unless a pattern uses them. The SRAM DOUT capture registers read
@@ -208,10 +208,10 @@ The specification, section 14.6, gives the trees and the SRAM clock pins.
 ==========  ======  =========  =========  =========  =========
 Clock       Corner  Minimum    Mean       Maximum    Skew
 ==========  ======  =========  =========  =========  =========
-clk         slow    2.330 ns   2.433 ns   2.502 ns   0.172 ns
-clk         fast    1.035 ns   1.084 ns   1.120 ns   0.084 ns
-ring_clk    slow    2.612 ns   2.635 ns   2.655 ns   0.044 ns
-ring_clk    fast    1.117 ns   1.127 ns   1.137 ns   0.021 ns
+clk         slow    2.042 ns   2.156 ns   2.241 ns   0.199 ns
+clk         fast    0.922 ns   0.956 ns   0.985 ns   0.062 ns
+ring_clk    slow    2.256 ns   2.290 ns   2.299 ns   0.043 ns
+ring_clk    fast    0.969 ns   0.983 ns   0.987 ns   0.018 ns
 ==========  ======  =========  =========  =========  =========
 
 9.3 Supply
@@ -223,15 +223,15 @@ own six row-end straps in the layout of release 2.4 (VDD at x = 13.18 and
 be crossed by the chip's TopMetal2 like the others (specification, section
 14.5). The block keeps to the same share of 1.5% (16.2 mV). Fed only at
 TopMetal2 crossings at a 200 um pitch, at the timer's default activity of
-344 mW, the worst drop is 11.5 mV (1.065%) on VDD and 10.2 mV (0.944%) on
-VSS, against 11.2 mV (1.037%) and 9.26 mV (0.857%) with every TopMetal1 pin
+321 mW, the worst drop is 6.36 mV (0.589%) on VDD and 8.81 mV (0.816%) on
+VSS, against 5.72 mV (0.530%) and 8.48 mV (0.785%) with every TopMetal1 pin
 fed (``make LEVEL=evenlode_rxb_dual ir_crossings`` on the layout of release
 2.4).
 
 9.4 Test
 --------
 
-In the layout of release 2.4 the 16 chains hold 1,553 or 1,554 flops each,
+In the layout of release 2.4 the 16 chains hold 1,551 or 1,552 flops each,
 listed in ``build/dual/flow/scan_chains.txt``. Four chains (12 to 15) pass
 from ``ring_clk`` flops to ``clk`` flops through a lockup latch. The twelve
 SRAMs are tied off as in section 6, and their 20 enables stay low in shift.

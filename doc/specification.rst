@@ -1054,11 +1054,11 @@ given in the integration notes, section 5.
 
 Each clock has its own buffer tree from its port. Every level of both trees
 drives at most eight pins, which is the fanout limit of the cell library. In
-the layout of release 2.4 the ``clk`` tree reaches 14,375 registers and the
+the layout of release 2.4 the ``clk`` tree reaches 14,339 registers and the
 11 SRAM clock pins. The seven clock gates (``rxb_clock_gate``) are sinks of
 its upper levels, and the registers behind each gate hang on a subtree of its
 own, which is balanced against the ungated branches. A gate therefore sees
-its clock 0.3 to 1.4 ns (slow corner) before the mean register arrival, and
+its clock 0.3 to 1.3 ns (slow corner) before the mean register arrival, and
 the enable path into the gate is timed against that earlier edge. The
 ``ring_clk`` tree reaches 600 registers and the scan lockup latches.
 
@@ -1070,15 +1070,15 @@ skew are given in the integration notes, section 3.
 ========  ======  =====  ==========
 Clock     Sinks   Cells  Levels
 ========  ======  =====  ==========
-clk       14,386  2,592  25 to 31
-ring_clk  603     186    25
+clk       14,350  2,577  30 to 35
+ring_clk  604     130    24
 ========  ======  =====  ==========
 
 The tester runs both clocks in phase in shift mode, where the paths between
 the domains are timed as ordinary paths. Buffers are therefore added at the
 root of the ``ring_clk`` tree, beyond what its fanout needs, until its mean
 register arrival at the slow corner, estimated from the placement, is that of
-``clk``, 12 buffers in the layout of release 2.4. In functional mode the two
+``clk``, 15 buffers in the layout of release 2.4. In functional mode the two
 clocks stay asynchronous and the extra delay has no effect.
 
 12.5 SRAM clocks
@@ -1088,9 +1088,9 @@ The SRAM clock pins are balanced with the registers as ordinary sinks of the
 ``clk`` tree, with no skew on purpose. Their Liberty views give no internal
 clock delay, so an early or late SRAM clock would only move slack between
 the read path and the address and write paths, both of which meet timing.
-In the layout of release 2.4 the SRAM clock pins lie between 0.03 ns before
-and 0.09 ns after the mean register arrival at the slow corner, and within
-0.03 ns of it at the fast corner.
+In the layout of release 2.4 the SRAM clock pins arrive 0.04 to 0.13 ns
+after the mean register arrival at the slow corner, and 0.01 to 0.03 ns
+after it at the fast corner.
 
 Hold into the SRAM inputs is the tightest of the design at the fast corner,
 so it is met with delay cells on the address, data and enable paths. The
@@ -1108,8 +1108,8 @@ holds ``ring_clk`` flops starts with them at ``scan_in``, passes to its
 ``ring_clk`` is low, with ``RESET_B`` tied high) and ends on a ``clk`` flop at
 ``scan_out``. No chain ends on, or passes into a lockup latch from, the first
 stage of a synchronizer. ``scan_en`` reaches the flops through a buffer tree.
-In the layout of release 2.4 the 14,975 scan flops form chains of 935 or 936
-flops, and three chains carry a lockup latch.
+In the layout of release 2.4 the 14,939 scan flops form chains of 933 or 934
+flops, and four chains carry a lockup latch.
 
 The chain order is written for the scan shift simulation in
 ``build/flow/scan_chains.txt``, one line for each chain with its length and
@@ -1504,7 +1504,7 @@ Measured, fed at the crossings        ``make ir_crossings``, 300 mW, first layou
 
 The straps stay below a quarter of their current limit even if a strap were
 fed from one end. The crossings add 0.4 to 0.6 mV to the drop with every pin
-fed, and 0.3 mV (VDD) and 0.9 mV (VSS) on the layout of release 2.4, whose
+fed, and 0.6 mV (VDD) and 0.3 mV (VSS) on the layout of release 2.4, whose
 drop is given in the integration notes, section 9.3. The drop therefore lies
 in the Metal1 rails and via stacks under the cells, as on the released level.
 A sparser TopMetal1 pitch would lengthen the rail spans and add drop there, so
@@ -1576,7 +1576,7 @@ VSS at the carrier              12.7 mV                12.2 mV
 14.6 Clock trees
 ----------------
 
-In the layout of release 2.4 the ``clk`` tree reaches 24,253 registers and the
+In the layout of release 2.4 the ``clk`` tree reaches 24,217 registers and the
 20 SRAM clock pins (two for each of the eight two-port banks and one for each
 of the four 512x64 memories). It is built from the clock port at the south
 edge. Its trunk is made of the strongest buffer (``sg13g2_buf_16``) with at
@@ -1589,7 +1589,7 @@ the six of the correlator bank) are sinks of the trunk. Behind them stand
 20,164 of the registers, each gate with a subtree of its own. The tree
 builder balances each gated branch against the ungated ones, so that the
 ungated registers sit as many levels below the port as the gated ones. A
-gate therefore sees its clock 0.4 to 1.2 ns (slow corner) before the mean
+gate therefore sees its clock 0.5 to 1.2 ns (slow corner) before the mean
 register arrival, and the enable path into the gate is timed against that
 earlier edge. The trees of the layout of release 2.4 are given in the
 following table as in section 12.4 (``make LEVEL=evenlode_rxb_dual
@@ -1599,17 +1599,17 @@ delays and skew are given in the integration notes, section 9.2.
 ========  ======  =====  ==========
 Clock     Sinks   Cells  Levels
 ========  ======  =====  ==========
-clk       24,273  3,907  15 to 19
-ring_clk  604     115    20
+clk       24,237  3,945  13 to 15
+ring_clk  604     122    17
 ========  ======  =====  ==========
 
-A gated register is 9.4 levels below the port to its gate and 5.8 levels
-below the gate, on the mean. Of the 3,907 cells of the ``clk`` tree, 108
-drive a single pin. The SRAM clock pins arrive 0.04 to 0.12 ns before the
-mean register arrival at the slow corner and 0.01 to 0.04 ns before it at
-the fast corner, with no skew on purpose, as in section 12.5. The
+A gated register is 7.3 levels below the port to its gate and 5.8 levels
+below the gate, on the mean. Of the cells of the ``clk`` tree, 45 drive a
+single pin. The SRAM clock pins arrive 0.08 to 0.13 ns before the mean
+register arrival at the slow corner and 0.02 to 0.06 ns before it at the
+fast corner, with no skew on purpose, as in section 12.5. The
 ``ring_clk`` tree reaches 600 registers and the four lockup latches, and it
-gets 13 buffers at its root for the shift mode, as in section 12.4.
+gets 10 buffers at its root for the shift mode, as in section 12.4.
 
 The tree builder's own choice, with its picked cells at 200 um, gave 36 to
 43 levels and 3.19 to 3.27 ns of insertion delay on the derivative (run
@@ -1619,8 +1619,8 @@ record of the derivative's first full pass, section 3).
 ----------------
 
 The scan flops form 16 chains, stitched by location as in section 12.6. In
-the layout of release 2.4 the 24,853 scan flops form chains of 1,553 or
-1,554 flops, and four chains pass from ``ring_clk`` flops to ``clk`` flops
+the layout of release 2.4 the 24,817 scan flops form chains of 1,551 or
+1,552 flops, and four chains pass from ``ring_clk`` flops to ``clk`` flops
 through a lockup latch. The chain order is written to
 ``build/dual/flow/scan_chains.txt``.
 
@@ -1698,9 +1698,9 @@ adjustments                                                      -0.221 at
 Thirteen edges, each one track over its adjusted capacity with free tracks,
 remained where detailed routing starts in these trials, against 136 on the
 first pass. The global router stops there, and raising its iteration limit
-changed nothing. On the layout of release 2.4 the flow leaves two edges over
-the adjusted capacity, both with free tracks, against 50 on that of release
-2.3 and 45 on that of release 2.2, where detailed routing ended clean.
+changed nothing. On the layout of release 2.4 the flow leaves one edge one
+track over the adjusted capacity, with free tracks, against 50 on that of
+release 2.3 and 45 on that of release 2.2, where detailed routing ended clean.
 Two trials that were not kept set the adjustments for the placer too (153
 edges at 0.70, before the row-end straps) and aimed its routability at 0.9
 of capacity (10 edges, with the spaced a22oi_1).
@@ -1726,6 +1726,6 @@ margin of section 12.7.
 The drivers of tied SRAM inputs with long wires are sized up as in section
 12.7. The first sign-off of release 2.4 read 0.608 ns of slew at four BIST
 inputs of ``u_core.u_loader.u_buffer_1`` against 0.595 ns, and the layout
-of release 2.4 has seven such drivers sized up and no input buffered for
+of release 2.4 has one such driver sized up and no input buffered for
 slew.
 
