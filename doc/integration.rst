@@ -129,27 +129,27 @@ the ports, from the func SDC and the sign-off's parasitics. ``make
 check_views`` times each model with the ports' paths and compares it with the
 flat timing of the netlist and SPEF of the same corner. The following table
 gives the largest difference of slack, model minus block, for each group of
-ports (positive where the model is optimistic), from the release run (run
-record of release 1.0).
+ports (positive where the model is optimistic), from ``make check_views`` on
+the views of release 2.4.
 
 ============  =======  ==========  ==========  ==========  ==========
 Ports         Checks   Slow setup  Slow hold   Fast setup  Fast hold
 ============  =======  ==========  ==========  ==========  ==========
-smp_*         50       +1.9 ps     -2.3 ps     +1.4 ps     -1.6 ps
-chip_*        4        -4.1 ps     -3.9 ps     -2.5 ps     +1.5 ps
-dec_*         70       -3.7 ps     +2.7 ps     -2.3 ps     +1.5 ps
-ring_in_*     18       +0.6 ps     -0.7 ps     +0.2 ps     -0.3 ps
-ring_out_*    18       -1.9 ps     +1.1 ps     -1.1 ps     +0.4 ps
-scan_*        58       -7.3 ps     +2.7 ps     -2.3 ps     -1.6 ps
+smp_*         50       +0.4 ps     -0.6 ps     +0.4 ps     -0.5 ps
+chip_*        4        -3.3 ps     -1.7 ps     -1.2 ps     +0.5 ps
+dec_*         70       -1.6 ps     -1.8 ps     -1.1 ps     -0.8 ps
+ring_in_*     18       +0.4 ps     -0.9 ps     +0.3 ps     -0.5 ps
+ring_out_*    18       -1.9 ps     +1.3 ps     -1.1 ps     +0.6 ps
+scan_*        56       -2.6 ps     -1.7 ps     -1.1 ps     +0.6 ps
 ============  =======  ==========  ==========  ==========  ==========
 
 The models leave out two exceptions of the SDC, and are optimistic on the
 paths under them. The bounded reset inputs (``set_max_delay
 -ignore_clock_latency`` from ``rst_n`` and ``ring_rst_n``) and the bounded
-crossing from ``clk`` to ``ring_clk`` (on ``scan_in[11]``, ``scan_in[12]``
-and ``scan_in[14]``) cannot be written as arcs without the clock latency, so
-the models read those checks about 2.65 ns (slow) and 1.1 ns (fast) looser
-than the block. The chip must time the reset inputs as the block's SDC
+crossing from ``clk`` to ``ring_clk`` (on ``scan_in[12]`` to ``scan_in[15]``
+in the layout of release 2.4) cannot be written as arcs without the clock
+latency, so the models read those checks up to 2.63 ns (slow) and 1.13 ns
+(fast) looser than the block. The chip must time the reset inputs as the block's SDC
 does. The hold false paths on the same inputs are carried. The bound from
 ``ring_clk`` to ``clk`` and its hold false path reach no port. The models
 hold for func only.

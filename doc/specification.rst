@@ -1296,8 +1296,8 @@ mutants of the SISO move an LLR by at most 9 in a half-iteration. The case
 generator refuses the case if its frame decodes without bit errors.
 
 On the released level two more mutants survive the top-level testbench,
-and a unit bench catches each; the draw of release 2.3 numbers them 19 and
-99 (18 and 98 in release 2.2's). Mutant 19 inverts ``quiet`` where the
+and a unit bench catches each; the draws of releases 2.3 and 2.4 number
+them 19 and 99 (18 and 98 in release 2.2's). Mutant 19 inverts ``quiet`` where the
 status handshake reads it, which takes out the wait after a core reset
 (section 10.1), and no run resets the core just before a status capture.
 ``make ring_status_mutant`` shows the handshake's unit bench failing on it.

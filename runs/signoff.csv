@@ -3,19 +3,19 @@ evenlode_rxb,bench_cycles,628218
 evenlode_rxb,bench_decoded_rate_mbps,7.286
 evenlode_rxb,bench_dropped_frames,1
 evenlode_rxb,bench_frame_cycles,31214
-evenlode_rxb,cell_area_um2,1.79411e+06
+evenlode_rxb,cell_area_um2,1.81396e+06
 evenlode_rxb,core_area_um2,4.67905e+06
 evenlode_rxb,die_area_um2,4.77527e+06
-evenlode_rxb,excepted_endpoints,10256
+evenlode_rxb,excepted_endpoints,10720
 evenlode_rxb,exceptions,12
-evenlode_rxb,hold_slack_ns,0.086108
+evenlode_rxb,hold_slack_ns,0.090857
 evenlode_rxb,max_delays_ns,47.843
 evenlode_rxb,period_ns,7.843
-evenlode_rxb,power_mw,119.116
-evenlode_rxb,setup_slack_ns,0.168814
-evenlode_rxb,synth_cells,94741
-evenlode_rxb,timed_endpoints,96413
-evenlode_rxb,wire_length_um,5.49668e+06
+evenlode_rxb,power_mw,120.796
+evenlode_rxb,setup_slack_ns,0.240869
+evenlode_rxb,synth_cells,95693
+evenlode_rxb,timed_endpoints,97802
+evenlode_rxb,wire_length_um,5.25919e+06
 evenlode_rxb_dual,bench_cycles,619587
 evenlode_rxb_dual,bench_decoded_rate_mbps,7.81
 evenlode_rxb_dual,bench_dropped_frames,0
