@@ -181,75 +181,138 @@ VSS strap, over the block's share of 1.5%, while the sign-off's analysis read
 (5167c44), six of them, and the same analysis reads 12.3 mV on VDD and 13.2
 mV on VSS.
 
-The flow's own reports on the final layouts, of the tree of cd12a02, are
-given in the following table.
+Utilization. ``make ci`` on a clean clone of e5962f8 then failed at both
+levels in the floorplan check of the final layout, and on aad1426, with
+be113ff's restructure, again::
 
-=====================  ==================  ==================
-Figure                 evenlode_rxb        evenlode_rxb_dual
-=====================  ==================  ==================
-Setup, func, slow      +0.060 ns           +0.082 ns
-Hold, func, fast       +0.060 ns           +0.019 ns
-Global routing         2 edges over the    2 edges over the
-                       adjusted capacity,  adjusted capacity,
-                       free tracks         free tracks
-Scan flops, chains     14,975; 935 or 936  24,853; 1,553 or
-                                           1,554
-Tied drivers sized up  1                   7
-final.def SHA-256      67799e1a...         68676adb...
-=====================  ==================  ==================
+    INFO  utilization over the L: 65.5% (2640455 of 4029757 um2, target 62%)
+    FAIL  utilization 65.5% is outside 62% +/- 3%
+    INFO  utilization over the L: 65.0% (4305081 of 6618568 um2, target 62%)
+    FAIL  utilization 65.0% is outside 62% +/- 3%
+
+The two-sample logic adds 3,122 cells to the released synthesis against
+release 2.3 (97,863 against 94,741), in both timing loops. The placed
+layouts of e5962f8 read 64.4% and 63.6%, and the clock trees, hold repair
+and antenna cells took them past the tolerance (they add 48,327 and
+98,847 um2 between placement and the final layouts of db47b6f). Two
+flow changes followed, neither of which changes the RTL.
+
+- Synthesis runs at its highest effort (ce3c6fe). Copies synthesized at
+  the next effort down saved 16,991 and 15,468 um2, and the highest saves
+  22,273 and 28,719 um2 with the same registers (table below).
+- Timing-driven placement repaired the netlist at overflows of 0.3 and
+  0.18 and kept both passes. The first, with the cells still far from
+  their places, added 85,348 um2 of buffers on the released level (138,105
+  on the derivative). Only the second is kept now (db47b6f). The placed
+  area stays about the same, because the second pass then buffers what
+  the first had, but the final layouts came out 5,396 and 5,636 um2
+  smaller, and the released level's setup slack rose from +0.122 to +0.206
+  ns.
+
+The run between the two changes, at the highest effort with both passes
+kept, read 65.1% (2,623,591 um2) on the released level and 64.9%
+(4,296,574 um2) on the derivative. Its released layout first stopped in
+the post-route repair, which found a tie cell itself driving an SRAM input
+(``u_loader.u_buffer_0.u_macro/A_BM[23]``) over 0.078 pF of wire, and a
+tie cell has no stronger size; that layout was finished with a copy of the
+repair script that lists such drivers (not kept). The final layouts have no
+such pin, and the repair still stops on one.
+
+=========================  =====================  =====================  =====================  =====================
+Figure                     evenlode_rxb, cd12a02  evenlode_rxb, db47b6f  derivative, cd12a02    derivative, db47b6f
+=========================  =====================  =====================  =====================  =====================
+Synthesis, cells           98,476                 95,700                 157,388                152,779
+Synthesis, area (um2)      2,330,230              2,301,893              3,775,637              3,738,551
+Placed utilization         64.4%                  63.8%                  63.6%                  63.3%
+Final utilization          65.6% (fails)          65.0%                  65.3% (fails)          64.8%
+Setup, func, slow (flow)   +0.060 ns              +0.206 ns              +0.082 ns              +0.112 ns
+Hold, func, fast (flow)    +0.060 ns              +0.071 ns              +0.019 ns              +0.047 ns
+Global routing, edges      2, free tracks         1, free tracks         2, free tracks         1, free tracks
+Scan flops, chains         14,975; 935 or 936     14,939; 933 or 934     24,853; 1,553 or       24,817; 1,551 or
+                                                                         1,554                  1,552
+Lockup latches             3                      4                      4                      4
+Tied drivers sized up      1                      1                      7                      1
+final.def SHA-256          67799e1a...            8f42b2e6...            68676adb...            f49b2148...
+=========================  =====================  =====================  =====================  =====================
+
+The 36 fewer scan flops of db47b6f at each level come from be113ff's RTL,
+which both efforts of synthesis map to the same registers. The
+derivative's synthesis at the default effort on be113ff's RTL, for
+comparison, gave 156,634 cells and 3,767,270 um2. The released level's
+final utilization of 64.97% leaves only 1,147 um2 below the tolerance's
+edge of 65%, and the derivative's 64.83% leaves 11,131 um2.
 
 5 Sign-off and continuous integration
 =====================================
 
-No whole sign-off of this release's final layouts has ended. The runs
-made on them, with their results:
+On the first layouts (cd12a02), ``signoff run ... --only
+lock,design,parasitics,slack,electrical`` passed at the released level
+(setup +0.083 ns, hold +0.091 ns fast) and the derivative (+0.115 ns,
++0.060 ns), and a whole released sign-off passed every check it reached
+before it was stopped by hand. ``make ci`` on clean clones of e5962f8 and
+aad1426 failed the floorplan check of the final layouts, as section 4
+gives.
 
-- ``evenlode_rxb``, tree of 5167c44 and cd12a02: ``signoff run ... --only
-  lock,design,parasitics,slack,electrical`` passed (setup +0.083 ns at the
-  slow corner, hold +0.091 ns fast, every slew, capacitance and fanout
-  item), and ``--only lock,design,ir`` passed (VSS 0.096%, VDD 0.078%) on
-  the layout of 0c64d34. The whole sign-off on cd12a02 passed every check
-  that it reached, up to routing, LVS, IR and the RTL check, and was
-  stopped by hand before its mutants and DRC checks ended.
-- ``evenlode_rxb_dual``, tree of cd12a02: ``signoff run ... --only
-  lock,design,parasitics,electrical,slack`` passed (setup +0.115 ns, hold
-  +0.060 ns fast).
-- ``make bench`` passed 16 of 16 items with 43.4 s of simulation, over the
-  40 s of finding E4 (27.5 s in release 2.3); the nine cases add about 16 s.
-- ``make ci`` on a clean clone of e5962f8 with an empty home folder failed
-  at both levels in the floorplan check of the final layout::
+The runs on the final layouts, of db47b6f's tree, were the following.
 
-      INFO  utilization over the L: 65.6% (2643665 of 4029757 um2, target 62%)
-      FAIL  utilization 65.6% is outside 62% +/- 3%
-      INFO  utilization over the L: 65.3% (4319056 of 6618568 um2, target 62%)
-      FAIL  utilization 65.3% is outside 62% +/- 3%
+- ``make ci`` on a clean clone of db47b6f with an empty home folder passed
+  in 20.8 minutes (released level 1,136 s, derivative 1,246 s) and rebuilt
+  both layouts bit for bit (``final.def`` SHA-256 8f42b2e6... and
+  f49b2148...). Its floorplan checks read::
 
-  The placed layouts read 64.4% and 63.6%. The two-sample mode's new
-  logic in both timing loops (the differences, the grouping sum, the 23-bit
-  sums and the limit's adders and comparators) and its repair take the
-  final layouts past the tolerance. Every other step of ``make ci`` that
-  ran before the check passed at both levels.
+      INFO  utilization over the L: 65.0% (2618195 of 4029757 um2, target 62%)
+      INFO  utilization over the L: 64.8% (4290938 of 6618568 um2, target 62%)
+
+- ``signoff run ... --only lock,design,parasitics,electrical,slack``, run
+  on these layouts from a copy of the tree outside the checkout (so
+  ``lock`` had nothing to compare), passed at both levels: setup +0.241
+  and +0.129 ns, hold +0.091 and +0.093 ns fast.
+- ``evenlode_rxb``: the whole sign-off, alone on the machine, gave SIGNOFF
+  PASS with 29 checks in 46.3 minutes on the tree of db47b6f, writing its
+  figures into ``runs/signoff.csv`` (``make signoff-level
+  SIGNOFF_ARGS=--record``). ``make handoff`` then wrote the views from its
+  parasitics, and ``make check_views``, ``make check_views_bad`` and
+  ``make current`` (worst 0.159 of the limit) passed. The loop report
+  times 528 endpoints, worst +0.618 ns.
+- ``evenlode_rxb_dual``: the whole sign-off, alone on the machine, gave
+  SIGNOFF PASS with 29 checks in 112.9 minutes on the tree of db47b6f
+  (setup +0.129 ns, hold +0.093 ns fast, DRC 0 markers of 862 rules, LVS
+  clean over 382,202 instances, IR 0.080%, 140.4 mW, coverage 100% and
+  100%, mutants 29 of 30 and 17 of 20 with survivors 0, 95, 103 and 106 as
+  in release 2.3's draw, bench 36.8 s of simulation), writing its figures
+  into ``runs/signoff.csv``. ``make handoff`` wrote its views from that
+  run's parasitics, and ``make check_views``, ``make check_views_bad`` and
+  ``make current`` (worst 0.175 of the limit) passed; the loop report times
+  1,056 endpoints, worst +0.493 ns.
+
+The released level's sign-off read these lines, among others::
+
+    PASS  slack        57 of 57 items passed, 191 s
+    PASS  drc          3 of 3 items passed, 2766 s
+    PASS  lvs          11 of 11 items passed, 948 s
+    figures: ... synth_cells=95693 ... cell_area_um2=1.814e+06 ...
+             power_mw=120.8 period_ns=7.843 setup_slack_ns=0.24087
+             hold_slack_ns=0.090857 ...
+    SIGNOFF PASS evenlode_rxb: 29 passed; not applicable: frozen, rebuilt,
+             levels, faults, record
+
+Its worst setup path runs from the second ping-pong buffer's read data to
+its register (``u_loader.u_buffer_1.u_macro/A_DOUT[8]``), and its worst
+hold at the fast corner from ``ring_in_data[0]``. The bench's twelve runs
+took 26.0 s of simulation in it, under the 40 s of finding E4; ``make
+bench`` had read 43.4 s on a loaded machine. Its mutants check found 28 of
+30 and 19 of 20, with survivors 12, 19 and 99, as in release 2.3's draw.
 
 6 Open
 ======
 
-- The final layouts exceed the utilization target's tolerance (section 5).
-  The timing loops' two-sample logic must shrink, or its area be found
-  elsewhere, before the layouts can be signed off and the change can land.
-  Its synthesis adds 3,735 cells to the released level against release 2.3
-  (98,476 against 94,741). be113ff registers the differences' 15-bit levels
-  and takes the grouping sum, the smaller difference and the spread from one
-  subtraction, bit-exact (``make timing_loop``, ``make bench``), which
-  brings the released synthesis to 97,863 cells and 6,064 um2 less; no
-  layout was run on it. In copies synthesized and not kept, the limit's
-  noise part (the three comparisons of N with multiples of A and the sum
-  of 18, 4 and 8 times N) accounted for 2,543 cells and 27,626 um2 of the
-  two loops, and a register between that sum and the limit's maximum and
-  shift saved 55 cells but added area. A limit computed from narrower sums
-  changes the function, and so the model, the trial and the specification.
-- The whole sign-off of both levels, the hand-off views, ``make current``
-  and ``make check_views`` on this release's layouts were not run to their
-  end.
+- The released level's final layout stands 1,147 um2 below the
+  utilization tolerance's edge of 65%, so a later change that adds area
+  must find it elsewhere first.
 - At sigma 178 on +/-320 the frames trial still misses at 9 of 48 points
   (pending row ``timing_pair_frames``).
-- The bench takes 43.4 s of simulation, over the 40 s of finding E4.
+- The post-route repair stops on a tie cell that itself drives an SRAM
+  input over 0.06 pF of wire, since it has no stronger size. No final
+  layout has one; the run of section 4 that met one was finished with a
+  copy of the script that lists such drivers, and sign-off's slew check was
+  never run on such a pin.

@@ -20,16 +20,16 @@ evenlode_rxb_dual,bench_cycles,619587
 evenlode_rxb_dual,bench_decoded_rate_mbps,7.81
 evenlode_rxb_dual,bench_dropped_frames,0
 evenlode_rxb_dual,bench_frame_cycles,31214
-evenlode_rxb_dual,cell_area_um2,2.9659e+06
+evenlode_rxb_dual,cell_area_um2,2.98268e+06
 evenlode_rxb_dual,core_area_um2,7.68622e+06
 evenlode_rxb_dual,die_area_um2,7.80937e+06
-evenlode_rxb_dual,excepted_endpoints,11252
+evenlode_rxb_dual,excepted_endpoints,11716
 evenlode_rxb_dual,exceptions,12
-evenlode_rxb_dual,hold_slack_ns,0.090973
+evenlode_rxb_dual,hold_slack_ns,0.093295
 evenlode_rxb_dual,max_delays_ns,47.843
 evenlode_rxb_dual,period_ns,7.843
-evenlode_rxb_dual,power_mw,139.996
-evenlode_rxb_dual,setup_slack_ns,0.128253
-evenlode_rxb_dual,synth_cells,153349
-evenlode_rxb_dual,timed_endpoints,157187
-evenlode_rxb_dual,wire_length_um,9.15167e+06
+evenlode_rxb_dual,power_mw,140.394
+evenlode_rxb_dual,setup_slack_ns,0.128731
+evenlode_rxb_dual,synth_cells,152767
+evenlode_rxb_dual,timed_endpoints,158576
+evenlode_rxb_dual,wire_length_um,8.59834e+06

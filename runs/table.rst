@@ -183,4 +183,50 @@ Date        Commit   Stage reached     WNS (ns)    TNS (ns)  Hold (ns)   Overflo
                      alone PASS
                      (7287a43),
                      record written
+2026-12-23  cd12a02  GDS, released,    +0.060      0.000     +0.060      2 GR       0      1,839,431   release 2.4
+                     release 2.4,      (+0.083               (+0.091 SO  edges,
+                     first layout;     SO)                   fast)       free
+                     SO slack and                                        tracks
+                     electrical
+                     PASS; make ci
+                     FAIL, final
+                     utilization
+                     65.6%
+2026-12-23  cd12a02  GDS,              +0.082      0.000     +0.019      2 GR       0      3,010,794   release 2.4
+                     derivative,       (+0.115               (+0.060 SO  edges,
+                     release 2.4,      SO)                   fast)       free
+                     first layout;                                       tracks
+                     SO slack and
+                     electrical
+                     PASS; make ci
+                     FAIL, final
+                     utilization
+                     65.3%
+2026-12-23  db47b6f  GDS, released,    +0.206      0.000     +0.071      1 GR       0      1,813,961   release 2.4
+                     release 2.4,      (+0.241               (+0.091 SO  edge,             SO
+                     synthesis at      SO)                   fast)       free
+                     highest effort,                                     tracks
+                     second
+                     placement
+                     repair only;
+                     final
+                     utilization
+                     65.0%; whole
+                     sign-off alone
+                     PASS, record
+                     written
+2026-12-23  db47b6f  GDS,              +0.112      0.000     +0.047      1 GR       0      2,982,676   release 2.4
+                     derivative,       (+0.129               (+0.093 SO  edge,             SO
+                     release 2.4,      SO)                   fast)       free
+                     synthesis at                                        tracks
+                     highest effort,
+                     second
+                     placement
+                     repair only;
+                     final
+                     utilization
+                     64.8%; whole
+                     sign-off alone
+                     PASS, record
+                     written
 ==========  =======  ================  ==========  ========  ==========  =========  =====  ==========  ================

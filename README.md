@@ -20,18 +20,123 @@ registers), the notes for the chip integrator and the design review are in
 ![Routed layout of evenlode_rxb_dual](doc/images/layout_dual.png)
 
 The picture (`make LEVEL=evenlode_rxb_dual layout_picture`, from the
-layout of this tree's flow run on the RTL of commit 33856b7) shows the two-engine block
+layout of this tree's flow run, that of commit db47b6f) shows the two-engine block
 on its frozen L (3,420.48 x 2,283.12 um, notch at the
 northeast for the receive ADC): engine 0's banks and parity memory against
 the north edge, engine 1's mirrored against the south edge, the ping-pong
 buffers at the southeast and the front end under the notch.
+
+## Release 2.4
+
+Release 2.4 mends the two-sample mode of the timing loops of release 2.3 in
+one functional change at both levels, and lays it out in a new run of the
+flow. Both levels are **signed off** on it (run record of release 2.4). Release 2.4 is the commit titled "Release 2.4". Releases 2.3 (9fdf888), 2.2 (2a91df2) and 2.1 (39f1ee8)
+follow in the next sections.
+
+- Two-sample mode (from 0x7FA00000): the loop sums the difference of the
+  two samples inside each interval less the difference of the two across
+  its start, and slips the grouping when the sum passes a limit set by
+  256-interval sums of the symbols' level and of the noise (specification,
+  section 5.1). A symbol of any level counts as right, so soft symbols of 0
+  and data beside the ranging chips no longer slip a right grouping, and
+  with noise the grouping slips sooner. Nine bench cases at the ports
+  (`pair_*` in the runs `tracking` and `corr`), each failing on release
+  2.3's RTL, pass: erasures, the T4B chips beside the data with their edges
+  inside and on the symbols', saturated symbols with erasures, the chips at
+  two samples with data beside them at 0x80000000 and 0x7FC00000 100 ppm
+  slow, and five frames at sigma 178 on +/-320 at 0x7FC00000, 0x7FBFFFFF
+  and 0x7FA00000. The two-sample chip cases are judged from the first
+  correlator decision at the count offset that CODE_PHASE gives, since
+  below 0x80000000 the chip loop's first interval holds three samples.
+- Trial: `make timing-crossing-trial` runs 2,703 points, the 2,448 of
+  release 2.3 and 255 of clean symbols of several levels at the five words
+  of the two-sample mode. It fails exactly 137 listed points (176 before)
+  and no point that release 2.3 passed. Clean and at sigma 150 and 400 with
+  the reset gains no symbol is lost, and every point of several levels
+  passes (all 255 lose symbols with release 2.3's model). The frames trial
+  at sigma 178 on +/-320 finds every frame at 39 of 48 points (25 before).
+- Layout: both levels were laid out again by the flow from `rtl/` on the
+  frozen outlines and pins. The post-route repair sizes up the driver of an
+  SRAM input on a tied net with more than 0.06 pF of wire, which the flow's
+  timer reads without slew (first sign-offs: 0.630 and 0.608 ns against
+  0.595 ns). The released level reads its routed timing with sign-off's
+  capacitance factors, as the derivative does, and takes row-end straps
+  after its drop at the crossings read 54.9 mV on VSS at the east core
+  edge. The new logic took both final layouts past the utilization
+  tolerance (65.6% and 65.3% against 62% +/- 3%), so synthesis now runs at
+  its highest effort and timing-driven placement keeps only its second
+  repair pass: 65.0% (64.97%, 1,147 um2 inside the tolerance) and 64.8%
+  (run record of release 2.4, section 4). The layouts are those of
+  db47b6f's tree, which later commits leave unchanged (`final.def` SHA-256
+  8f42b2e6... and f49b2148...).
+
+The following runs were made on these layouts.
+
+- `make ci` passed on a clean clone of db47b6f with an empty home folder
+  in 20.8 minutes (released 1,136 s, derivative 1,246 s), and rebuilt both
+  layouts bit for bit.
+- `evenlode_rxb`: the whole sign-off gave SIGNOFF PASS with 29 checks in
+  46.3 minutes alone on the machine, on the tree of db47b6f, writing its
+  figures into `runs/signoff.csv` (`make signoff-level SIGNOFF_ARGS=--record`,
+  commit 79a99be).
+- `evenlode_rxb_dual`: the whole sign-off gave SIGNOFF PASS with 29 checks
+  in 112.9 minutes alone on the machine, on the same tree, its DRC check
+  ending 6,770 s into the run, and wrote its figures into `runs/signoff.csv`.
+- No second whole sign-off from a clean clone compared the recorded
+  figures in this release.
+- `make handoff` wrote each level's views from its sign-off's parasitics,
+  and `make check_views`, `make check_views_bad` and `make current` passed
+  at both levels.
+- `make report_clocks` and `make ir_crossings` on these layouts gave the
+  clock trees, insertion delays and the drop at the TopMetal2 crossings
+  that the specification (sections 12.4, 12.5 and 14.6) and the integration
+  notes (sections 3, 5, 9.2 and 9.3) give.
+
+Not met by this release, and listed (section "Closed and open",
+`signoff/pending`): at sigma 178 on +/-320 the frames trial finds every
+frame at 39 of 48 points, though no symbol is lost; symbols are still lost
+at sigma 750 and with the loop word 0x07010211 at 2.02 samples an
+interval; at 3.005 samples and sigma 400 stray samples lie more than half
+a sample from the edge at twelve points; and the bench takes more than the
+40 s of finding E4.
+
+The figures in the following table come from these runs, unless a row
+names another: the model's and unit benches' targets, `make current`,
+`make handoff`, and the flow's own reports.
+
+| Target | Specification | evenlode_rxb | evenlode_rxb_dual | Run |
+|---|---|---|---|---|
+| Whole sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks, 46.3 min alone | **SIGNOFF PASS**, 29 checks, 112.9 min alone | sign-off |
+| Core clock at slow, 1.08 V, 125 C, 5% OCV, 235 ps | 7.843 ns | setup +0.241 ns (ping-pong buffer 1's read data) | setup +0.129 ns (engine 0's SISO) | sign-off |
+| Hold at slow and fast, 50 ps | met | +0.091 ns fast, +0.338 ns slow | +0.093 ns fast, +0.303 ns slow | sign-off |
+| Scan shift | 40 ns on 16 chains | setup +18.34 ns, hold +0.091 ns; chains of 933 or 934 flops | setup +17.97 ns, hold +0.093 ns; chains of 1,551 or 1,552 flops | sign-off, flow |
+| Ring clock, port budgets, slew, capacitance, fanout | 50 ns asynchronous, 2.75, 3.14, 3.92 ns, 45% of the ring period, limits | met | met | sign-off |
+| Die area, frozen L | 4,775,200 to 4,775,300 and 7,809,300 to 7,809,400 um2 | 4,775,269 um2 | 7,809,366 um2 | sign-off |
+| Utilization over the L, final layout | 62% +/- 3% | 65.0% (64.97%) | 64.8% | `make ci` (floorplan check) |
+| DRC, LVS | clean | 0 markers of 862 rules, extra rules in; LVS clean over 233,174 instances (SRAMs as black boxes) | 0 markers of 862 rules, extra rules in; LVS clean over 382,202 instances (SRAMs as black boxes) | sign-off |
+| Static IR drop | 1.5% per rail, the block's share | 0.107% (VSS), 0.099% (VDD) | 0.078% (VSS), 0.080% (VDD) | sign-off |
+| DC current density | technology LEF limits | worst 0.159 of the limit | worst 0.175 of the limit | `make current` |
+| Power, workload at 127.5 MHz | | 120.8 mW | 140.4 mW | sign-off |
+| State-metric loops, slow, no exception | closed | 528 endpoints, worst +0.618 ns | 1,056 endpoints, worst +0.493 ns | `make handoff` (loop report) |
+| Equivalence, final netlist against the RTL | proved | proved | proved | sign-off (`rtl`, `equiv`), `make equivalence_final` in `make ci` |
+| Timing loops, 0x55555556 to 0x7FF97247, +/-100 ppm, starts in eighths | every symbol and chip | nine two-sample cases and five rate cases at the ports find every frame and chip; trial: no symbol lost clean and at sigma 150 and 400 with the reset gains, nor with symbols of several levels; 137 of 2,703 points listed (sigma 750, 0x07010211 at 2.02, twelve at 3.005) | same | bench `tracking`, `corr`; `make timing_loop`, `make timing-crossing-trial` |
+| Frames at sigma 400 on +/-720, two-sample mode | | 39 of 48 points find every frame (receiver model); the three bench cases find all five | same | `model/trial_frames.py`, bench `tracking` |
+| Frame cycles per engine | at most 31,700 | 31,214 | 31,214 | bench `workload` |
+| Decoded rate at the port's ceiling | derivative at least 7.7 Mbit/s | 7.286 Mbit/s (one engine) | 7.810 Mbit/s | bench `workload` |
+| Dropped frames at the port's ceiling | derivative 0 | 1 of 20 | 0 of 20 | bench `workload` |
+| Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | sign-off |
+| Mutants | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20; 12 proved equal by `make mutant_proof`, 19 and 99 caught by unit benches and listed | 29 of 30 and 17 of 20; 95 proved equal, 0 and 106 caught by the unit bench and listed, 103 listed | sign-off, `make mutant_proof` |
+| Cells and flops synthesized | planned 102,000 and 172,000 cells | 95,693 cells in the sign-off's synthesis, 14,939 flops | 152,767 cells in the sign-off's synthesis, 24,817 flops | sign-off, flow |
+| Router | 0 DRC, no unrouted net | 0 and 0 | 0 and 0 | flow, sign-off |
+| Global routing, edges over the adjusted capacity | none | 1 (free tracks) | 1 (free tracks) | flow |
+| Bench simulation | 40 s for all runs (finding E4) | 26.0 s | 36.8 s | sign-off |
 
 ## Release 2.3
 
 Release 2.3 mends the timing loops of release 2.2 between two and three
 samples an interval, in one functional change at both levels, and lays it
 out in a new run of the flow. Both levels are **signed off** on it (run
-record of release 2.3). Release 2.3 is commit 9fdf888 (tag release-2.3); releases 2.2
+record of release 2.3). Release 2.3 is commit 9fdf888; releases 2.2
 (2a91df2) and 2.1 (39f1ee8) follow in the next sections.
 
 - Two-sample mode: from 0x7FA00000 up (2.0059 samples an interval). Noise
@@ -455,6 +560,16 @@ Closed:
   clean clone with `record` comparing, both levels' views and their checks,
   and `make ci` from a clean clone (section above, run record of release
   2.3).
+- Release 2.4's change in the specification, interface, model and RTL,
+  bit-exact with one another: the two-sample mode's grouping sum and its
+  limit from the level and noise sums, with nine bench cases at the ports
+  judged against the transmitter, each failing on release 2.3's RTL first,
+  and the trial's 255 points of symbols of several levels (run record of
+  release 2.4).
+- Release 2.4: both levels laid out again by the flow inside the
+  utilization tolerance, with synthesis at its highest effort and one
+  repair pass in timing-driven placement, each whole sign-off alone on the machine with SIGNOFF PASS, both levels' views and their checks, and `make ci`
+  from a clean clone (section above, run record of release 2.4).
 
 Open:
 - The derivative's timing loop mutants 0 and 106 of release 2.3's draw
@@ -475,41 +590,40 @@ Open:
   ring_status_mutant`, `make timing_loop_mutant_98`, in `make ci`), and
   `signoff/pending` lists them (specification, section 13).
 - The timing loops still lose or repeat symbols at sigma 750 on +/-720, in
-  45 of the trial's 408 points at that noise (2.0039 and 2.0059 samples an
-  interval, 2.5, 2.9995, 3.005 and 3.01), and 152 of them fail the trial's
-  rules (pending row `timing_sigma_750`). At 3.005 samples, below the
+  34 of the trial's 408 points at that noise (one at 2.0039 samples an
+  interval in the two-sample mode, 2.5, 2.9995, 3.005 and 3.01), and 115 of
+  them fail the trial's rules (pending row `timing_sigma_750`). At 3.005 samples, below the
   three-sample band, 12 of 34 points at sigma 400 hold a stray sample more
   than half a sample from its edge, as in release 2.2 (`timing_above_three`).
   With the loop word 0x07010211 the
   crossing mode loses symbols at 2.02 samples an interval in 10 of 17
-  points at sigma 150, as release 2.2 does (`timing_crossing_gains`). At
-  0x7FA00000 and sigma 400 two points each hold a stray sample more than
-  half a sample from the edge (`timing_pair_border`). All are listed
-  misses of `make timing-crossing-trial` (specification, section 5.1).
-- At sigma 400 on +/-720 the two-sample mode is not quiet and slips its
-  grouping about 40 intervals after an edge crosses a sample, so the
-  receiver model finds and decodes every frame at only 25 of 48 points
-  of 0x7FC00000, 0x7FBFFFFF and 0x7FA00000 (`model/trial_frames.py`,
-  pending row `timing_pair_frames`). No symbol is lost there, and clean
-  every frame is found.
+  points at sigma 150, as release 2.2 does (`timing_crossing_gains`). All
+  are listed misses of `make timing-crossing-trial` (specification,
+  section 5.1).
+- At sigma 400 on +/-720 (178 on +/-320) the two-sample mode slips its
+  grouping only some intervals after an edge crosses a sample, and a marker
+  that falls in such a stretch in the loader's search is missed, so the
+  receiver model finds and decodes every frame at 39 of 48 points of
+  0x7FC00000, 0x7FBFFFFF and 0x7FA00000 (`model/trial_frames.py`, pending
+  row `timing_pair_frames`). No symbol is lost there, and the three bench
+  cases of this kind find all five frames.
 - The chip cases judged against the transmitter count from the first chip
   that starts at or after sample 0. For some starts the loop's first
   whole chip is the one before (starts 1/8 to 3/8 at 0x7FBFFFFF, 3/8 to
   5/8 at 0x55555556 and 0x5558F98E, in the receiver model), so such a case
   reads every chip one off; the bench cases use other starts, and the
   model's trial, which judges the count's changes, covers those starts.
-- Global routing leaves 50 edges of the derivative (51 tracks) and 7 of
-  the released level one track over the adjusted capacity on release
-  2.3's layouts, all with free tracks, where detailed routing starts (45
-  and 46 on release 2.2's). Detailed routing ends clean on both
-  (specification, section 14.8).
-- The derivative's worst drop lies under the carrier's multiplier, in the
-  middle of a VSS span: 12.2 mV of the 16.2 mV share at the timer's default
-  300 mW, fed at the TopMetal2 crossings. Only a closer strap pitch would
-  lower it.
-- The derivative's post-route repair reads the routed parasitics with the
-  sign-off's capacitance factors; the released level keeps its repair on the
-  nominal extraction, as in release 1.0.
+- Global routing leaves one edge of each level one track over the
+  adjusted capacity on release 2.4's layouts, with free tracks, where
+  detailed routing starts (50 and 7 on release 2.3's). Detailed routing
+  ends clean on both (specification, section 14.8).
+- The released level's final layout stands at 64.97% utilization, 1,147
+  um2 below the edge of the tolerance (62% +/- 3%), so a change that adds
+  area must find it elsewhere first (run record of release 2.4).
+- The post-route repair stops on a tie cell that itself drives an SRAM
+  input over 0.06 pF of wire, as it has no stronger size. Release 2.4's
+  layouts have none, and the sign-off's slew check has not been run on
+  such a pin.
 - The released level's one engine decodes 7.29 Mbit/s, below the 7.81 Mbit/s
   that the sample port can deliver at two samples per symbol, so at that
   rate it drops about one frame in fifteen (1 of 20 in the workload run).
@@ -528,13 +642,12 @@ Open:
   alone. On release 2.2's new layouts the DRC checks ended 2,767 s
   (released) and 5,649 s (derivative) into their sign-offs.
 - The sign-off's `--release` bars were not run for any release: they allow
-  nothing open, and `signoff/pending` holds ten open rows.
-- Bench simulation time: the whole sign-offs of release 2.3, alone on the
-  machine, took 34.4 s (derivative) and 27.5 s (released) of simulation,
-  under the 40 s of finding E4, against 45.8 s and 38.6 s in release 2.2's;
-  the five rate cases and `saturation` of release 2.3 add bench cycles,
-  so the drop is not the bench's own and the margin is not assured on a
-  loaded machine.
+  nothing open, and `signoff/pending` holds nine open rows.
+- Bench simulation time: the released level's whole sign-off of release
+  2.4, alone on the machine, took 26.0 s of simulation for its twelve runs,
+  under the 40 s of finding E4, and the derivative's 36.8 s; `make bench` read
+  43.4 s on a loaded machine, and the nine cases of release 2.4 add about
+  16 s, so the margin is not assured.
 - The data channel shares the quadrature arm with the ranging chips, so at
   four symbols per chip the data dominates the prompt chips and the workload
   case's code phase decisions are not the transmitted phase.
@@ -543,9 +656,9 @@ Open:
   layouts; the bank gap is sized from their layout by hand (specification,
   section 12.2).
 - Some compare points of the sign-off's RTL check rest on 20,000 random
-  cycles (`u_carrier.product_is`), not a proof: 40 of 45,565 on the
-  released level and 41 of 76,216 on the derivative, in the whole
-  sign-offs of release 2.2.
+  cycles (`u_carrier.product_is`), not a proof: 41 of 46,447 on the
+  released level and 43 of 77,098 on the derivative, in the whole sign-offs of
+  release 2.4.
 - The ring reset sweep across a transfer (review finding R8) and the
   status-word case R15 are zero-delay simulations: they check the logic of
   the crossings, not metastability or skew between the bits.
