@@ -30,7 +30,7 @@ buffers at the southeast and the front end under the notch.
 
 Release 2.4 mends the two-sample mode of the timing loops of release 2.3 in
 one functional change at both levels, and lays it out in a new run of the
-flow. Both levels are **signed off** on it (run record of release 2.4). Release 2.4 is the commit titled "Release 2.4". Releases 2.3 (9fdf888), 2.2 (2a91df2) and 2.1 (39f1ee8)
+flow. Both levels are **signed off** on it (run record of release 2.4). Release 2.4 is commit aec9263. Releases 2.3 (9fdf888), 2.2 (2a91df2) and 2.1 (39f1ee8)
 follow in the next sections.
 
 - Two-sample mode (from 0x7FA00000): the loop sums the difference of the
