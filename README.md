@@ -97,8 +97,7 @@ Not met by this release, and listed (section "Closed and open",
 frame at 39 of 48 points, though no symbol is lost; symbols are still lost
 at sigma 750 and with the loop word 0x07010211 at 2.02 samples an
 interval; at 3.005 samples and sigma 400 stray samples lie more than half
-a sample from the edge at twelve points; and the bench takes more than the
-40 s of finding E4.
+a sample from the edge at twelve points.
 
 The figures in the following table come from these runs, unless a row
 names another: the model's and unit benches' targets, `make current`,
