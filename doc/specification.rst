@@ -325,7 +325,14 @@ These rules act as follows:
   component of another level whose edges fall inside the intervals of the
   right grouping adds to G at each of its own transitions, and the 256
   intervals of A keep L at its value over a run of equal symbols in which
-  only that component moves. With noise, runs of intervals without a
+  only that component moves. This holds where the component changes at
+  fewer of its edges than the symbols do, as random symbols do at half of
+  theirs. The T4B ranging code changes at 94% of its chip edges: at 4
+  samples a chip, with its edges between the two samples of a symbol, its
+  steps inside the intervals come nearly as often as the data's steps
+  between them, the mean of u - v is near 0 in either grouping, and G
+  passes L in the right grouping too, so symbols are lost (see the trial
+  below). With noise, runs of intervals without a
   transition carry G up by noise alone, so from 16 N = 6 A (sigma near 300
   on +/-720) L follows k N, which keeps the chance of such a run reaching
   L of the same order at every noise. At sigma 400 on +/-720 L is about 18
@@ -425,8 +432,11 @@ CHIP_LOOP reset gains, at sigma 150 with 0x07010211, and at sigma 750. At
 the five words of the two-sample mode it also runs clean symbols of several
 levels: one in 12 at level 0, and a second component of 8 samples a symbol
 beside them at 7/8 of their level (SYMBOL_LOOP gains) and at 13/16 (CHIP_LOOP
-gains), whose edges the clock offset moves into the intervals (2,703
-points). With the reset
+gains), whose edges the clock offset moves into the intervals. There it
+also runs the T4B code beside the data at 4 and 8 samples a chip, at 7/8
+of their level clean and at half their level at sigma 150 (4 samples) and
+400 (4 and 8 samples), from a code phase drawn for each point, with its
+edges first one sample from the data's (3,128 points). With the reset
 gains, clean and at sigma 150 and 400 (1,632 points), no symbol was lost or
 repeated at any word and no stretch of wrong intervals was longer than 198.
 Up to three samples 90.2% or more of the intervals were right (93.2% or
@@ -443,7 +453,11 @@ crossing loop follows the edge's place in its sample gap, which sweeps only
 once in 50 symbols there; the other 391 points of that setting passed. At
 sigma 750, where a sample's sign is wrong one time in six, 115 of 408 points
 failed, 34 of them with symbols lost or repeated, one of those in the
-two-sample mode. These 137 points are the trial's listed misses.
+two-sample mode. With the T4B code beside the data every point at 4
+samples a chip clean at 7/8 of the data's level lost 4 to 39 symbols, one
+point at 8 samples lost one, and at half the data's level 3 points at
+sigma 150 and 6 and 2 at sigma 400 lost one each. These 236 points are the
+trial's listed misses.
 
 At the border of the two-sample mode, 0x7FA00000, a clock at the nominal
 rate slips once in 170 intervals, and the model's check

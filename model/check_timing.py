@@ -45,6 +45,8 @@ class Stream:
         self.chip_amplitude = 0.0
         self.samples_per_chip = 8.0
         self.chip_phase = 0.0
+        self.chip_code = "random"
+        self.code_phase = 0
         self.noise = 150.0
         self.erasure = 0.0
         self.integers = 0
@@ -71,8 +73,15 @@ def make_stream(stream):
     if stream.erasure:
         levels = np.where(rng.random(stream.symbols + 1) < stream.erasure, 0.0, levels)
     clean = levels[symbol_index]
+    # The second component is random, or the CCSDS T4B ranging code from
+    # the given code phase, which changes at 94% of its chip edges.
     chip_index = np.floor(n / stream.samples_per_chip + stream.chip_phase).astype(np.int64)
     chips = rng.integers(0, 2, chip_index[-1] + 1) * 2 - 1
+    if stream.chip_code == "t4b":
+        # imported here, so that a timing model given to the trial is the
+        # one that the case generator's receiver finds
+        from make_cases import ccsds_t4b_chips
+        chips = ccsds_t4b_chips(np.arange(chip_index[-1] + 1) + stream.code_phase) * 2 - 1
     clean = clean + stream.chip_amplitude * chips[chip_index]
 
     # noise, rounding and the mixer's range

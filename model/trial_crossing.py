@@ -62,7 +62,22 @@ TWO_SAMPLE_SETTINGS = [
     ("reset_beside", SYMBOL_WORD, dict(noise=0.0, chip_amplitude=630.0, chip_phase=0.0)),
     ("chip_beside", CHIP_WORD, dict(noise=0.0, chip_amplitude=585.0, chip_phase=0.5)),
 ]
+
+# And the T4B ranging code beside the data, at 4 and 8 samples a chip, at
+# 7/8 of their level clean and at half their level at sigma 150 and 400,
+# from a code phase that each point draws. Its edges start one sample from
+# the data's, and the clock offset moves them through the intervals.
+T4B_SETTINGS = [
+    ("reset_t4b_four", SYMBOL_WORD, dict(noise=0.0, samples_per_chip=4.0, chip_amplitude=630.0)),
+    ("reset_t4b_eight", SYMBOL_WORD, dict(noise=0.0, samples_per_chip=8.0, chip_amplitude=630.0)),
+    ("reset_t4b_four_sigma_150", SYMBOL_WORD, dict(noise=150.0, samples_per_chip=4.0, chip_amplitude=360.0)),
+    ("reset_t4b_four_sigma_400", SYMBOL_WORD,
+     dict(noise=400.0, samples_per_chip=4.0, chip_amplitude=360.0, stretch_limit=240)),
+    ("reset_t4b_eight_sigma_400", SYMBOL_WORD,
+     dict(noise=400.0, samples_per_chip=8.0, chip_amplitude=360.0, stretch_limit=240)),
+]
 TWO_SAMPLE_FREQ = 0x7FA00000
+T4B_PERIOD      = 1009470
 
 # Points are judged from the 4,000th interval on, after the pull-in
 ACQUISITION = 4000
@@ -83,11 +98,20 @@ def make_points():
     seed = FIRST_SEED
     for label, freq in WORDS:
         extra = TWO_SAMPLE_SETTINGS if freq >= TWO_SAMPLE_FREQ else []
+        codes = T4B_SETTINGS if freq >= TWO_SAMPLE_FREQ else []
         for condition, settings in CONDITIONS:
             for setting, word, bounds in SETTINGS + extra:
                 name = f"rate_{label}_{condition}_{setting}"
                 points.append(Stream(name, seed, SYMBOLS, freq=freq, loop=word, acquisition=ACQUISITION,
                                      **settings, **bounds))
+            phase = (seed * 7919) % T4B_PERIOD
+            for setting, word, bounds in codes:
+                name = f"rate_{label}_{condition}_{setting}"
+                start = (settings["phase"] + 0.5) / bounds["samples_per_chip"] * 2.0
+                points.append(Stream(name, seed, SYMBOLS, freq=freq, loop=word, acquisition=ACQUISITION,
+                                     chip_code="t4b", code_phase=phase,
+                                     chip_phase=start, **{k: v for k, v in settings.items() if k != "phase"},
+                                     phase=settings["phase"], **bounds))
             seed += 1
     return points
 
