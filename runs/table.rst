@@ -229,4 +229,23 @@ Date        Commit   Stage reached     WNS (ns)    TNS (ns)  Hold (ns)   Overflo
                      sign-off alone
                      PASS, record
                      written
+2026-12-25  aec9263  GDS, released,    +0.052      0.000     +0.066      7 GR       0      1,832,522   T4B code
+                     with the two-                                       edges,                        beside the
+                     sample mend of                                      free                          data
+                     G alone, release                                    tracks
+                     2.4's settings;
+                     final
+                     utilization
+                     65.4%, over the
+                     tolerance; 22
+                     more runs, none
+                     within it
+2026-12-25  aec9263  GDS,              +0.113      0.000     +0.071      3 GR       0      2,978,975   T4B code
+                     derivative, with                                    edges,                        beside the
+                     the mend of G                                       free                          data
+                     and A, 6 A,                                         tracks
+                     release 2.4's
+                     settings; final
+                     utilization
+                     64.8%
 ==========  =======  ================  ==========  ========  ==========  =========  =====  ==========  ================

@@ -26,6 +26,37 @@ northeast for the receive ADC): engine 0's banks and parity memory against
 the north edge, engine 1's mirrored against the south edge, the ping-pong
 buffers at the southeast and the front end under the notch.
 
+## After release 2.4: the T4B code beside the data
+
+Release 2.4 (commit aec9263) stays the release, with its layouts and
+sign-offs below. Three defects of its timing loops were found since, each
+losing data at legal input, and none is mended in the design:
+
+- The CCSDS T4B ranging code beside the data, at 4 samples a chip with its
+  edges between the two samples of a symbol, slips the two-sample mode's
+  right grouping on a clean stream: `make timing-crossing-trial`, which now
+  runs the code beside the data at the five words of the two-sample mode,
+  loses 4 to 39 symbols at every one of its 85 clean points at 7/8 of the
+  data's level, and symbols at 12 of its 340 other T4B points (pending row
+  `timing_t4b_pair`). Interface section 1.2 now says so.
+- At sigma 178 on +/-320 frames are lost where the received clock moves a
+  sample: the frames trial with four draws a point (`model/trial_frames.py
+  --draws 4`) finds every frame at 161 of 192 points of the two-sample mode
+  (`timing_pair_frames`), and in the three-sample band two of eight draws
+  at 0x55555556 100 ppm fast from 0.932 lose a frame (`timing_three_frames`).
+
+A mend of the first, which takes a difference of two samples into the
+two-sample mode's grouping and level sums only where the two have opposite
+signs, passes every clean T4B point in the model and four bench cases at
+the ports at both levels, bit-exactly, and cuts the two-sample points of
+the frames trial that lose frames from 31 to 7 of 192, without mending
+that defect. It is not in the design: in 23 layout runs of the released
+level with it none stayed within the utilization tolerance of 62% +/- 3%,
+and the finished ones came out 1,380 to 17,414 um2 over it (run record of
+the T4B code beside the data). It is kept as `runs/timing_loop_t4b.patch`, outside the
+build and CI, against this tree. The layouts and their flow are those of
+release 2.4.
+
 ## Release 2.4
 
 Release 2.4 mends the two-sample mode of the timing loops of release 2.3 in
@@ -599,13 +630,25 @@ Open:
   points at sigma 150, as release 2.2 does (`timing_crossing_gains`). All
   are listed misses of `make timing-crossing-trial` (specification,
   section 5.1).
+- The T4B ranging code beside the data, at 4 samples a chip with its
+  edges between the two samples of a symbol, slips the two-sample mode's
+  right grouping: every one of the trial's 85 clean points at 7/8 of the
+  data's level loses 4 to 39 symbols, and 12 of its 340 other points lose
+  symbols (99 listed misses of `make timing-crossing-trial`, pending row
+  `timing_t4b_pair`). The mend in `runs/timing_loop_t4b.patch` is not laid
+  out: the released level's final layout came out over the utilization
+  tolerance in every run (run record of the T4B code beside the data).
 - At sigma 400 on +/-720 (178 on +/-320) the two-sample mode slips its
-  grouping only some intervals after an edge crosses a sample, and a marker
-  that falls in such a stretch in the loader's search is missed, so the
-  receiver model finds and decodes every frame at 39 of 48 points of
-  0x7FC00000, 0x7FBFFFFF and 0x7FA00000 (`model/trial_frames.py`, pending
-  row `timing_pair_frames`). No symbol is lost there, and the three bench
-  cases of this kind find all five frames.
+  grouping only some intervals after the received clock moves a sample,
+  and a marker that falls in such a stretch in the loader's search is
+  missed: with four draws a point the frames trial finds and decodes every
+  frame at 161 of 192 points at 0x7FC00000, 0x7FBFFFFF and 0x7FA00000
+  (`model/trial_frames.py --draws 4`, pending row `timing_pair_frames`). No
+  symbol is lost there, and the three bench cases of this kind find all
+  five frames at their own draws. In the three-sample band a stray sample
+  stays for tens of transitions after the edge crosses a sample, and two
+  of eight draws at 0x55555556 100 ppm fast from 0.932 lose a frame
+  (`timing_three_frames`).
 - The chip cases judged against the transmitter count from the first chip
   that starts at or after sample 0. For some starts the loop's first
   whole chip is the one before (starts 1/8 to 3/8 at 0x7FBFFFFF, 3/8 to
@@ -641,7 +684,7 @@ Open:
   alone. On release 2.2's new layouts the DRC checks ended 2,767 s
   (released) and 5,649 s (derivative) into their sign-offs.
 - The sign-off's `--release` bars were not run for any release: they allow
-  nothing open, and `signoff/pending` holds nine open rows.
+  nothing open, and `signoff/pending` holds eleven open rows.
 - Bench simulation time: the released level's whole sign-off of release
   2.4, alone on the machine, took 26.0 s of simulation for its twelve runs,
   under the 40 s of finding E4, and the derivative's 36.8 s; `make bench` read
