@@ -55,7 +55,8 @@ level with it none stayed within the utilization tolerance of 62% +/- 3%,
 and the finished ones came out 1,380 to 17,414 um2 over it (run record of
 the T4B code beside the data). It is kept as `runs/timing_loop_t4b.patch`, outside the
 build and CI, against this tree. The layouts and their flow are those of
-release 2.4.
+release 2.4. The trial figures of this section come from the tree of
+commit 08aa670, the mend's from that tree with the patch applied.
 
 ## Release 2.4
 
