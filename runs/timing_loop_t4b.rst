@@ -199,4 +199,10 @@ slack for area, hold 0.03": 14,867 scan flops (944,114 um2), 1,934 tie-high cell
 (5,196 um2) each on one SRAM test input (A_BIST_DIN, A_BIST_BM and the
 rest), 991 antenna cells on SRAM inputs (5,394 um2), and about 900 hold
 buffers. A saving of that size has to come from the ties of the SRAM test
-inputs or from the logic, not from the repair settings; none was made here.
+inputs or from the logic, not from the repair settings. One more run
+(with the patch and slack for area) shared one tie-low cell among up to
+eight test inputs of a macro within 40 um after the placement repair, a
+script kept outside the tree: it took 552 tie cells out (placed area
+2,573,292 um2), but the repair before the clock tree gave each of those
+pins its own tie cell again (552 added), and the run, at
+2,629,763 um2 after global routing, was stopped. No saving was made here.
