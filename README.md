@@ -56,7 +56,11 @@ and the finished ones came out 1,380 to 17,414 um2 over it (run record of
 the T4B code beside the data). It is kept as `runs/timing_loop_t4b.patch`, outside the
 build and CI, against this tree. The layouts and their flow are those of
 release 2.4. The trial figures of this section come from the tree of
-commit 08aa670, the mend's from that tree with the patch applied.
+commit 08aa670, the mend's from that tree with the patch applied. `make
+ci` passed on a clean clone of eac66ed with an empty home folder in 28.7
+minutes, the trial failing exactly its 236 listed points, and rebuilt both
+of release 2.4's layouts bit for bit (`final.def` SHA-256 8f42b2e6... and
+f49b2148...).
 
 ## Release 2.4
 
