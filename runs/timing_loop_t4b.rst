@@ -205,4 +205,9 @@ eight test inputs of a macro within 40 um after the placement repair, a
 script kept outside the tree: it took 552 tie cells out (placed area
 2,573,292 um2), but the repair before the clock tree gave each of those
 pins its own tie cell again (552 added), and the run, at
-2,629,763 um2 after global routing, was stopped. No saving was made here.
+2,629,763 um2 after global routing, was stopped. A last run wired the
+SRAM test inputs to the functional inputs of the same port in the wrapper
+copies (the test enables and clocks still tied low), which takes the tie
+cells away: placed 2,572,757 um2 (4,541 less than the same run with ties),
+but 2,621,976 after global routing (2,923 more), and it was stopped. No
+saving was made here.
