@@ -50,7 +50,7 @@ two-sample mode's grouping and level sums only where the two have opposite
 signs, passes every clean T4B point in the model and four bench cases at
 the ports at both levels, bit-exactly, and cuts the two-sample points of
 the frames trial that lose frames from 31 to 7 of 192, without mending
-that defect. It is not in the design: in 23 layout runs of the released
+that defect. It is not in the design: in 25 layout runs of the released
 level with it none stayed within the utilization tolerance of 62% +/- 3%,
 and the finished ones came out 1,380 to 17,414 um2 over it (run record of
 the T4B code beside the data). It is kept as `runs/timing_loop_t4b.patch`, outside the
