@@ -36,10 +36,12 @@ include tools/tools.mk
 include model/model.mk
 include tools/eqcheck.mk
 include tools/reset_x.mk
+include tools/bench_x.mk
 include tools/checks.mk
 include tools/handoff.mk
 include tests/timing_loop/timing_loop.mk
 include tests/ring_status/ring_status.mk
+include tests/bench_x/bench_x.mk
 
 # ------------------------------------------------------------------
 # Layout stages
@@ -499,9 +501,11 @@ CI_LEVELS                    = evenlode_rxb evenlode_rxb_dual
 
 # The checks of one level; the model's checks, the timing loop's unit bench,
 # ring_reset and mutant_proof are of units that both levels share, so they
-# run with the released one.
+# run with the released one. The four-state bench's bad input shows at the
+# derivative's ports, and runs with it.
 CI_CHECKS = function place check_floorplan early route_check check_final equivalence_final \
-	scan_shift reset_x loops
+	scan_shift reset_x bench_x loops
+CI_DUAL   = bench_x_bad
 CI_SHARED = model-check t4b-check t4b-check-bad timing-check timing-check-bad timing-crossing-trial timing_loop timing_loop_mutant timing_loop_band_mutants ring_reset ring_status ring_status_bad ring_status_mutant timing_loop_mutant_98 mutant_proof
 
 .PHONY: ci ci-level $(CI_LEVELS:%=ci-%)
@@ -513,8 +517,9 @@ $(CI_LEVELS:%=ci-%): ci-%:
 	mkdir -p $(BUILD_DIR_$*)
 	start=$$(date +%s); \
 	$(MAKE) -j 1 LEVEL=$* THREADS=$(CI_THREADS_$*) EQCHECK_THREADS=$(CI_THREADS_$*) \
-		SIGNOFF_JOBS=$(CI_THREADS_$*) ci-level \
-		$(if $(filter evenlode_rxb,$*),CI_EXTRA="$(CI_SHARED)") > $(BUILD_DIR_$*)/ci.log 2>&1; status=$$?; \
+		SIGNOFF_JOBS=$(CI_THREADS_$*) BENCH_X_JOBS=$$(( $(CI_THREADS_$*) / 2 )) ci-level \
+		$(if $(filter evenlode_rxb,$*),CI_EXTRA="$(CI_SHARED)") \
+		$(if $(filter evenlode_rxb_dual,$*),CI_EXTRA="$(CI_DUAL)") > $(BUILD_DIR_$*)/ci.log 2>&1; status=$$?; \
 	echo "ci: $* ended with status $$status after $$(( $$(date +%s) - start )) s"; \
 	if [ $$status -ne 0 ]; then tail -n 60 $(BUILD_DIR_$*)/ci.log; fi; \
 	exit $$status
