@@ -1264,7 +1264,11 @@ lists the sample at which each frame's buffer becomes full, so that the
 testbench knows when a frame can be dispatched.
 
 A four-state simulation of the RTL checks that no output is unknown from the
-release of both resets on. Mutants are drawn by the sign-off command and
+release of both resets on, with no input driven. Every run of the testbench
+is also run in four states from unknown register and memory contents
+(``make bench_x``), where a control register without a reset fails the
+runs that pass a frame through it; the sign-off runs the testbench in two
+states, from zeros. Mutants are drawn by the sign-off command and
 caught by these runs, and the runs reach every line and branch of the RTL but
 three branches that no input reaches with one engine. On the derivative they
 reach every line and branch but one (a ``default`` arm of the ring

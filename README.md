@@ -539,6 +539,13 @@ Closed:
   mid-traffic, each reset with both engines busy and an access in the first
   cycle after, the core keeping its configuration through a ring reset, and
   the ring-side status copies after one (run record of the two-engine cases).
+- Every run of the testbench of both levels in four states, from unknown
+  register and memory contents (`make bench_x`, in `make ci`): 12 of 12
+  runs pass at each level on commit 053d83f. A copy of the loader whose
+  dispatch strobe has no reset, which the sign-off's two-state bench passes,
+  fails 10 of the derivative's 12 runs there, and in two states from all
+  ones its frames leave out of order (`make LEVEL=evenlode_rxb_dual
+  bench_x_bad`, in `make ci`; `tests/bench_x/README.rst`).
 - Constraints for func, shift and capture; synthesis, floorplan, placement,
   scan stitching, clock trees, routing, post-route repair and GDS at both
   levels, and the whole sign-off with the kit's extra DRC rules at both
@@ -556,7 +563,7 @@ Closed:
 - Hand-off views of both levels, the loop reports among them, and their
   checks.
 - The project's own checks: floorplan and scan targets, scan shift with the
-  SRAM enables held off, reset X, ring reset sweep, state-metric loops,
+  SRAM enables held off, reset X, the testbench in four states, ring reset sweep, state-metric loops,
   current density, clock report, route check, drop at the TopMetal2
   crossings. Each was seen to fail on a bad input.
 - Continuous integration of both levels side by side.
@@ -706,6 +713,11 @@ Open:
   cycles (`u_carrier.product_is`), not a proof: 41 of 46,447 on the
   released level and 43 of 77,098 on the derivative, in the whole sign-offs of
   release 2.4.
+- No run of the testbench puts a core reset in the one cycle after a
+  dispatch, so a dispatch strobe without a reset is shown at power-up
+  only, by the four-state runs (`tests/bench_x/README.rst`). At the
+  released level its extra dispatch entry changes no output in two states:
+  the twelve runs from all ones passed with it on commit 053d83f.
 - The ring reset sweep across a transfer (review finding R8) and the
   status-word case R15 are zero-delay simulations: they check the logic of
   the crossings, not metastability or skew between the bits.
@@ -739,7 +751,9 @@ mutants under the sign-off command, the flow at full size through detailed
 routing and the post-route repair with its route check, the floorplan check
 on the placed and final layouts, the early sign-off on the placed DEF, the
 equivalence check of the final netlist against the RTL, the scan shift and
-reset checks and the loop report; with the released level also the model's
+reset checks, the testbench in four states (`make bench_x`) and the loop
+report; with the derivative also the four-state bench's bad input (`make
+bench_x_bad`); with the released level also the model's
 self-checks (`make model-check`, `make t4b-check`, `make t4b-check-bad`,
 `make timing-check`, `make timing-check-bad`, `make
 timing-crossing-trial`), the timing loop's unit bench and its four mutants
