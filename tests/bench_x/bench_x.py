@@ -19,6 +19,7 @@ import concurrent.futures
 import json
 import os
 import shlex
+import signal
 import subprocess
 import sys
 import time
@@ -108,10 +109,13 @@ def main():
         with open(log_path, "w") as log:
             log.write(f"# {command}\n")
             log.flush()
+            process = subprocess.Popen(command, shell=True, stdout=log, stderr=subprocess.STDOUT,
+                                       start_new_session=True)
             try:
-                status = subprocess.run(command, shell=True, stdout=log, stderr=subprocess.STDOUT,
-                                        timeout=args.timeout).returncode
+                status = process.wait(timeout=args.timeout)
             except subprocess.TimeoutExpired:
+                os.killpg(process.pid, signal.SIGKILL)
+                process.wait()
                 status = None
         seconds = time.monotonic() - start
         if status is None:
