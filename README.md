@@ -545,7 +545,9 @@ Closed:
   dispatch strobe has no reset, which the sign-off's two-state bench passes,
   fails 10 of the derivative's 12 runs there, and in two states from all
   ones its frames leave out of order (`make LEVEL=evenlode_rxb_dual
-  bench_x_bad`, in `make ci`; `tests/bench_x/README.rst`).
+  bench_x_bad`, in `make ci`; `tests/bench_x/README.rst`). `make ci`
+  passed with both on a clean clone of fdc0f97 with an empty home folder
+  in 38.0 minutes, and rebuilt release 2.4's layouts bit for bit.
 - Constraints for func, shift and capture; synthesis, floorplan, placement,
   scan stitching, clock trees, routing, post-route repair and GDS at both
   levels, and the whole sign-off with the kit's extra DRC rules at both
