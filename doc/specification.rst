@@ -110,8 +110,11 @@ four-phase handshake whose data is held in a register that does not change
 while the request is high (qualified crossing). No divided or generated clock
 leaves the block. Clock gates are ``rxb_clock_gate`` cells around
 ``sg13g2_slgcp_1``, with the test enable driven by ``scan_en``. They gate the
-SISO of each engine while it is idle and the correlator accumulators, which
-change only with a chip. The SISO's gate is open while the core is in reset,
+SISO of each engine while it is idle, the correlator accumulators, which
+change only with a chip, and each of the 32 entries of the SISO's store of
+forward metrics, of which one is written in a cycle. The store's gates take
+the ungated clock with the SISO's enable in their own, so that no gate
+stands behind another. The SISO's gate is open while the core is in reset,
 so that every SISO flop takes its reset.
 
 2.2 Resets

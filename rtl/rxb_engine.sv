@@ -151,6 +151,9 @@ module rxb_engine (
     rxb_siso u_siso (
         .clk                 (siso_clk),
         .rst_n               (rst_n),
+        .engine_clk          (clk),
+        .clock_enable        (siso_enable),
+        .scan_en             (scan_en),
         .begin_half          (begin_half),
         .decoder_b           (decoder_b),
         .entry_valid         (entry_valid),

@@ -5,6 +5,9 @@
 module rxb_siso (
     input  logic              clk,
     input  logic              rst_n,
+    input  logic              engine_clk,
+    input  logic              clock_enable,
+    input  logic              scan_en,
 
     // Steps from the fetch, in step order
     input  logic              begin_half,
@@ -253,7 +256,9 @@ module rxb_siso (
     end
 
     rxb_siso_alpha_store u_alpha_store (
-        .clk           (clk),
+        .clk           (engine_clk),
+        .clock_enable  (clock_enable),
+        .test_enable   (scan_en),
         .write_enable  (store_write),
         .address       (store_address),
         .write_metrics (forward_relative),
