@@ -87,7 +87,7 @@ FORCE:
 $(INPUTS_DIR)/synth.sha: $(RTL_FILES) tools/synth.tcl $(FLOW_SETTINGS) $(FLOW_SDC)
 $(INPUTS_DIR)/floorplan.sha: flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/scan_swap.tcl flow/pdn.tcl \
 	$(FLOW_SETTINGS)
-$(INPUTS_DIR)/place.sha: flow/place.tcl flow/scan_stitch.tcl flow/report_regions.tcl $(FLOW_SETTINGS) $(FLOW_SDC)
+$(INPUTS_DIR)/place.sha: flow/place.tcl flow/sram_registers.tcl flow/scan_stitch.tcl flow/report_regions.tcl $(FLOW_SETTINGS) $(FLOW_SDC)
 $(INPUTS_DIR)/cts.sha: flow/cts.tcl flow/corners.tcl flow/modes.tcl $(FLOW_SETTINGS) $(FLOW_SDC)
 $(INPUTS_DIR)/grt.sha: flow/global_route.tcl flow/corners.tcl flow/modes.tcl $(FLOW_SETTINGS) $(FLOW_SDC)
 $(INPUTS_DIR)/route.sha: flow/detail_route.tcl flow/corners.tcl flow/modes.tcl $(FLOW_SETTINGS) $(FLOW_SDC)

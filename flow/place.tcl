@@ -41,6 +41,12 @@ global_placement -timing_driven -routability_driven -density $place_density \
     -keep_resize_below_overflow 0.2
 
 # ------------------------------------------------------------------
+# SRAM output registers
+# ------------------------------------------------------------------
+
+source flow/sram_registers.tcl
+
+# ------------------------------------------------------------------
 # Scan chains
 # ------------------------------------------------------------------
 
