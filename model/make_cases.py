@@ -500,6 +500,36 @@ CASES += [
 ]
 
 
+# The CCSDS T4B code beside the data at 4 and 8 samples a chip, with its
+# edges between the two samples of a symbol, from random code phases and
+# starts. The code changes at 94% of its chip edges, so that inside the
+# intervals of the right grouping its steps come nearly as often as the
+# data's steps between them. Every case lost frames on release 2.4's loops:
+# the first three find 1, 0 and 0 frames of 5 at half the data's level, at
+# +/-260 and at 7/8 of it, and the last 4 of 5.
+T4B_FOUR_FREQ  = 0x40000000
+T4B_EIGHT_FREQ = 0x20000000
+
+CASES += [
+    pair_symbol_case("pair_t4b_half", 1100,
+                     Signal(symbol_freq=PAIR_FREQ, symbol_phase=0.9945,
+                            chip_freq=T4B_FOUR_FREQ, chip_phase=0.0772, code_phase=459109),
+                     beside=(160,), stretch=1),
+    pair_symbol_case("pair_t4b_four", 1106,
+                     Signal(symbol_freq=PAIR_FREQ, symbol_phase=0.1098,
+                            chip_freq=T4B_FOUR_FREQ, chip_phase=0.4963, code_phase=307983),
+                     beside=(260,), stretch=1),
+    pair_symbol_case("pair_t4b_seven_eighths", 1109,
+                     Signal(symbol_freq=PAIR_FREQ, symbol_phase=0.7660,
+                            chip_freq=T4B_FOUR_FREQ, chip_phase=0.5737, code_phase=812200),
+                     beside=(280,), stretch=1),
+    pair_symbol_case("pair_t4b_eight", 1125,
+                     Signal(symbol_freq=PAIR_FREQ, symbol_phase=0.1036,
+                            chip_freq=T4B_EIGHT_FREQ, chip_phase=0.2398, code_phase=249321),
+                     beside=(260,), stretch=1),
+]
+
+
 # ------------------------------------------------------------------
 # Transmit stream
 # ------------------------------------------------------------------

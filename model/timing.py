@@ -5,6 +5,7 @@
 from fixed import MASK24, MASK32, clamp, signed
 
 BIT31 = 1 << 31
+BIT23 = 1 << 23
 
 # Two-sample mode: frequency words from 0x7FA00000 up
 TWO_SAMPLE_FREQ = 0x7FA00000
@@ -122,17 +123,24 @@ def timing_loop(stream, freq, loop, boundaries=None, states=None):
                 # the two on either side of its start
                 within = min(magnitude(signed(half_2 - half_1, 24)), MAGNITUDE_15)
                 across = min(magnitude(signed(half_1 - last_half_2, 24)), MAGNITUDE_15)
+                # The grouping and level sums take a difference only where
+                # its two samples have opposite signs, so that a second
+                # component below the symbols' level, which never changes
+                # the sign, adds nothing to them. The noise sum takes every
+                # difference.
+                step_within = within if (half_1 ^ half_2) & BIT23 else 0
+                step_across = across if (last_half_2 ^ half_1) & BIT23 else 0
                 slip = False
                 if taken >= PAIR_START:
-                    grouping = max(grouping + within - across, 0)
+                    grouping = max(grouping + step_within - step_across, 0)
                     slip = grouping > pair_limit(noise, level, taken)
                 if taken < 1 << PAIR_LEAK:
                     noise += min(within, across)
-                    level += abs(within - across)
+                    level += abs(step_within - step_across)
                     taken += 1
                 else:
                     noise += min(within, across) - (noise >> PAIR_LEAK)
-                    level += abs(within - across) - (level >> PAIR_LEAK)
+                    level += abs(step_within - step_across) - (level >> PAIR_LEAK)
                 if slip:
                     grouping = 0
                     corr = BIT31

@@ -161,6 +161,11 @@ module rxb_timing_loop #(
     logic        [22:0] outer_magnitude;
     logic        [14:0] inner_level;
     logic        [14:0] outer_level;
+    logic               inner_change;
+    logic               outer_change;
+    logic        [14:0] inner_step;
+    logic        [14:0] outer_step;
+    logic signed [15:0] step_difference;
     logic signed [15:0] pair_difference;
     logic        [14:0] pair_smaller;
     logic        [14:0] pair_spread;
@@ -189,6 +194,8 @@ module rxb_timing_loop #(
             boundary_sum     <= late_previous + half_early;
             inner_level      <= |inner_magnitude[22:15] ? 15'h7FFF : inner_magnitude[14:0];
             outer_level      <= |outer_magnitude[22:15] ? 15'h7FFF : outer_magnitude[14:0];
+            inner_change     <= half_early[23] ^ half_late[23];
+            outer_change     <= late_previous[23] ^ half_early[23];
         end
     end
 
@@ -212,8 +219,15 @@ module rxb_timing_loop #(
     assign outer_magnitude  = outer_difference[23] ? ~outer_difference[22:0] : outer_difference[22:0];
     assign pair_difference  = $signed({1'b0, inner_level}) - $signed({1'b0, outer_level});
     assign pair_smaller     = pair_difference[15] ? inner_level : outer_level;
-    assign pair_spread      = pair_difference[15] ? 15'(-pair_difference) : pair_difference[14:0];
-    assign pair_next        = $signed(25'(pair_sum)) + 25'(pair_difference);
+    // The grouping and level sums take a difference only where its two
+    // samples have opposite signs, so that a second component below the
+    // symbols' level adds nothing to them; the noise sum takes every
+    // difference.
+    assign inner_step       = inner_change ? inner_level : '0;
+    assign outer_step       = outer_change ? outer_level : '0;
+    assign step_difference  = $signed({1'b0, inner_step}) - $signed({1'b0, outer_step});
+    assign pair_spread      = step_difference[15] ? 15'(-step_difference) : step_difference[14:0];
+    assign pair_next        = $signed(25'(pair_sum)) + 25'(step_difference);
     assign started         = |taken[8:5];
     assign pair_slip       = started && !pair_next[24] && pair_next > 25'(pair_limit);
 

@@ -827,7 +827,9 @@ module evenlode_rxb_tb;
   // noise. The pair cases follow at exactly two samples per symbol, with
   // erased code symbols, with ranging chips on the line whose edges fall
   // inside the symbols or on their edges, and with saturated soft symbols
-  // and two inverted frames. The last three carry noise at 0x7FC00000,
+  // and two inverted frames. The T4B code follows beside the data at 4 and
+  // 8 samples a chip, from half the data's level to 7/8 of it, with its
+  // edges inside the symbols. The last three carry noise at 0x7FC00000,
   // 0x7FBFFFFF and 0x7FA00000, 100 ppm slow.
   task automatic test_tracking();
     test_case("tracking");
@@ -844,6 +846,10 @@ module evenlode_rxb_tb;
     judge_case("pair_ranging");
     judge_case("pair_ranging_edges");
     judge_case("pair_saturated");
+    judge_case("pair_t4b_half");
+    judge_case("pair_t4b_four");
+    judge_case("pair_t4b_seven_eighths");
+    judge_case("pair_t4b_eight");
     judge_case("pair_noise_slow");
     judge_case("pair_noise_border");
     judge_case("pair_noise_lowest");
