@@ -25,6 +25,20 @@ LEVEL_GAIN   = 8
 NOISE_STEPS  = ((6, 18), (9, 4), (10, 8))
 PAIR_START   = 32
 
+# Two-sample mode, once the sums are full: integ holds the period P between
+# the last two moves of the received clock (bits 31:19), the boundaries
+# since the last move (18:6) and the boundaries that G has stayed above 0
+# (5:0). A slip dates the move to the last boundary at which G was 0. The
+# limit falls to 5/8 from P + 6 to P + 24 boundaries where 16 N < 9 A, and
+# doubles below P - 24.
+SINCE_LIMIT  = (1 << 13) - 1
+RISE_LIMIT   = (1 << 6) - 1
+PERIOD_LEAST = 64
+NEAR_FROM    = 6
+NEAR_TO      = 24
+FAR_BEFORE   = 24
+QUIET_LEVEL  = 9
+
 # Crossing mode: from 0x55600000 (2.9985 samples an interval) to the
 # two-sample mode
 CROSSING_FREQ = 0x55600000
@@ -88,7 +102,7 @@ def timing_loop(stream, freq, loop, boundaries=None, states=None):
             half_1 = (half_1 + y) & MASK24
             count_1 = min(count_1 + 1, COUNT_LIMIT)
         lead = signed((step >> 1) - theta, 32)
-        step = (freq + integ + corr) & MASK32
+        step = (freq + (0 if two_sample else integ) + corr) & MASK32
         following = (theta + step) & MASK32
         corr = 0
         boundary = theta & BIT31 and not following & BIT31
@@ -133,7 +147,15 @@ def timing_loop(stream, freq, loop, boundaries=None, states=None):
                 slip = False
                 if taken >= PAIR_START:
                     grouping = max(grouping + step_within - step_across, 0)
-                    slip = grouping > pair_limit(noise, level, taken)
+                    limit = pair_limit(noise, level, taken)
+                    period = integ >> 19
+                    since = (integ >> 6) & SINCE_LIMIT
+                    if period and period + NEAR_FROM <= since <= period + NEAR_TO:
+                        if 16 * noise < QUIET_LEVEL * level:
+                            limit = (limit >> 1) + (limit >> 3)
+                    elif period and since < period - FAR_BEFORE:
+                        limit <<= 1
+                    slip = grouping > limit
                 if taken < 1 << PAIR_LEAK:
                     noise += min(within, across)
                     level += abs(step_within - step_across)
@@ -147,6 +169,24 @@ def timing_loop(stream, freq, loop, boundaries=None, states=None):
                 else:
                     hold = (1 << 13) - (theta >> 17)
                     corr = (hold << loop.kp) & MASK32
+
+                # move period and counts
+                if taken >= 1 << PAIR_LEAK:
+                    period = integ >> 19
+                    since = min(((integ >> 6) & SINCE_LIMIT) + 1, SINCE_LIMIT)
+                    rise = integ & RISE_LIMIT
+                    if slip:
+                        if since == SINCE_LIMIT:
+                            period = 0
+                        elif since - rise >= PERIOD_LEAST:
+                            period = since - rise
+                        since = rise
+                        rise = 0
+                    elif grouping > 0:
+                        rise = min(rise + 1, RISE_LIMIT)
+                    else:
+                        rise = 0
+                    integ = (period << 19) | (since << 6) | rise
             else:
                 error = transition(last_prompt, prompt) * boundary_sum
                 integ = (integ + (error << loop.ki)) & MASK32
