@@ -175,11 +175,12 @@ def timing_loop(stream, freq, loop, boundaries=None, states=None):
                     period = integ >> 19
                     since = min(((integ >> 6) & SINCE_LIMIT) + 1, SINCE_LIMIT)
                     rise = integ & RISE_LIMIT
+                    gap = (since - rise) & SINCE_LIMIT
                     if slip:
                         if since == SINCE_LIMIT:
                             period = 0
-                        elif since - rise >= PERIOD_LEAST:
-                            period = since - rise
+                        elif gap >= PERIOD_LEAST:
+                            period = gap
                         since = rise
                         rise = 0
                     elif grouping > 0:

@@ -90,7 +90,7 @@ module rxb_timing_loop #(
 
     always_ff @(posedge clk) begin
         if (mix_valid) begin
-            step <= cfg_freq + integral + correction;
+            step <= cfg_freq + (two_sample ? 32'd0 : integral) + correction;
         end
     end
 
@@ -170,6 +170,19 @@ module rxb_timing_loop #(
     logic        [14:0] pair_smaller;
     logic        [14:0] pair_spread;
     logic signed [24:0] pair_next;
+    logic        [12:0] move_period;
+    logic        [12:0] move_since;
+    logic        [5:0]  move_rise;
+    logic        [12:0] since_next;
+    logic        [12:0] since_rise;
+    logic        [12:0] period_next;
+    logic        [12:0] since_after;
+    logic        [5:0]  rise_next;
+    logic               period_known;
+    logic               move_near;
+    logic               move_far;
+    logic               noise_middle;
+    logic        [23:0] pair_bound;
     logic        [22:0] pair_sum;
     logic        [22:0] pair_limit;
     logic        [27:0] noise_limit;
@@ -229,7 +242,36 @@ module rxb_timing_loop #(
     assign pair_spread      = step_difference[15] ? 15'(-step_difference) : step_difference[14:0];
     assign pair_next        = $signed(25'(pair_sum)) + 25'(step_difference);
     assign started         = |taken[8:5];
-    assign pair_slip       = started && !pair_next[24] && pair_next > 25'(pair_limit);
+    assign pair_slip       = started && !pair_next[24] && pair_next > 25'(pair_bound);
+
+    // Limit near the next move: 5/8 from P + 6 to P + 24 boundaries since
+    // the last move where 16 N < 9 A, and twice below P - 24
+    assign move_period  = integral[31:19];
+    assign move_since   = integral[18:6];
+    assign move_rise    = integral[5:0];
+    assign period_known = move_period != '0;
+    assign move_near    = period_known && {1'b0, move_since} >= {1'b0, move_period} + 14'd6
+                          && {1'b0, move_since} <= {1'b0, move_period} + 14'd24;
+    assign move_far     = period_known && {1'b0, move_since} + 14'd24 < {1'b0, move_period};
+    assign noise_middle = {noise, 4'b0} >= {level, 3'b0} + {3'b0, level};
+
+    always_comb begin
+        if (move_near && !noise_middle) begin
+            pair_bound = 24'(pair_limit >> 1) + 24'(pair_limit >> 3);
+        end else if (move_far) begin
+            pair_bound = {pair_limit, 1'b0};
+        end else begin
+            pair_bound = {1'b0, pair_limit};
+        end
+    end
+
+    // Move counts of the next boundary. A slip dates its move to the last
+    // boundary at which G was 0.
+    assign since_next  = move_since == 13'h1FFF ? move_since : move_since + 13'd1;
+    assign since_rise  = since_next - 13'(move_rise);
+    assign period_next = since_next == 13'h1FFF ? 13'd0 : since_rise >= 13'd64 ? since_rise : move_period;
+    assign since_after = grouping_slip ? 13'(move_rise) : since_next;
+    assign rise_next   = grouping_slip || pair_sum == '0 ? 6'd0 : move_rise == 6'h3F ? move_rise : move_rise + 6'd1;
 
     // The limit is the larger of 8 A and N times 18, 22 or 30 where 16 N
     // reaches 6 A, 9 A or 10 A, over the 256 boundaries that the sums hold,
@@ -241,7 +283,7 @@ module rxb_timing_loop #(
         if ({noise, 3'b0} >= {level, 1'b0} + {1'b0, level}) begin
             noise_limit = noise_limit + {1'b0, noise, 4'b0} + {4'b0, noise, 1'b0};
         end
-        if ({noise, 4'b0} >= {level, 3'b0} + {3'b0, level}) begin
+        if (noise_middle) begin
             noise_limit = noise_limit + {3'b0, noise, 2'b0};
         end
         if ({noise, 3'b0} >= {level, 2'b0} + {2'b0, level}) begin
@@ -403,11 +445,16 @@ module rxb_timing_loop #(
                 integral   <= integral + (32'(lead_integral) << cfg_ki);
                 correction <= 32'(lead_proportional) << cfg_kp;
             end
-            // The integrator holds in two-sample mode, and a grouping slip
-            // (error 0) adds 2^31 to one step, which delays the next
-            // interval by one sample.
             if (stage[2] && boundary && cfg_en && !two_sample && !crossing_mode) begin
                 integral <= integral + (error_wide << cfg_ki);
+            end
+
+            // In the two-sample mode the integrator holds the move counts
+            // once the sums are full, and a grouping slip (error 0) adds
+            // 2^31 to one step, which delays the next interval by one
+            // sample.
+            if (stage[2] && boundary && cfg_en && two_sample && taken[8]) begin
+                integral <= {grouping_slip ? period_next : move_period, since_after, rise_next};
             end
             if (stage[2] && boundary && cfg_en) begin
                 if (crossing_mode) begin

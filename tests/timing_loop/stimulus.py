@@ -38,6 +38,9 @@ def directed(check_timing):
                loop=0x00011F1F),
         Stream("below_border", 34, 4000, freq=check_timing.TWO_SAMPLE_FREQ - 1, phase=0.3),
         Stream("above_half_rate", 35, 4000, integers=6, freq=0xC0000000, loop=0x0201020E),
+        Stream("pair_t4b_noise", 36, 6000, freq=0x7FBFFFFF, offset=-1e-4, phase=0.25, noise=400.0,
+               chip_code="t4b", code_phase=459109, samples_per_chip=4.0, chip_amplitude=360.0, chip_phase=0.4),
+        Stream("pair_long_period", 37, 24000, freq=check_timing.HALF_FREQ, offset=-5e-5, phase=0.6),
     ] + swept(Stream)
 
 
