@@ -46,10 +46,9 @@ t4b-check-bad:
 # The target passes while exactly the points of TIMING_TRIAL_MISSES fail
 # and every other point passes. The listed points are those of
 # tests/timing_loop/trial_misses.txt: at sigma 750, ten at 2.02 samples an
-# interval with the loop word 0x07010211, twelve at 3.005 samples with sigma
-# 400, and 99 with the T4B code beside the data in the two-sample mode
-# (pending rows timing_sigma_750, timing_crossing_gains, timing_above_three
-# and timing_t4b_pair). An empty list asks for every point to pass. A crash
+# interval with the loop word 0x07010211 and twelve at 3.005 samples with
+# sigma 400 (pending rows timing_sigma_750, timing_crossing_gains and
+# timing_above_three). An empty list asks for every point to pass. A crash
 # or a point that cannot be judged fails it in both cases.
 TIMING_TRIAL_DIR        ?= $(BUILD_DIR)/timing_crossing_trial
 TIMING_TRIAL_JOBS       ?= 4
