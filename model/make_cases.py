@@ -530,6 +530,17 @@ CASES += [
 ]
 
 
+# Five frames at the trial noise where the received clock moves a sample
+# once in 243 intervals, from draws in which release 2.4's loops missed
+# markers in the wrong intervals after a move: SYNC_STATUS 0x00000101 for
+# the first two and 4 of 5 frames for the third.
+CASES += [
+    symbol_rate_case("pair_moves_border", 1065, 0x7FBFFFFF, SLOW_OFFSET, 0.25, noise=PAIR_NOISE),
+    symbol_rate_case("pair_moves_border_late", 1071, 0x7FBFFFFF, SLOW_OFFSET, 0.25, noise=PAIR_NOISE),
+    symbol_rate_case("pair_moves_pairs", 1067, 0x7FC00000, SLOW_OFFSET, 0.75, noise=PAIR_NOISE),
+]
+
+
 # ------------------------------------------------------------------
 # Transmit stream
 # ------------------------------------------------------------------

@@ -829,8 +829,9 @@ module evenlode_rxb_tb;
   // inside the symbols or on their edges, and with saturated soft symbols
   // and two inverted frames. The T4B code follows beside the data at 4 and
   // 8 samples a chip, from half the data's level to 7/8 of it, with its
-  // edges inside the symbols. The last three carry noise at 0x7FC00000,
-  // 0x7FBFFFFF and 0x7FA00000, 100 ppm slow.
+  // edges inside the symbols. The next three carry noise at 0x7FC00000,
+  // 0x7FBFFFFF and 0x7FA00000, 100 ppm slow, and the last three the same
+  // noise at 0x7FBFFFFF and 0x7FC00000 with other draws.
   task automatic test_tracking();
     test_case("tracking");
     judge_case("symbol_fast");
@@ -853,6 +854,9 @@ module evenlode_rxb_tb;
     judge_case("pair_noise_slow");
     judge_case("pair_noise_border");
     judge_case("pair_noise_lowest");
+    judge_case("pair_moves_border");
+    judge_case("pair_moves_border_late");
+    judge_case("pair_moves_pairs");
   endtask
 
   // The chip loop at two samples per chip and at 2.01, with the same three
