@@ -178,6 +178,7 @@ module rxb_timing_loop #(
     logic        [12:0] period_next;
     logic        [12:0] since_after;
     logic        [5:0]  rise_next;
+    logic signed [13:0] move_lead;
     logic               period_known;
     logic               move_near;
     logic               move_far;
@@ -250,9 +251,9 @@ module rxb_timing_loop #(
     assign move_since   = integral[18:6];
     assign move_rise    = integral[5:0];
     assign period_known = move_period != '0;
-    assign move_near    = period_known && {1'b0, move_since} >= {1'b0, move_period} + 14'd6
-                          && {1'b0, move_since} <= {1'b0, move_period} + 14'd24;
-    assign move_far     = period_known && {1'b0, move_since} + 14'd24 < {1'b0, move_period};
+    assign move_lead    = $signed({1'b0, move_since}) - $signed({1'b0, move_period});
+    assign move_near    = period_known && move_lead >= 14'sd6 && move_lead <= 14'sd24;
+    assign move_far     = period_known && move_lead < -14'sd24;
     assign noise_middle = {noise, 4'b0} >= {level, 3'b0} + {3'b0, level};
 
     always_comb begin
