@@ -250,7 +250,7 @@ correction (reset 0) and 24-bit half sums H1 and H2 (reset 0), all wrapping.
 For each sample n::
 
     if theta(n)[31] == 0:  H1 = H1 + y(n)   else:  H2 = H2 + y(n)
-    step        = freq + integ + corr
+    step        = freq + integ + corr      (freq + corr in the two-sample mode)
     theta(n+1)  = theta(n) + step
     corr        = 0
     boundary    = theta(n)[31] == 1 and theta(n+1)[31] == 0
@@ -283,28 +283,50 @@ either side of its start. It uses a 23-bit grouping sum G, 23-bit noise and
 level sums N and A, a 9-bit count c of the boundaries that the sums have
 taken (all reset 0) and theta's own phase in place of e(m). With mag(x) the
 ones' complement magnitude of a 24-bit value (x for x >= 0, -x-1
-otherwise), held to 32,767::
+otherwise), held to 32,767, and x[23] the sign bit of x::
 
     u = min(mag(H2(m) - H1(m)), 32767)       v = min(mag(H1(m) - H2(m-1)), 32767)
+    u' = u if H1(m)[23] != H2(m)[23] else 0   v' = v if H2(m-1)[23] != H1(m)[23] else 0
     k = 18 if 16 N >= 6 A,  plus 4 if 16 N >= 9 A,  plus 8 if 16 N >= 10 A
     L = max(8 A, k N) >> min(floor(log2(c)), 8)
     h = 2^13 - (theta(n+1) >> 17)
 
 Both differences wrap at 24 bits like the half sums. theta(n+1) is the phase
 of the first sample after the boundary, below 2^31, so h lies in -8,191 to
-8,192. When the loop is enabled the boundary sets, with N, A and c as they
-were before it::
+8,192. In this mode the step leaves integ out (step = freq + corr), and once
+the sums are full integ holds the move counts of the received clock instead
+of a rate. Its fields are the period P between the last two moves
+(bits 31:19, 0 while unknown), the boundaries r since the last move
+(bits 18:6, held to 8,191) and the boundaries z that G has stayed above 0
+(bits 5:0, held to 63). The limit of G at boundary m depends on where r
+lies against P::
 
-    if c >= 32:  s = max(G + u - v, 0),  slip = s > L
-    else:        s = 0,                  slip = false
+    L' = (L >> 1) + (L >> 3)   if P != 0 and P + 6 <= r <= P + 24 and 16 N < 9 A
+    L' = 2 L                   if P != 0 and r + 24 < P
+    L' = L                     otherwise
+
+When the loop is enabled the boundary sets, with N, A, c, P, r and z as
+they were before it::
+
+    if c >= 32:  s = max(G + u' - v', 0),  slip = s > L'
+    else:        s = 0,                    slip = false
     if slip:     G = 0, corr = 2^31
     else:        G = s, corr = h << kp
-    if c < 256:  N = N + min(u, v),               A = A + |u - v|,               c = c + 1
-    else:        N = N - (N >> 8) + min(u, v),    A = A - (A >> 8) + |u - v|
+    if c < 256:  N = N + min(u, v),               A = A + |u' - v'|,               c = c + 1
+    else:        N = N - (N >> 8) + min(u, v),    A = A - (A >> 8) + |u' - v'|
 
-and integ keeps its value. When the loop is disabled G, N, A and c hold, as
-integ and corr do in the normal mode. N and A stay below 2^23, and L below
-2^23.
+and then, where c is 256 after it, with r+ = min(r + 1, 8191) and r+ - z
+taken to 13 bits, wrapping::
+
+    if slip:     P = 0 if r+ = 8191,  r+ - z if r+ - z >= 64,  else P unchanged
+                 r = z,  z = 0
+    else:        r = r+,  z = min(z + 1, 63) if G > 0 else 0
+
+integ is not changed before c reaches 256. When the loop is disabled G, N,
+A, c and integ hold, as integ and corr do in the normal mode. N and A stay
+below 2^23, and L below 2^23. A frequency word changed out of the two-sample
+mode without a reset leaves the move counts in integ, and the normal or
+crossing mode starts from them as its rate.
 
 These rules act as follows:
 
@@ -312,45 +334,56 @@ These rules act as follows:
   0 but for noise and v is the step between two symbols, so G stays near 0.
   The rule compares the samples of one symbol with each other, so a symbol
   of any level counts as right: a soft symbol of 0 after one of full level
-  gives u = 0 and v = the full level, and a stream whose symbols have
-  several levels, such as data with the ranging chips beside it, gives the
-  same signs.
+  gives u = 0 and v = the full level.
 - In the wrong grouping, where each interval straddles a boundary, u is the
   step and v is 0 but for noise, so G grows by each transition. When it
-  passes L the correction adds 2^31 to one step, so the next interval
+  passes L' the correction adds 2^31 to one step, so the next interval
   holds three samples and the grouping moves one sample later. The
   correction always has this sign, since a received rate at or below half
   the sample rate can only fall behind the loop.
-- A / 256 is the mean magnitude of u - v over 256 intervals, which is the
+- A second component below the symbols' level never changes a sample's
+  sign, so u' and v' leave out its steps, and on a clean stream the right
+  grouping adds nothing to G where its edges fall inside the intervals.
+  This holds for the T4B ranging code, which changes at 94% of its chip
+  edges, as well as for random chips. With noise a component near the
+  symbols' level changes some signs, so its steps still reach G at some
+  transitions. N takes every difference.
+- A / 256 is the mean magnitude of u' - v' over 256 intervals, which is the
   symbols' level at any noise, and N / 256 the mean of the smaller
   difference, about 0.9 sigma of the noise per sample. On a clean stream
-  L is 8 times that level, the steps of about four transitions. A second
-  component of another level whose edges fall inside the intervals of the
-  right grouping adds to G at each of its own transitions, and the 256
-  intervals of A keep L at its value over a run of equal symbols in which
-  only that component moves. This holds where the component changes at
-  fewer of its edges than the symbols do, as random symbols do at half of
-  theirs. The T4B ranging code changes at 94% of its chip edges: at 4
-  samples a chip, with its edges between the two samples of a symbol, its
-  steps inside the intervals come nearly as often as the data's steps
-  between them, the mean of u - v is near 0 in either grouping, and G
-  passes L in the right grouping too, so symbols are lost (see the trial
-  below). With noise, runs of intervals without a
-  transition carry G up by noise alone, so from 16 N = 6 A (sigma near 300
-  on +/-720) L follows k N, which keeps the chance of such a run reaching
-  L of the same order at every noise. At sigma 400 on +/-720 L is about 18
-  N.
+  L is 8 times that level, the steps of about four transitions. With
+  noise, runs of intervals without a transition carry G up by noise alone,
+  so from 16 N = 6 A (sigma near 300 on +/-720) L follows k N, which keeps
+  the chance of such a run reaching L of the same order at every noise. At
+  sigma 400 on +/-720 L is about 18 N.
+- A received clock off two samples an interval moves by one sample once in
+  every 1 / d intervals, with d its distance from two samples (1/243 at
+  0x7FBFFFFF 100 ppm slow), and each move puts the grouping wrong until G
+  passes the limit. z counts the boundaries since G last left 0, which in
+  the wrong grouping is about where the clock moved, so P is the period of
+  the moves within a few intervals and r counts from the last move. Just
+  past P + 6, where the next move is due and the loop has not yet moved,
+  the limit falls to 5/8. At sigma 400 on +/-720 the two-sample points of
+  the trial below then hold 3.5% wrong intervals on average, against 4.2%
+  with the limit L alone. It falls only where 16 N < 9 A (sigma below about 450
+  on +/-720), since at higher noise the lower limit gives slips before the
+  move. Far from the move, up to P - 24, the limit doubles, so that noise
+  or a second component near the symbols' level seldom slips the right
+  grouping there. A slip less than 64 boundaries after the last move leaves
+  P as it was, and a move more than 8,191 boundaries after the last one
+  (below 2.0001 samples an interval) clears it, so that P = 0 and L' = L.
 - From reset the sums add their first 256 boundaries whole, and L scales
   them by the power of 2 at or below their count, which gives a limit up to
   twice the final one. The grouping sum starts at the 32nd boundary, so a
   loop that starts in the wrong grouping moves after about 40 intervals.
+  The move counts start once the sums are full. The first slip after that
+  gives P from the fill of the sums, and P is the period of the moves from
+  the second slip on.
 - h pulls theta(n+1) to 2^30, half a sample from either edge of the
   grouping, which is the only timing left at two samples an interval. With
-  kp = 14 each boundary corrects one eighth of the phase error.
-- integ does not change, so a correction leaves no bias in it. From reset it
-  is 0, and h holds theta with an offset of about 16 x (2^31 - freq - integ)
-  at kp = 14, 1.0 x 10^8 (9.4% of 2^30) at 0x7FA00000 and 7 x 10^6 at
-  0x7FF97247.
+  kp = 14 each boundary corrects one eighth of the phase error, and h holds
+  theta with an offset of about 16 x (2^31 - freq) at kp = 14, 1.0 x 10^8
+  (9.4% of 2^30) at 0x7FA00000 and 7 x 10^6 at 0x7FF97247.
 - Below 0x7FA00000 the two-sample mode is off.
 
 From 0x55600000 to 0x7F9FFFFF (2.0059 to 2.9985 samples an interval) each
@@ -446,21 +479,31 @@ Up to three samples 90.2% or more of the intervals were right (93.2% or
 more clean and at sigma 150), and at 3.005 and 3.01, where the edges cross
 samples and the normal mode alone moves the grouping, 66.2% or more (74.6%
 clean). In the two-sample mode the longest stretch of wrong intervals was
-28 clean and at sigma 150 and 56 at sigma 400, and every point of the
-streams of several levels passed, with stretches of at most 37. At 3.005
+21 clean and at sigma 150 and 38 at sigma 400, and every point of the
+streams of several levels passed, with stretches of at most 29. Every
+point with the T4B code beside the data passed, with stretches of at most
+25 clean and at sigma 150 and 54 at sigma 400. At 3.005
 samples, below the three-sample band, 12 of the 34 points at sigma 400 hold
 wrong intervals whose stray sample lies more than half a sample from the
 edge, where the normal mode fails the same points as in release 2.2. With
 0x07010211, 10 of the 17 points at 2.02 samples lost symbols, as the faster
 crossing loop follows the edge's place in its sample gap, which sweeps only
 once in 50 symbols there; the other 391 points of that setting passed. At
-sigma 750, where a sample's sign is wrong one time in six, 115 of 408 points
-failed, 34 of them with symbols lost or repeated, one of those in the
-two-sample mode. With the T4B code beside the data every point at 4
-samples a chip clean at 7/8 of the data's level lost 4 to 39 symbols, one
-point at 8 samples lost one, and at half the data's level 3 points at
-sigma 150 and 6 and 2 at sigma 400 lost one each. These 236 points are the
+sigma 750, where a sample's sign is wrong one time in six, 92 of 408 points
+failed, 33 of them with symbols lost or repeated, none of those in the
+two-sample mode, where 8 of 85 points failed. These 114 points are the
 trial's listed misses.
+
+The frames trial runs the receiver model over cases of 4,000 random
+symbols, five frames and 60 random symbols of +/-320 with the carrier loop
+off, at sigma 178 per sample, 100 ppm fast and slow, with the start in
+eighths of a symbol. With four draws of symbols and noise a point, every
+frame was found and decoded at 190 of the 192 points at 0x7FC00000,
+0x7FBFFFFF and 0x7FA00000. The other two lie at 0x7FA00000 (100 ppm fast
+from 0.25 and slow from 0.75, seeds 1064 and 1066), where markers fall in
+9 to 13 wrong intervals after a move. Eight draws each of 0x7FBFFFFF 100
+ppm slow from 0.25, 0x7FC00000 slow from 0.75 and 0x7FA00000 slow from
+0.125 decoded every frame.
 
 At the border of the two-sample mode, 0x7FA00000, a clock at the nominal
 rate slips once in 170 intervals, and the model's check
