@@ -1298,10 +1298,19 @@ tracking          both           three samples per symbol with both timing loops
                                  symbols' (``pair_ranging``,
                                  ``pair_ranging_edges``), six saturated frames
                                  with erasures in the inverted ones
-                                 (``pair_saturated``), and at sigma 178 on
+                                 (``pair_saturated``), with the T4B code
+                                 beside the data at 4 and 8 samples a chip
+                                 from half the data's level to 7/8 of it
+                                 (``pair_t4b_half``, ``pair_t4b_four``,
+                                 ``pair_t4b_seven_eighths``,
+                                 ``pair_t4b_eight``), and at sigma 178 on
                                  +/-320 at 0x7FC00000, 0x7FBFFFFF and
                                  0x7FA00000, 100 ppm slow (``pair_noise_slow``,
                                  ``pair_noise_border``, ``pair_noise_lowest``)
+                                 and at 0x7FBFFFFF and 0x7FC00000 with other
+                                 draws (``pair_moves_border``,
+                                 ``pair_moves_border_late``,
+                                 ``pair_moves_pairs``)
 ================  =============  ====================================================
 
 The cases ``sustained`` (20 frames), ``engines`` (10 frames) and ``quiet``
