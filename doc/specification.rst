@@ -507,7 +507,7 @@ ppm slow from 0.25, 0x7FC00000 slow from 0.75 and 0x7FA00000 slow from
 
 At the border of the two-sample mode, 0x7FA00000, a clock at the nominal
 rate slips once in 170 intervals, and the model's check
-(``make timing-check``, case ``mode_edge``) groups 93.8% of the intervals
+(``make timing-check``, case ``mode_edge``) groups 94.7% of the intervals
 right there at sigma 150. The border lies at 0x7FA00000 because the crossing
 mode settled with its integrator of the wrong sign, where grouping slips and
 not the integrator make up the rate, at words closer to two samples an
