@@ -250,7 +250,7 @@ correction (reset 0) and 24-bit half sums H1 and H2 (reset 0), all wrapping.
 For each sample n::
 
     if theta(n)[31] == 0:  H1 = H1 + y(n)   else:  H2 = H2 + y(n)
-    step        = freq + integ + corr      (freq + corr in the two-sample mode)
+    step        = freq + integ + corr
     theta(n+1)  = theta(n) + step
     corr        = 0
     boundary    = theta(n)[31] == 1 and theta(n+1)[31] == 0
@@ -293,13 +293,11 @@ otherwise), held to 32,767, and x[23] the sign bit of x::
 
 Both differences wrap at 24 bits like the half sums. theta(n+1) is the phase
 of the first sample after the boundary, below 2^31, so h lies in -8,191 to
-8,192. In this mode the step leaves integ out (step = freq + corr), and once
-the sums are full integ holds the move counts of the received clock instead
-of a rate. Its fields are the period P between the last two moves
-(bits 31:19, 0 while unknown), the boundaries r since the last move
-(bits 18:6, held to 8,191) and the boundaries z that G has stayed above 0
-(bits 5:0, held to 63). The limit of G at boundary m depends on where r
-lies against P::
+8,192. The mode also keeps three move counts of the received clock (all
+reset 0, and 0 outside the mode): the period P between the last two moves
+(13 bits, 0 while unknown), the boundaries r since the last move (13 bits,
+held to 8,191) and the boundaries z that G has stayed above 0 (6 bits, held
+to 63). The limit of G at boundary m depends on where r lies against P::
 
     L' = (L >> 1) + (L >> 3)   if P != 0 and P + 6 <= r <= P + 24 and 16 N < 9 A
     L' = 2 L                   if P != 0 and r + 24 < P
@@ -322,11 +320,10 @@ taken to 13 bits, wrapping::
                  r = z,  z = 0
     else:        r = r+,  z = min(z + 1, 63) if G > 0 else 0
 
-integ is not changed before c reaches 256. When the loop is disabled G, N,
-A, c and integ hold, as integ and corr do in the normal mode. N and A stay
-below 2^23, and L below 2^23. A frequency word changed out of the two-sample
-mode without a reset leaves the move counts in integ, and the normal or
-crossing mode starts from them as its rate.
+P, r and z are not changed before c reaches 256, and integ keeps its value
+in this mode. When the loop is disabled G, N, A, c, P, r and z hold, as
+integ and corr do in the normal mode. N and A stay below 2^23, and L below
+2^23.
 
 These rules act as follows:
 
@@ -381,9 +378,11 @@ These rules act as follows:
   the second slip on.
 - h pulls theta(n+1) to 2^30, half a sample from either edge of the
   grouping, which is the only timing left at two samples an interval. With
-  kp = 14 each boundary corrects one eighth of the phase error, and h holds
-  theta with an offset of about 16 x (2^31 - freq) at kp = 14, 1.0 x 10^8
-  (9.4% of 2^30) at 0x7FA00000 and 7 x 10^6 at 0x7FF97247.
+  kp = 14 each boundary corrects one eighth of the phase error.
+- integ does not change in this mode, so a correction leaves no bias in it.
+  From reset it is 0, and h holds theta with an offset of about
+  16 x (2^31 - freq - integ) at kp = 14, 1.0 x 10^8 (9.4% of 2^30) at
+  0x7FA00000 and 7 x 10^6 at 0x7FF97247.
 - Below 0x7FA00000 the two-sample mode is off.
 
 From 0x55600000 to 0x7F9FFFFF (2.0059 to 2.9985 samples an interval) each

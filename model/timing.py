@@ -25,11 +25,11 @@ LEVEL_GAIN   = 8
 NOISE_STEPS  = ((6, 18), (9, 4), (10, 8))
 PAIR_START   = 32
 
-# Two-sample mode, once the sums are full: integ holds the period P between
-# the last two moves of the received clock (bits 31:19), the boundaries
-# since the last move (18:6) and the boundaries that G has stayed above 0
-# (5:0). A slip dates the move to the last boundary at which G was 0. The
-# limit falls to 5/8 from P + 6 to P + 24 boundaries where 16 N < 9 A, and
+# Two-sample mode, once the sums are full: the period P between the last
+# two moves of the received clock, the boundaries since the last move and
+# the boundaries that G has stayed above 0, held to 13, 13 and 6 bits. A
+# slip dates the move to the last boundary at which G was 0. The limit
+# falls to 5/8 from P + 6 to P + 24 boundaries where 16 N < 9 A, and
 # doubles below P - 24.
 SINCE_LIMIT  = (1 << 13) - 1
 RISE_LIMIT   = (1 << 6) - 1
@@ -75,6 +75,9 @@ def pair_limit(noise, level, count):
 def timing_loop(stream, freq, loop, boundaries=None, states=None):
     theta = 0
     integ = 0
+    period = 0
+    since = 0
+    rise = 0
     corr = 0
     half_1 = 0
     half_2 = 0
@@ -102,7 +105,7 @@ def timing_loop(stream, freq, loop, boundaries=None, states=None):
             half_1 = (half_1 + y) & MASK24
             count_1 = min(count_1 + 1, COUNT_LIMIT)
         lead = signed((step >> 1) - theta, 32)
-        step = (freq + (0 if two_sample else integ) + corr) & MASK32
+        step = (freq + integ + corr) & MASK32
         following = (theta + step) & MASK32
         corr = 0
         boundary = theta & BIT31 and not following & BIT31
@@ -148,8 +151,6 @@ def timing_loop(stream, freq, loop, boundaries=None, states=None):
                 if taken >= PAIR_START:
                     grouping = max(grouping + step_within - step_across, 0)
                     limit = pair_limit(noise, level, taken)
-                    period = integ >> 19
-                    since = (integ >> 6) & SINCE_LIMIT
                     if period and period + NEAR_FROM <= since <= period + NEAR_TO:
                         if 16 * noise < QUIET_LEVEL * level:
                             limit = (limit >> 1) + (limit >> 3)
@@ -172,9 +173,7 @@ def timing_loop(stream, freq, loop, boundaries=None, states=None):
 
                 # move period and counts
                 if taken >= 1 << PAIR_LEAK:
-                    period = integ >> 19
-                    since = min(((integ >> 6) & SINCE_LIMIT) + 1, SINCE_LIMIT)
-                    rise = integ & RISE_LIMIT
+                    since = min(since + 1, SINCE_LIMIT)
                     gap = (since - rise) & SINCE_LIMIT
                     if slip:
                         if since == SINCE_LIMIT:
@@ -187,7 +186,6 @@ def timing_loop(stream, freq, loop, boundaries=None, states=None):
                         rise = min(rise + 1, RISE_LIMIT)
                     else:
                         rise = 0
-                    integ = (period << 19) | (since << 6) | rise
             else:
                 error = transition(last_prompt, prompt) * boundary_sum
                 integ = (integ + (error << loop.ki)) & MASK32

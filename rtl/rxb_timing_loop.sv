@@ -90,7 +90,7 @@ module rxb_timing_loop #(
 
     always_ff @(posedge clk) begin
         if (mix_valid) begin
-            step <= cfg_freq + (two_sample ? 32'd0 : integral) + correction;
+            step <= cfg_freq + integral + correction;
         end
     end
 
@@ -247,9 +247,6 @@ module rxb_timing_loop #(
 
     // Limit near the next move: 5/8 from P + 6 to P + 24 boundaries since
     // the last move where 16 N < 9 A, and twice below P - 24
-    assign move_period  = integral[31:19];
-    assign move_since   = integral[18:6];
-    assign move_rise    = integral[5:0];
     assign period_known = move_period != '0;
     assign move_lead    = $signed({1'b0, move_since}) - $signed({1'b0, move_period});
     assign move_near    = period_known && move_lead >= 14'sd6 && move_lead <= 14'sd24;
@@ -404,6 +401,27 @@ module rxb_timing_loop #(
         end
     end
 
+    // Move counts of the two-sample mode, from the boundary after the sums
+    // fill. They clear outside the mode, so that a mode taken later starts
+    // with no period.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            move_period <= '0;
+            move_since  <= '0;
+            move_rise   <= '0;
+        end else if (!two_sample) begin
+            move_period <= '0;
+            move_since  <= '0;
+            move_rise   <= '0;
+        end else if (stage[2] && boundary && cfg_en && taken[8]) begin
+            if (grouping_slip) begin
+                move_period <= period_next;
+            end
+            move_since <= since_after;
+            move_rise  <= rise_next;
+        end
+    end
+
     // ------------------------------------------------------------------
     // Soft output
     // ------------------------------------------------------------------
@@ -450,13 +468,9 @@ module rxb_timing_loop #(
                 integral <= integral + (error_wide << cfg_ki);
             end
 
-            // In the two-sample mode the integrator holds the move counts
-            // once the sums are full, and a grouping slip (error 0) adds
-            // 2^31 to one step, which delays the next interval by one
-            // sample.
-            if (stage[2] && boundary && cfg_en && two_sample && taken[8]) begin
-                integral <= {grouping_slip ? period_next : move_period, since_after, rise_next};
-            end
+            // The integrator holds in two-sample mode, and a grouping slip
+            // (error 0) adds 2^31 to one step, which delays the next
+            // interval by one sample.
             if (stage[2] && boundary && cfg_en) begin
                 if (crossing_mode) begin
                     correction <= correction + {grouping_slip, 31'b0};
