@@ -530,14 +530,28 @@ CASES += [
 ]
 
 
-# Five frames at the trial noise where the received clock moves a sample
-# once in 243 intervals, from draws in which release 2.4's loops missed
-# markers in the wrong intervals after a move: SYNC_STATUS 0x00000101 for
-# the first two and 4 of 5 frames for the third.
+# Two frames after 4,000 symbols at sigma 178 on +/-320, where the
+# received clock moves a sample: in the two-sample mode, 100 ppm slow,
+# once in 243 intervals at 0x7FBFFFFF, and in the three-sample band, 100
+# ppm fast, once in 3,334 at 0x55555556. The loops of release 2.4 lost a
+# frame or the lock at each of these draws, where a marker fell in the
+# wrong intervals after a move. Two frames keep the bench run short.
+FAST_OFFSET  = 1e-4
+MOVES_FRAMES = ["normal"] * 2
+
+
+def moves_case(name, seed, freq, offset, phase):
+    return Case(name, seed,
+                Signal(symbol_freq=freq, symbol_clock_offset=offset, symbol_phase=phase, noise=PAIR_NOISE),
+                writes=RATE_WRITES + [(reg.SYMBOL_FREQ, freq)], frames=MOVES_FRAMES, lead=4000,
+                trail=60, judge=JUDGE_FRAMES, first_frame=0, level=LEVEL)
+
+
 CASES += [
-    symbol_rate_case("pair_moves_border", 1065, 0x7FBFFFFF, SLOW_OFFSET, 0.25, noise=PAIR_NOISE),
-    symbol_rate_case("pair_moves_border_late", 1071, 0x7FBFFFFF, SLOW_OFFSET, 0.25, noise=PAIR_NOISE),
-    symbol_rate_case("pair_moves_pairs", 1067, 0x7FC00000, SLOW_OFFSET, 0.75, noise=PAIR_NOISE),
+    moves_case("pair_moves_border", 1074, 0x7FBFFFFF, SLOW_OFFSET, 0.25),
+    moves_case("pair_moves_slow", 1068, 0x7FC00000, SLOW_OFFSET, 0.75),
+    moves_case("three_moves_fast", 1064, 0x55555556, FAST_OFFSET, 0.932),
+    moves_case("three_moves_other", 1075, 0x55555556, FAST_OFFSET, 0.932),
 ]
 
 

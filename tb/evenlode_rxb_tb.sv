@@ -830,8 +830,9 @@ module evenlode_rxb_tb;
   // and two inverted frames. The T4B code follows beside the data at 4 and
   // 8 samples a chip, from half the data's level to 7/8 of it, with its
   // edges inside the symbols. The next three carry noise at 0x7FC00000,
-  // 0x7FBFFFFF and 0x7FA00000, 100 ppm slow, and the last three the same
-  // noise at 0x7FBFFFFF and 0x7FC00000 with other draws.
+  // 0x7FBFFFFF and 0x7FA00000, 100 ppm slow. Two frames at the same noise
+  // follow where the received clock moves a sample, at 0x7FBFFFFF and
+  // 0x7FC00000 100 ppm slow and twice at 0x55555556 100 ppm fast.
   task automatic test_tracking();
     test_case("tracking");
     judge_case("symbol_fast");
@@ -855,8 +856,9 @@ module evenlode_rxb_tb;
     judge_case("pair_noise_border");
     judge_case("pair_noise_lowest");
     judge_case("pair_moves_border");
-    judge_case("pair_moves_border_late");
-    judge_case("pair_moves_pairs");
+    judge_case("pair_moves_slow");
+    judge_case("three_moves_fast");
+    judge_case("three_moves_other");
   endtask
 
   // The chip loop at two samples per chip and at 2.01, with the same three
