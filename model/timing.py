@@ -44,12 +44,13 @@ QUIET_LEVEL  = 9
 CROSSING_FREQ = 0x55600000
 
 # Three-sample band of the normal mode, 0x55400000 to 0x555FFFFF (3.0029
-# to 2.9985 samples): a count of wrong boundaries, less right ones, that
-# reaches 16 moves the grouping by one sample. Sample counts of the half
-# sums are held to 7.
+# to 2.9985 samples): a signed wrong count, pushed by the errors of wrong
+# boundaries and pulled to 0 by right ones, that reaches 8 either way moves
+# the grouping by one sample that way. Sample counts of the half sums are
+# held to 7.
 THREE_FREQ   = 0x55400000
 THREE_TOP    = 0x55600000
-WRONG_LIMIT  = 16
+WRONG_LIMIT  = 8
 COUNT_LIMIT  = 7
 
 
@@ -194,21 +195,28 @@ def timing_loop(stream, freq, loop, boundaries=None, states=None):
                 # halves' sample counts in the right grouping: positive
                 # where the early half holds more samples than the late half
                 # before it, negative where it holds fewer. A boundary with
-                # the other sign is wrong. The move puts the first sample
+                # the other sign is wrong, and it pushes w by its error's
+                # sign, by 2 where H1 and the late half before it have one
+                # sign. A right boundary whose halves differ in sign pulls w
+                # one step towards 0. A boundary sum above twice the prompt
+                # sum most often follows a prompt sign that noise changed,
+                # so the count skips it. The move puts the first sample
                 # after the boundary half a step after the wrap, in the gap
-                # one sample earlier for a positive error and one sample
-                # later for a negative one, in place of the correction.
-                if three and error != 0:
-                    if (error > 0) != (count_1 < last_count_2):
-                        wrong = max(wrong - 1, 0)
-                    elif wrong < WRONG_LIMIT - 1:
-                        wrong += 1
-                    else:
-                        wrong = 0
-                        if error > 0:
+                # one sample earlier where w is positive and one sample
+                # later where it is negative, in place of the correction.
+                if three and error != 0 and magnitude(boundary_sum) <= 2 * magnitude(prompt):
+                    same = (half_1 ^ last_half_2) & BIT23 == 0
+                    if (error > 0) == (count_1 < last_count_2):
+                        push = 2 if same else 1
+                        wrong += push if error > 0 else -push
+                    elif not same:
+                        wrong -= (wrong > 0) - (wrong < 0)
+                    if abs(wrong) >= WRONG_LIMIT:
+                        if wrong > 0:
                             corr = (freq + (freq >> 1) - theta) & MASK32
                         else:
                             corr = (-(freq >> 1) - theta) & MASK32
+                        wrong = 0
         previous = (prompt, half_2)
         last_count_2 = count_2
         count_1 = 0
