@@ -195,10 +195,14 @@ module rxb_timing_loop #(
     logic               pair_slip;
     logic               three_band;
     logic        [2:0]  count_late_previous;
-    logic        [3:0]  wrong;
+    logic signed [3:0]  wrong;
+    logic signed [4:0]  wrong_push;
+    logic signed [4:0]  wrong_next;
     logic               error_positive;
     logic               error_negative;
     logic               wrong_side;
+    logic               halves_same;
+    logic               three_count;
     logic               gap_shorter;
     logic               gap_longer;
 
@@ -307,13 +311,21 @@ module rxb_timing_loop #(
     // Three-sample band of the normal mode: in the right grouping the
     // error is positive where the early half holds more samples than the
     // late half before it and negative where it holds fewer. A boundary with
-    // the other sign is wrong; the count of wrong boundaries less right ones
-    // that reaches 16 moves the grouping by one sample, one sample earlier
-    // for a positive error and one later for a negative one.
+    // the other sign is wrong and pushes the signed count by its error's
+    // sign, by 2 where the early half and the late half before it share a
+    // sign. A right boundary whose halves differ pulls the count towards 0.
+    // A count past 7 either way moves the grouping by one sample, one
+    // sample earlier where it is positive and one later where it is
+    // negative. Boundaries whose sum passes twice the prompt sum are
+    // skipped.
     assign three_band     = cfg_freq >= 32'h55400000 && cfg_freq < 32'h55600000;
     assign error_positive = (rising && !boundary_sum[23] && boundary_sum != '0) || (falling && boundary_sum[23]);
     assign error_negative = (rising && boundary_sum[23]) || (falling && !boundary_sum[23] && boundary_sum != '0);
     assign wrong_side     = error_positive == (count_early < count_late_previous);
+    assign halves_same    = half_early[23] == late_previous[23];
+    assign three_count    = three_band && have_previous && cfg_en && (error_positive || error_negative) && !grouping_up;
+    assign wrong_push     = halves_same ? 5'sd2 : 5'sd1;
+    assign wrong_next     = error_positive ? {wrong[3], wrong} + wrong_push : {wrong[3], wrong} - wrong_push;
 
     // theta lies below 2^31 right after a boundary
     assign hold = 15'sd8192 - 15'(theta[30:17]);
@@ -384,17 +396,17 @@ module rxb_timing_loop #(
                 end else begin
                     error <= '0;
                 end
-                if (three_band && have_previous && cfg_en && (error_positive || error_negative)) begin
-                    if (!wrong_side) begin
-                        if (wrong != '0) begin
-                            wrong <= wrong - 4'd1;
+                if (three_count) begin
+                    if (wrong_side) begin
+                        if (wrong_next > 5'sd7 || wrong_next < -5'sd7) begin
+                            wrong       <= '0;
+                            gap_shorter <= !wrong_next[4];
+                            gap_longer  <= wrong_next[4];
+                        end else begin
+                            wrong <= wrong_next[3:0];
                         end
-                    end else if (wrong != 4'd15) begin
-                        wrong <= wrong + 4'd1;
-                    end else begin
-                        wrong       <= '0;
-                        gap_shorter <= error_positive;
-                        gap_longer  <= error_negative;
+                    end else if (!halves_same && wrong != '0) begin
+                        wrong <= wrong[3] ? wrong + 4'sd1 : wrong - 4'sd1;
                     end
                 end
             end
