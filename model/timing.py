@@ -204,7 +204,11 @@ def timing_loop(stream, freq, loop, boundaries=None, states=None):
                 # after the boundary half a step after the wrap, in the gap
                 # one sample earlier where w is positive and one sample
                 # later where it is negative, in place of the correction.
-                if three and error != 0 and magnitude(boundary_sum) <= 2 * magnitude(prompt):
+                # An interval of other than three samples has moved the
+                # grouping already, and it clears w.
+                if three and count_1 + count_2 != 3:
+                    wrong = 0
+                elif three and error != 0 and magnitude(boundary_sum) <= 2 * magnitude(prompt):
                     same = (half_1 ^ last_half_2) & BIT23 == 0
                     if (error > 0) == (count_1 < last_count_2):
                         push = 2 if same else 1

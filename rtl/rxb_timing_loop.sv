@@ -203,6 +203,7 @@ module rxb_timing_loop #(
     logic               wrong_side;
     logic               halves_same;
     logic               three_count;
+    logic               three_steady;
     logic               gap_shorter;
     logic               gap_longer;
 
@@ -317,13 +318,15 @@ module rxb_timing_loop #(
     // A count past 7 either way moves the grouping by one sample, one
     // sample earlier where it is positive and one later where it is
     // negative. Boundaries whose sum passes twice the prompt sum are
-    // skipped.
+    // skipped, and an interval of other than three samples clears the
+    // count, since the grouping has moved.
     assign three_band     = cfg_freq >= 32'h55400000 && cfg_freq < 32'h55600000;
     assign error_positive = (rising && !boundary_sum[23] && boundary_sum != '0) || (falling && boundary_sum[23]);
     assign error_negative = (rising && boundary_sum[23]) || (falling && !boundary_sum[23] && boundary_sum != '0);
     assign wrong_side     = error_positive == (count_early < count_late_previous);
     assign halves_same    = half_early[23] == late_previous[23];
     assign three_count    = three_band && have_previous && cfg_en && (error_positive || error_negative) && !grouping_up;
+    assign three_steady   = {1'b0, count_early} + {1'b0, count_late} == 4'd3;
     assign wrong_push     = halves_same ? 5'sd2 : 5'sd1;
     assign wrong_next     = error_positive ? {wrong[3], wrong} + wrong_push : {wrong[3], wrong} - wrong_push;
 
@@ -396,7 +399,9 @@ module rxb_timing_loop #(
                 end else begin
                     error <= '0;
                 end
-                if (three_count) begin
+                if (three_band && have_previous && cfg_en && !three_steady) begin
+                    wrong <= '0;
+                end else if (three_count) begin
                     if (wrong_side) begin
                         if (wrong_next > 5'sd7 || wrong_next < -5'sd7) begin
                             wrong       <= '0;
