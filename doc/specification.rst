@@ -413,23 +413,26 @@ A crossing and a 32nd net rise on the same sample give
 corr = ((lead >>> 22) << kp) + 2^31.
 
 From 0x55400000 to 0x555FFFFF (3.0029 to 2.9985 samples an interval) the
-normal mode keeps a 4-bit wrong count w (reset 0) and the sample counts n1
-and n2 of H1 and H2 of each interval, each held to 7. At three samples an
-interval the error of the right grouping has a sign set by the halves'
-counts: at a transition e(m) > 0 where n1(m) is at least n2(m-1), and
-e(m) < 0 where it is smaller. When the loop is enabled each boundary with
-e(m) != 0 sets, after its integ and corr::
+normal mode keeps a signed 4-bit wrong count w (reset 0, -7 to 7) and the
+sample counts n1 and n2 of H1 and H2 of each interval, each held to 7. At
+three samples an interval the error of the right grouping has a sign set by
+the halves' counts: at a transition e(m) > 0 where n1(m) is at least
+n2(m-1), and e(m) < 0 where it is smaller. With s = 1 where H1(m) and
+H2(m-1) have the same sign bit and s = 0 otherwise, each boundary sets, when
+the loop is enabled and after its integ and corr::
 
-    wrong = (e(m) > 0) == (n1(m) < n2(m-1))
-    if not wrong:    w = w - 1 if w > 0
-    elif w < 15:     w = w + 1
-    else:            w = 0,  corr = freq + (freq >> 1) - theta(n+1)   if e(m) > 0
-                             corr = -(freq >> 1) - theta(n+1)        if e(m) < 0
+    if n1(m) + n2(m) != 3:      w = 0
+    elif e(m) != 0 and mag(E(m)) <= 2 mag(P(m)):
+        wrong = (e(m) > 0) == (n1(m) < n2(m-1))
+        if wrong:               w = w + (1 + s) sign(e(m))
+        elif s == 0:            w = w - sign(w)
+        if w >= 8:              w = 0,  corr = freq + (freq >> 1) - theta(n+1)
+        if w <= -8:             w = 0,  corr = -(freq >> 1) - theta(n+1)
 
 The move in place of e(m) << kp puts the first sample after the boundary
-half a step after the wrap, one sample earlier for a positive error, so
-that the next interval holds a sample less, and one sample later for a
-negative one. Outside this band w holds.
+half a step after the wrap, one sample earlier for w >= 8, so that the next
+interval holds a sample less, and one sample later for w <= -8. Outside
+this band w holds.
 
 These rules act as follows:
 
@@ -447,16 +450,20 @@ These rules act as follows:
   for the crossings to average, and the normal mode holds the grouping.
   When an edge crosses a sample so that each interval holds one sample of
   the next symbol or of the last, the normal mode's error at the reset
-  gains is only as large as its steady swing: without the wrong count the
-  trial's stretches of wrong intervals there reached 365, and each such
-  interval's soft value is a third of the right one where the symbols
-  differ. The wrong count w moves the grouping once the errors have had the
-  wrong sign at 16 transitions more than the right one. At the gains of
-  0x07010211 the normal mode's larger correction moves the grouping by
-  itself, mostly before w reaches 16. Noise that gives E(m) the wrong sign
-  counts as wrong; for a sum of three samples at sigma 400 on +/-720 the
-  Gaussian tail gives that at about one transition in seven, which w's fall
-  on right boundaries absorbs.
+  gains is only as large as its steady swing, and each such interval's
+  soft value is a third of the right one where the symbols differ. w ends
+  such a stretch. In the right grouping H1(m) and H2(m-1) lie on either side
+  of the edge, so that at a transition they mostly differ in sign, and the
+  wrong boundaries that noise gives come with either sign of e(m) and push
+  w by 1. In a wrong grouping the halves beside the boundary more often
+  share a sign, and the wrong boundaries' errors take the sign of the move
+  that ends the stretch, so w runs to 8 that way. Where noise changes the
+  sign of a prompt sum beside an edge, E(m) is about three times P(m) and
+  its error points the wrong way, so such boundaries are not counted.
+- At the gains of 0x07010211 the normal mode's larger correction moves the
+  grouping by itself, mostly before w reaches 8. The interval of two or
+  four samples that any move gives clears w, so the count of the stretch
+  before it does not move the grouping again.
 
 ``make timing-crossing-trial`` runs the model at 23 words from 2.0 to
 3.01 samples per interval, each with the clock 100 ppm fast and 100 ppm
@@ -473,7 +480,10 @@ of their level clean and at half their level at sigma 150 (4 samples) and
 400 (4 and 8 samples), from a code phase drawn for each point, with its
 edges first one sample from the data's (3,128 points). With the reset
 gains, clean and at sigma 150 and 400 (1,632 points), no symbol was lost or
-repeated at any word and no stretch of wrong intervals was longer than 198.
+repeated at any word and no stretch of wrong intervals was longer than 144.
+In the three-sample band (2.9995 and 0x55555556) the longest stretch was 27
+clean, 31 at sigma 150 and 80 at sigma 400, and 97.8% or more of the
+intervals were right.
 Up to three samples 90.2% or more of the intervals were right (93.2% or
 more clean and at sigma 150), and at 3.005 and 3.01, where the edges cross
 samples and the normal mode alone moves the grouping, 66.2% or more (74.6%
