@@ -197,8 +197,9 @@ def timing_loop(stream, freq, loop, boundaries=None, states=None):
                 # before it, negative where it holds fewer. A boundary with
                 # the other sign is wrong, and it pushes w by its error's
                 # sign, by 2 where H1 and the late half before it have one
-                # sign. A right boundary whose halves differ in sign pulls w
-                # one step towards 0. A boundary sum above twice the prompt
+                # sign and the boundary sum is at least half the prompt sum.
+                # A right boundary whose halves differ in sign pulls w 2
+                # steps towards 0, and never past it. A boundary sum above twice the prompt
                 # sum most often follows a prompt sign that noise changed,
                 # so the count skips it. The move puts the first sample
                 # after the boundary half a step after the wrap, in the gap
@@ -210,11 +211,13 @@ def timing_loop(stream, freq, loop, boundaries=None, states=None):
                     wrong = 0
                 elif three and error != 0 and magnitude(boundary_sum) <= 2 * magnitude(prompt):
                     same = (half_1 ^ last_half_2) & BIT23 == 0
+                    small = magnitude(prompt) > 2 * magnitude(boundary_sum)
                     if (error > 0) == (count_1 < last_count_2):
-                        push = 2 if same else 1
+                        push = 2 if same and not small else 1
                         wrong += push if error > 0 else -push
                     elif not same:
-                        wrong -= (wrong > 0) - (wrong < 0)
+                        pull = min(abs(wrong), 2)
+                        wrong -= pull if wrong > 0 else -pull
                     if abs(wrong) >= WRONG_LIMIT:
                         if wrong > 0:
                             corr = (freq + (freq >> 1) - theta) & MASK32

@@ -198,6 +198,7 @@ module rxb_timing_loop #(
     logic signed [3:0]  wrong;
     logic signed [4:0]  wrong_push;
     logic signed [4:0]  wrong_next;
+    logic signed [3:0]  wrong_pull;
     logic               error_positive;
     logic               error_negative;
     logic               wrong_side;
@@ -314,7 +315,8 @@ module rxb_timing_loop #(
     // late half before it and negative where it holds fewer. A boundary with
     // the other sign is wrong and pushes the signed count by its error's
     // sign, by 2 where the early half and the late half before it share a
-    // sign. A right boundary whose halves differ pulls the count towards 0.
+    // sign and the boundary sum is at least half the prompt sum. A right
+    // boundary whose halves differ pulls the count 2 steps towards 0.
     // A count past 7 either way moves the grouping by one sample, one
     // sample earlier where it is positive and one later where it is
     // negative. Boundaries whose sum passes twice the prompt sum are
@@ -327,7 +329,8 @@ module rxb_timing_loop #(
     assign halves_same    = half_early[23] == late_previous[23];
     assign three_count    = three_band && have_previous && cfg_en && (error_positive || error_negative) && !grouping_up;
     assign three_steady   = {1'b0, count_early} + {1'b0, count_late} == 4'd3;
-    assign wrong_push     = halves_same ? 5'sd2 : 5'sd1;
+    assign wrong_push     = halves_same && !grouping_down ? 5'sd2 : 5'sd1;
+    assign wrong_pull     = wrong == 4'sd1 || wrong == -4'sd1 ? 4'sd1 : 4'sd2;
     assign wrong_next     = error_positive ? {wrong[3], wrong} + wrong_push : {wrong[3], wrong} - wrong_push;
 
     // theta lies below 2^31 right after a boundary
@@ -411,7 +414,7 @@ module rxb_timing_loop #(
                             wrong <= wrong_next[3:0];
                         end
                     end else if (!halves_same && wrong != '0) begin
-                        wrong <= wrong[3] ? wrong + 4'sd1 : wrong - 4'sd1;
+                        wrong <= wrong[3] ? wrong + wrong_pull : wrong - wrong_pull;
                     end
                 end
             end
