@@ -418,14 +418,15 @@ sample counts n1 and n2 of H1 and H2 of each interval, each held to 7. At
 three samples an interval the error of the right grouping has a sign set by
 the halves' counts: at a transition e(m) > 0 where n1(m) is at least
 n2(m-1), and e(m) < 0 where it is smaller. With s = 1 where H1(m) and
-H2(m-1) have the same sign bit and s = 0 otherwise, each boundary sets, when
-the loop is enabled and after its integ and corr::
+H2(m-1) have the same sign bit and s = 0 otherwise, and b = 1 where mag(P(m))
+> 2 mag(E(m)) and b = 0 otherwise, each boundary sets, when the loop is
+enabled and after its integ and corr::
 
     if n1(m) + n2(m) != 3:      w = 0
     elif e(m) != 0 and mag(E(m)) <= 2 mag(P(m)):
         wrong = (e(m) > 0) == (n1(m) < n2(m-1))
-        if wrong:               w = w + (1 + s) sign(e(m))
-        elif s == 0:            w = w - sign(w)
+        if wrong:               w = w + (1 + s (1 - b)) sign(e(m))
+        elif s == 0:            w = w - min(|w|, 2) sign(w)
         if w >= 8:              w = 0,  corr = freq + (freq >> 1) - theta(n+1)
         if w <= -8:             w = 0,  corr = -(freq >> 1) - theta(n+1)
 
@@ -460,6 +461,10 @@ These rules act as follows:
   that ends the stretch, so w runs to 8 that way. Where noise changes the
   sign of a prompt sum beside an edge, E(m) is about three times P(m) and
   its error points the wrong way, so such boundaries are not counted.
+- At sigma 750 on +/-720 the noise also gives wrong boundaries whose halves
+  share a sign in the right grouping. Those with E(m) small against P(m)
+  push w by 1 only, and the right boundaries whose halves differ pull it
+  back by 2, so that w seldom reaches 8 in the right grouping.
 - At the gains of 0x07010211 the normal mode's larger correction moves the
   grouping by itself, mostly before w reaches 8. The interval of two or
   four samples that any move gives clears w, so the count of the stretch
@@ -481,8 +486,8 @@ of their level clean and at half their level at sigma 150 (4 samples) and
 edges first one sample from the data's (3,128 points). With the reset
 gains, clean and at sigma 150 and 400 (1,632 points), no symbol was lost or
 repeated at any word and no stretch of wrong intervals was longer than 144.
-In the three-sample band (2.9995 and 0x55555556) the longest stretch was 27
-clean, 31 at sigma 150 and 80 at sigma 400, and 97.8% or more of the
+In the three-sample band (2.9995 and 0x55555556) the longest stretch was 34
+clean and at sigma 150 and 91 at sigma 400, and 97.2% or more of the
 intervals were right.
 Up to three samples 90.2% or more of the intervals were right (93.2% or
 more clean and at sigma 150), and at 3.005 and 3.01, where the edges cross
