@@ -550,7 +550,7 @@ def moves_case(name, seed, freq, offset, phase):
 CASES += [
     moves_case("pair_moves_border", 1074, 0x7FBFFFFF, SLOW_OFFSET, 0.25),
     moves_case("pair_moves_slow", 1068, 0x7FC00000, SLOW_OFFSET, 0.75),
-    moves_case("three_moves_fast", 1064, 0x55555556, FAST_OFFSET, 0.932),
+    moves_case("three_moves_fast", 1069, 0x55555556, FAST_OFFSET, 0.932),
     moves_case("three_moves_other", 1075, 0x55555556, FAST_OFFSET, 0.932),
 ]
 
