@@ -486,26 +486,25 @@ of their level clean and at half their level at sigma 150 (4 samples) and
 edges first one sample from the data's (3,128 points). With the reset
 gains, clean and at sigma 150 and 400 (1,632 points), no symbol was lost or
 repeated at any word and no stretch of wrong intervals was longer than 144.
-In the three-sample band (2.9995 and 0x55555556) the longest stretch was 34
-clean and at sigma 150 and 91 at sigma 400, and 97.2% or more of the
-intervals were right.
-Up to three samples 90.2% or more of the intervals were right (93.2% or
+Up to three samples 93.7% or more of the intervals were right (94.4% or
 more clean and at sigma 150), and at 3.005 and 3.01, where the edges cross
 samples and the normal mode alone moves the grouping, 66.2% or more (74.6%
 clean). In the two-sample mode the longest stretch of wrong intervals was
 21 clean and at sigma 150 and 38 at sigma 400, and every point of the
 streams of several levels passed, with stretches of at most 29. Every
 point with the T4B code beside the data passed, with stretches of at most
-25 clean and at sigma 150 and 54 at sigma 400. At 3.005
-samples, below the three-sample band, 12 of the 34 points at sigma 400 hold
-wrong intervals whose stray sample lies more than half a sample from the
-edge, where the normal mode fails the same points as in release 2.2. With
+25 clean and at sigma 150 and 54 at sigma 400. In the three-sample band
+(2.9995 and 0x55555556) the longest stretch was 34 clean and at sigma 150
+and 91 at sigma 400, and 97.2% or more of the intervals were right. At
+3.005 samples, below the band, 12 of the 34 points at sigma 400 hold wrong
+intervals whose stray sample lies more than half a sample from the edge,
+where the normal mode fails the same points as in release 2.2. With
 0x07010211, 10 of the 17 points at 2.02 samples lost symbols, as the faster
 crossing loop follows the edge's place in its sample gap, which sweeps only
 once in 50 symbols there; the other 391 points of that setting passed. At
-sigma 750, where a sample's sign is wrong one time in six, 92 of 408 points
-failed, 33 of them with symbols lost or repeated, none of those in the
-two-sample mode, where 8 of 85 points failed. These 114 points are the
+sigma 750, where a sample's sign is wrong one time in six, 81 of 408 points
+failed, 31 of them with symbols lost or repeated, none of those in the
+two-sample mode, where 8 of 102 points failed. These 103 points are the
 trial's listed misses.
 
 The frames trial runs the receiver model over cases of 4,000 random
