@@ -90,15 +90,14 @@ in eighths of an interval, lost or repeated no symbol clean or at noise
 sigma 150 and 400 on +/-720; at sigma 750 symbols are still lost at some
 rates, and with the loop word 0x07010211 at 2.02 samples an interval. In the
 two-sample mode no symbol was lost either on clean streams whose symbols
-have several levels, with one symbol in 12 at level 0 or with a random
-second component of 8 samples a symbol beside them at up to 7/8 of their
-level. With the T4B ranging code beside the data at 4 samples a chip and
-its edges between the two samples of a symbol, symbols are lost at every
-point of the trial clean at 7/8 of the data's level, and at half of it in
-tests of the receiver model; the code at 8 samples a chip lost symbols at
-one point of 85. At noise sigma 178 on +/-320 frames are also lost in the
-two-sample mode and near three samples an interval where the received
-clock moves a sample against the loop's intervals.
+have several levels, with one symbol in 12 at level 0, with a random second
+component of 8 samples a symbol beside them at up to 7/8 of their level, or
+with the T4B ranging code beside them at 4 and 8 samples a chip, at up to
+7/8 of their level clean and at half of it at noise sigma 150 and 400. At
+noise sigma 178 on +/-320 frames are still lost at some draws in the
+two-sample mode and near three samples an interval, where the received
+clock moves a sample against the loop's intervals and a frame marker falls
+in the wrong intervals that follow.
 
 1.3 Decoded stream
 ------------------

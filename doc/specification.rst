@@ -504,19 +504,25 @@ crossing loop follows the edge's place in its sample gap, which sweeps only
 once in 50 symbols there; the other 391 points of that setting passed. At
 sigma 750, where a sample's sign is wrong one time in six, 81 of 408 points
 failed, 31 of them with symbols lost or repeated, none of those in the
-two-sample mode, where 8 of 102 points failed. These 103 points are the
+two-sample mode, where 8 of 85 points failed. These 103 points are the
 trial's listed misses.
 
 The frames trial runs the receiver model over cases of 4,000 random
 symbols, five frames and 60 random symbols of +/-320 with the carrier loop
 off, at sigma 178 per sample, 100 ppm fast and slow, with the start in
 eighths of a symbol. With four draws of symbols and noise a point, every
-frame was found and decoded at 190 of the 192 points at 0x7FC00000,
-0x7FBFFFFF and 0x7FA00000. The other two lie at 0x7FA00000 (100 ppm fast
-from 0.25 and slow from 0.75, seeds 1064 and 1066), where markers fall in
-9 to 13 wrong intervals after a move. Eight draws each of 0x7FBFFFFF 100
-ppm slow from 0.25, 0x7FC00000 slow from 0.75 and 0x7FA00000 slow from
-0.125 decoded every frame.
+frame was found and decoded at 318 of the 320 points at 0x7FC00000,
+0x7FBFFFFF, 0x7FA00000, 0x55555556 and 0x5558F98E. The other two lie at
+0x7FA00000 (100 ppm fast from 0.25 and slow from 0.75, seeds 1064 and
+1066), where markers fall in 9 to 13 wrong intervals after a move. Eight
+draws each of 0x7FBFFFFF 100 ppm slow from 0.25, 0x7FC00000 slow from 0.75
+and 0x7FA00000 slow from 0.125 decoded every frame. At 0x55555556 100 ppm
+fast from 0.932, where the first crossing of a sample falls in the first
+frame's marker, one of eight draws (seed 1069) lost that frame. With two
+frames in place of five, twelve draws (seeds 1064 to 1075) each at 0x7FBFFFFF 100 ppm slow from
+0.25 and 0x7FC00000 slow from 0.75 lost a frame or the lock at 8 of 24,
+and at 0x55555556 100 ppm fast from 0.932 at 1 of 12. The loops still lose
+frames there where the received clock moves a sample.
 
 At the border of the two-sample mode, 0x7FA00000, a clock at the nominal
 rate slips once in 170 intervals, and the model's check
@@ -1319,11 +1325,13 @@ tracking          both           three samples per symbol with both timing loops
                                  ``pair_t4b_eight``), and at sigma 178 on
                                  +/-320 at 0x7FC00000, 0x7FBFFFFF and
                                  0x7FA00000, 100 ppm slow (``pair_noise_slow``,
-                                 ``pair_noise_border``, ``pair_noise_lowest``)
-                                 and at 0x7FBFFFFF and 0x7FC00000 with other
-                                 draws (``pair_moves_border``,
-                                 ``pair_moves_border_late``,
-                                 ``pair_moves_pairs``)
+                                 ``pair_noise_border``, ``pair_noise_lowest``);
+                                 two frames after 4,000 symbols at the same
+                                 noise at 0x7FBFFFFF and 0x7FC00000 100 ppm
+                                 slow (``pair_moves_border``,
+                                 ``pair_moves_slow``) and twice at 0x55555556
+                                 100 ppm fast (``three_moves_fast``,
+                                 ``three_moves_other``)
 ================  =============  ====================================================
 
 The cases ``sustained`` (20 frames), ``engines`` (10 frames) and ``quiet``
