@@ -506,7 +506,7 @@ CI_LEVELS                    = evenlode_rxb evenlode_rxb_dual
 CI_CHECKS = function place check_floorplan early route_check check_final equivalence_final \
 	scan_shift reset_x bench_x loops
 CI_DUAL   = bench_x_bad
-CI_SHARED = model-check t4b-check t4b-check-bad timing-check timing-check-bad timing-crossing-trial timing_loop timing_loop_mutant timing_loop_band_mutants ring_reset ring_status ring_status_bad ring_status_mutant timing_loop_mutant_98 mutant_proof
+CI_SHARED = model-check t4b-check t4b-check-bad timing-check timing-check-bad timing-crossing-trial timing_loop timing_loop_mutant timing_loop_band_mutants timing_loop_move_mutants ring_reset ring_status ring_status_bad ring_status_mutant timing_loop_mutant_98 mutant_proof
 
 .PHONY: ci ci-level $(CI_LEVELS:%=ci-%)
 

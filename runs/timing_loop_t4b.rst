@@ -11,11 +11,12 @@ release 2.4 (commit aec9263): the CCSDS T4B ranging code beside the data
 slips the two-sample mode's right grouping on a clean stream, and at the
 specification's trial noise frames are lost where the received clock moves
 a sample, in the two-sample mode and in the three-sample band. It holds the
-tests that show them, a mend of the first in the model and the RTL, and the
-layout runs of that mend, none of which met the released level's
-utilization tolerance. The mend is not in the design: release 2.4 stays the
-release, and the three defects stay open (``signoff/pending``:
-``timing_t4b_pair``, ``timing_pair_frames``, ``timing_three_frames``).
+tests that show them, a first mend of the first defect and its layout runs,
+none of which met the released level's utilization tolerance (sections 1 to
+3), and then the room that the SISO's store of forward metrics gave, the
+mends of all three in the design and their layouts (sections 4 to 7). The
+T4B defect is mended; the two frames defects are narrowed and stay open
+(``signoff/pending``: ``timing_pair_frames``, ``timing_three_frames``).
 
 1 Tests
 =======
@@ -211,3 +212,128 @@ copies (the test enables and clocks still tied low), which takes the tie
 cells away: placed 2,572,757 um2 (4,541 less than the same run with ties),
 but 2,621,976 after global routing (2,923 more), and it was stopped. No
 saving was made here.
+
+4 Room in the SISO's store
+==========================
+
+Cause. The SISO holds one window of forward metrics, 32 entries of 165
+bits, in flops (5,280 at each engine). One entry is written in a cycle, so
+every flop had a hold multiplexer in front of it, and synthesis gave the
+store 21% of the released level's gates.
+
+Fix. Each entry is written through a clock gate of its own
+(``rxb_clock_gate``), which takes the place of the 165 multiplexers. The
+gates sit on the engine clock with the SISO's enable folded into their own,
+so that an entry takes the same writes at the same edges as before. A first
+layout with the gates behind the SISO's gate deepened the ``clk`` tree from
+35 to 38 levels and left setup 0.444 ns short in the SISO; on the engine
+clock the tree has 30 levels.
+
+With the smaller store, global placement left 23 of the loader buffer's
+output registers in the strip between the macro and the die edge, across
+the macro from their pins, and the read path missed setup by 0.130 ns (TNS
+-0.937 ns). ``flow/sram_registers.tcl`` now puts any SRAM output register
+more than 120 um from its pin beside the macro edge that holds the pin,
+before the chains are stitched (25 moved at the released level, 20 at the
+derivative). A first version with a reach of 40 um moved 201 of 213
+registers and drove a tie cell of an SRAM test input 0.117 pF away, which
+the post-route repair stops on.
+
+The following table gives the areas in um2, synthesis and final layout,
+without the loops' mends.
+
+===================  ==========  ==========  ==========  ==========
+Run                  Released    Released    Derivative  Derivative
+                     synthesis   final       synthesis   final
+===================  ==========  ==========  ==========  ==========
+Release 2.4          2,301,893   2,618,195   3,738,551   4,290,938
+Store's clock gates  2,192,173   2,535,910   3,517,203   4,109,645
+===================  ==========  ==========  ==========  ==========
+
+The released level's final layout came to 62.9% of the L with setup met by
+0.060 ns in the flow (commit 9de528c).
+
+5 The mends
+===========
+
+Two-sample mode. The grouping and level sums take a difference only where
+its two samples have opposite signs (the mend of section 2). The loop also
+keeps three counts of the moves of the received clock in registers of
+their own (32 bits a loop): the period P between the last two moves, the
+boundaries r since the last and the boundaries z that G has stayed above
+0, so that a slip dates its move to where G last left 0. From P + 6 to P +
+24 the limit of G falls to 5/8 where 16 N < 9 A, and below P - 24 it
+doubles (specification, section 5.1). A first form held the counts in
+integ and took integ out of the step in the mode; a frequency word changed
+out of the mode would then have left them as a rate, so they moved to
+registers of their own, which clear outside the mode. Forms measured and
+not kept, on 1,190 two-sample points of the crossing trial (failing points)
+and the 24 five-frame defect draws (draws losing frames):
+
+====================================================  ========  ======
+Form                                                  Failing   Draws
+====================================================  ========  ======
+Sign-gated sums alone                                 28        1
+L/2 from P - 16, no upper end, P slip to slip         98        -
+2L below P - 40 alone                                 12        2
+L/2 from P to P + 24, 2L below P - 40                 29        0
+The same, lowered only where 16 N < 9 A               12        0
+5/8 from P + 6 to P + 24, 2L below P - 24 (kept)      8         0
+====================================================  ========  ======
+
+Three-sample band. The wrong count w is signed (-7 to 7, still 4 bits). A
+wrong boundary pushes it by its error's sign, by 2 where H1(m) and H2(m-1)
+share a sign and P(m) is not above twice E(m), else by 1; a right boundary
+whose halves differ pulls it 2 towards 0; a boundary whose E(m) is over
+twice P(m) is skipped; an interval of other than three samples clears it;
+and the grouping moves at 8 either way. An unsigned count with a limit of
+8 still lost 2 of 8 defect draws, and a push of 2 at every wrong boundary
+whose halves share a sign moved the grouping out of the right one 136
+times at sigma 750 on 24 points and failed a point that release 2.4
+passed (0x55555556, half an interval off); the gated push and the pull of
+2 brought that to 48 moves and the point passes.
+
+``make timing_loop`` passed with 114 cases bit-exact at both widths, phase
+state included (two new cases, ``pair_t4b_noise`` and
+``pair_long_period``), and ``make timing-check``, ``timing-check-bad``,
+``model-check``, ``timing_loop_mutant``, ``timing_loop_band_mutants`` and
+``timing_loop_mutant_98`` passed.
+
+6 Trials and bench cases
+========================
+
+On the tree of commit f92c56f the trials gave the following figures, with
+release 2.4's for the same runs.
+
+=========================================================  ============  ============
+Run                                                        Release 2.4   Both mends
+=========================================================  ============  ============
+``make timing-crossing-trial``, listed points failing      236 of 3,128  103 of 3,128
+T4B points failing (425)                                   99            0
+Longest stretch, two-sample mode, sigma 400                56            38
+Longest stretch, band, sigma 400                           198           91
+Sigma 750 points failing, losing symbols (408)             115, 34       81, 31
+Frames trial, four draws, two-sample words (192 points)    161 pass      190 pass
+Frames trial, four draws, band words (128 points)          128 pass      128 pass
+Five-frame defect draws, 8 each at 3 two-sample inputs     6 lose        0 lose
+Five-frame defect draws, 8 at 0x55555556 +100 ppm, 0.932   4 lose        1 lose
+Two-frame draws, 12 each at 0x7FBFFFFF and 0x7FC00000      12 lose       8 lose
+Two-frame draws, 12 at 0x55555556 +100 ppm, 0.932          3 lose        1 lose
+=========================================================  ============  ============
+
+The release 2.4 figures of the five-frame defect draws come from seeds 1064
+to 1071 on release 2.4's model in this session (4 at 0x7FBFFFFF and 2 at
+0x7FC00000); the first record above gave 7 and 5 from another set of
+draws. The two frames defects are therefore narrowed, not mended: where
+the received clock moves a sample the loops still leave some wrong
+intervals, and a marker that falls there in the loader's search is lost.
+
+The bench cases ``pair_moves_border`` (0x7FBFFFFF, seed 1074),
+``pair_moves_slow`` (0x7FC00000, seed 1068), ``three_moves_fast`` (seed
+1069) and ``three_moves_other`` (seed 1075) hold two frames after 4,000
+symbols, to keep the tracking run short. On release 2.4's RTL the first
+versions of the cases (other draws) failed in the sign-off's bench, and
+release 2.4's model loses a frame or the lock at each of the four draws;
+the mended model and RTL find every frame. The four T4B cases of section
+1 pass at the ports. With the nine new cases the released level's bench
+runs took 60 s in all on a loaded machine.

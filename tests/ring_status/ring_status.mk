@@ -61,4 +61,4 @@ ring_status_mutant: $(RING_STATUS_RTL) $(RING_STATUS_BENCH)
 	( $(call unit_sim,ring_status_tb,$(RING_STATUS_MUTANT_RTL) $(filter-out $(RING_STATUS_MODULE),$(RING_STATUS_RTL)) $(RING_STATUS_BENCH),$(RING_STATUS_MUTANT_DIR)/ring_status.log) ) > /dev/null; \
 	test $$? -eq 1
 	grep -E '^FAIL: reset of 1 cycles: .* [1-9][0-9]* reload while the ring can capture' $(RING_STATUS_MUTANT_DIR)/ring_status.log
-	@echo "PASS: the ring status bench fails on mutant 19 of the default draw (18 of release 2.2)"
+	@echo "PASS: the ring status bench fails on mutant 20 of the default draw (19 in releases 2.3 and 2.4)"

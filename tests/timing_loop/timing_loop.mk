@@ -138,7 +138,7 @@ timing_loop_mutant_98:
 	( $(call unit_sim,timing_loop_tb,$(TIMING_LOOP_RTL) $(TIMING_LOOP_BENCH) +cases=$(TIMING_HOLD_MUTANT_DIR),$(TIMING_HOLD_MUTANT_DIR)/bench.log) ) > /dev/null; \
 	test $$? -eq 1
 	grep '^FAIL: .* phase state differs' $(TIMING_HOLD_MUTANT_DIR)/bench.log | head -n 3
-	@echo "PASS: the timing loop bench fails on mutant 99 (98 of release 2.2) by its phase state"
+	@echo "PASS: the timing loop bench fails on mutant 98 (99 in releases 2.3 and 2.4) by its phase state"
 
 # Survivors 0 and 106 of the derivative's draw in release 2.3 change which
 # boundaries of the three-sample band count as negative errors, so the
@@ -161,4 +161,27 @@ timing_loop_band_mutants:
 	    test $$? -eq 1 || exit 1; \
 	    grep '^FAIL: band_.* phase state differs' $$dir/bench.log | head -n 2 || exit 1; \
 	    echo "PASS: the timing loop bench fails on $$mutant by its phase state"; \
+	done
+
+# Survivor 8 of the released level's draw (bit 5 of the two-sample mode's
+# count z stuck at 0) and survivor 90 of the derivative's (the count r
+# never counting) change where the move counts put the next move, which the
+# top-level bench's draws do not show. This bench must fail on each by its
+# soft values or phase state.
+TIMING_MOVE_MUTANTS    = move_rise_bit5 move_since_held
+TIMING_MOVE_MUTANT_DIR ?= $(BUILD_DIR)/timing_loop_move_mutants
+
+.PHONY: timing_loop_move_mutants
+
+timing_loop_move_mutants:
+	for mutant in $(TIMING_MOVE_MUTANTS); do \
+	    dir=$(TIMING_MOVE_MUTANT_DIR)/$$mutant; \
+	    mkdir -p $$dir; rm -f $$dir/cases.txt $$dir/bench.log $$dir/*/rtl_*.txt; \
+	    sed -f tests/timing_loop/$$mutant.sed rtl/rxb_timing_loop.sv > $$dir/rxb_timing_loop.sv; \
+	    test $$(diff rtl/rxb_timing_loop.sv $$dir/rxb_timing_loop.sv | grep -c '^[<>]') -eq 2 || exit 1; \
+	    $(TIMING_STIMULUS) write --out $$dir $(TIMING_MODEL_OPTION) > $$dir/write.log || exit 1; \
+	    ( $(call unit_sim,timing_loop_tb,$$dir/rxb_timing_loop.sv $(TIMING_LOOP_BENCH) +cases=$$dir,$$dir/bench.log) ) > /dev/null; \
+	    test $$? -eq 1 || exit 1; \
+	    grep '^FAIL: .* differ' $$dir/bench.log | head -n 2 || exit 1; \
+	    echo "PASS: the timing loop bench fails on $$mutant"; \
 	done
