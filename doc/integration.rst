@@ -47,17 +47,17 @@ the core follows them.
 the mean clock arrival at the block's registers, so the integrator balances
 the chip's clock to that arrival. The following table gives the insertion
 delays, the mean of the early and late arrival, from the clock ports to the
-registers of the layout of release 2.4, with extracted wires (``make
+registers of the layout of commit 97e422e, with extracted wires (``make
 report_clocks CLOCK_DB=build/flow/6_final.odb``). The specification,
 sections 12.4 and 12.5, gives the trees and the SRAM clock pins.
 
 ==========  ======  =========  =========  =========  =========
 Clock       Corner  Minimum    Mean       Maximum    Skew
 ==========  ======  =========  =========  =========  =========
-clk         slow    2.604 ns   2.676 ns   2.868 ns   0.264 ns
-clk         fast    1.124 ns   1.164 ns   1.227 ns   0.103 ns
-ring_clk    slow    2.762 ns   2.779 ns   2.785 ns   0.023 ns
-ring_clk    fast    1.176 ns   1.184 ns   1.188 ns   0.012 ns
+clk         slow    2.752 ns   2.847 ns   3.174 ns   0.422 ns
+clk         fast    1.174 ns   1.207 ns   1.323 ns   0.149 ns
+ring_clk    slow    3.024 ns   3.040 ns   3.046 ns   0.022 ns
+ring_clk    fast    1.288 ns   1.297 ns   1.301 ns   0.012 ns
 ==========  ======  =========  =========  =========  =========
 
 The Liberty models carry this latency in their clock arcs. In shift both
@@ -75,7 +75,7 @@ south-facing edge, facing the ADC.
 ========
 
 The block's supply pins are its TopMetal1 straps, VDD and VSS, 2.2 um wide at
-a pitch of 75.6 um for each net. In the layout of release 2.4 six more
+a pitch of 75.6 um for each net. In the layout of commit 97e422e six more
 full-height TopMetal1 straps stand at row ends (VDD at x = 13.18, 837.82 and
 1,827.88 um, VSS at 865.48, 1,601.08 and 2,659.48 um), which are supply pins
 too (specification, section 12.3). The chip's TopMetal2 straps must cross
@@ -94,10 +94,10 @@ Chip grid, from the pads to the crossings   1.5%      16.2 mV
 
 The block's own drop was computed by the flow's grid analysis with sources
 only at the crossings of TopMetal2 straps at a 200 um pitch for each net
-(``make ir_crossings`` on the layout of release 2.4). At the timer's default
-activity of 197 mW, the worst drop is 9.24 mV (0.856%) on VDD and 6.29 mV
-(0.582%) on VSS, against 8.61 mV (0.797%) and 5.65 mV (0.523%) with every
-TopMetal1 pin fed. The sign-off's own analysis at the workload's power is in
+(``make ir_crossings`` on the layout of commit 97e422e). At the timer's
+default activity of 219 mW, the worst drop is 14.6 mV (1.352%) on VDD and
+12.4 mV (1.148%) on VSS, against 14.2 mV (1.315%) and 11.2 mV (1.037%) with
+every TopMetal1 pin fed. The sign-off's own analysis at the workload's power is in
 the README.
 
 6 Test
@@ -106,7 +106,7 @@ the README.
 The tester uses the three modes of the specification, section 2.3. In shift
 ``test_mode`` and ``scan_en`` are high and both clocks are driven in phase at
 40 ns or slower. The 16 chains run from ``scan_in[n]`` to ``scan_out[n]``, 933
-or 934 flops each in the layout of release 2.4, and
+or 934 flops each in the layout of commit 97e422e, and
 ``build/flow/scan_chains.txt`` lists their flops in shift order. Four chains
 (12 to 15) pass from ``ring_clk`` flops to ``clk`` flops through a lockup
 latch. In capture ``test_mode`` is high and ``scan_en`` low, the reset
@@ -200,7 +200,7 @@ edge. The samples enter on the notch's south-facing edge.
 9.2 Clocks
 ----------
 
-The insertion delays to the registers of the layout of release 2.4, with
+The insertion delays to the registers of the layout of commit 97e422e, with
 extracted wires, are given in the following table as in section 3 (``make
 LEVEL=evenlode_rxb_dual report_clocks CLOCK_DB=build/dual/flow/6_final.odb``).
 The specification, section 14.6, gives the trees and the SRAM clock pins.
@@ -208,30 +208,30 @@ The specification, section 14.6, gives the trees and the SRAM clock pins.
 ==========  ======  =========  =========  =========  =========
 Clock       Corner  Minimum    Mean       Maximum    Skew
 ==========  ======  =========  =========  =========  =========
-clk         slow    2.042 ns   2.156 ns   2.241 ns   0.199 ns
-clk         fast    0.922 ns   0.956 ns   0.985 ns   0.062 ns
-ring_clk    slow    2.256 ns   2.290 ns   2.299 ns   0.043 ns
-ring_clk    fast    0.969 ns   0.983 ns   0.987 ns   0.018 ns
+clk         slow    2.393 ns   2.491 ns   2.559 ns   0.166 ns
+clk         fast    1.071 ns   1.117 ns   1.143 ns   0.072 ns
+ring_clk    slow    2.742 ns   2.759 ns   2.766 ns   0.023 ns
+ring_clk    fast    1.169 ns   1.176 ns   1.179 ns   0.010 ns
 ==========  ======  =========  =========  =========  =========
 
 9.3 Supply
 ----------
 
 The grid and the supply pins are those of section 5, with the derivative's
-own six row-end straps in the layout of release 2.4 (VDD at x = 13.18 and
+own six row-end straps in the layout of commit 97e422e (VDD at x = 13.18 and
 1,697.08 um, VSS at 865.48, 2,049.38, 2,582.66 and 3,407.30 um), which must
 be crossed by the chip's TopMetal2 like the others (specification, section
 14.5). The block keeps to the same share of 1.5% (16.2 mV). Fed only at
 TopMetal2 crossings at a 200 um pitch, at the timer's default activity of
-321 mW, the worst drop is 6.36 mV (0.589%) on VDD and 8.81 mV (0.816%) on
-VSS, against 5.72 mV (0.530%) and 8.48 mV (0.785%) with every TopMetal1 pin
-fed (``make LEVEL=evenlode_rxb_dual ir_crossings`` on the layout of release
-2.4).
+344 mW, the worst drop is 10.6 mV (0.981%) on VDD and 7.86 mV (0.728%) on
+VSS, against 10.0 mV (0.926%) and 7.29 mV (0.675%) with every TopMetal1 pin
+fed (``make LEVEL=evenlode_rxb_dual ir_crossings`` on the layout of commit
+97e422e).
 
 9.4 Test
 --------
 
-In the layout of release 2.4 the 16 chains hold 1,551 or 1,552 flops each,
+In the layout of commit 97e422e the 16 chains hold 1,551 or 1,552 flops each,
 listed in ``build/dual/flow/scan_chains.txt``. Four chains (12 to 15) pass
 from ``ring_clk`` flops to ``clk`` flops through a lockup latch. The twelve
 SRAMs are tied off as in section 6, and their 20 enables stay low in shift.

@@ -1025,6 +1025,14 @@ The signal pins are reached from the long edge, so the gap carries no
 signal. Its Metal5 straps join those of the two banks, as section 12.3
 describes, and the router reports no macros too near to each other.
 
+An SRAM read takes 6.84 ns of the 7.84 ns period at the slow corner, so the
+register behind each data output must sit at its pin. After global
+placement, any such register more than 120 um from its pin is put just
+outside the macro edge that holds the pin, before the scan chains are
+stitched, and detailed placement then legalizes it. Otherwise the placer
+can leave one in the strip between a macro and the die edge, across the
+macro from its pin.
+
 12.3 Pins and grid
 ------------------
 
@@ -1133,15 +1141,16 @@ given in the integration notes, section 5.
 
 Each clock has its own buffer tree from its port. Every level of both trees
 drives at most eight pins, which is the fanout limit of the cell library. In
-the layout of release 2.4 the ``clk`` tree reaches 14,339 registers and the
-11 SRAM clock pins. The seven clock gates (``rxb_clock_gate``) are sinks of
-its upper levels, and the registers behind each gate hang on a subtree of its
+the layout of commit 97e422e the ``clk`` tree reaches 14,407 registers and
+the 11 SRAM clock pins. The 39 clock gates (``rxb_clock_gate``: the SISO's,
+the 32 of its store and the six of the correlator bank) are sinks of its
+upper levels, and the registers behind each gate hang on a subtree of its
 own, which is balanced against the ungated branches. A gate therefore sees
-its clock 0.3 to 1.3 ns (slow corner) before the mean register arrival, and
+its clock 0.4 to 1.1 ns (slow corner) before the mean register arrival, and
 the enable path into the gate is timed against that earlier edge. The
-``ring_clk`` tree reaches 600 registers and the scan lockup latches.
+``ring_clk`` tree reaches 599 registers and the scan lockup latches.
 
-The trees of the layout of release 2.4 are given in the following table,
+The trees of the layout of commit 97e422e are given in the following table,
 with their levels of buffers, inverters and gates from the port (``make
 report_clocks CLOCK_DB=build/flow/6_final.odb``). Their insertion delays and
 skew are given in the integration notes, section 3.
@@ -1149,15 +1158,15 @@ skew are given in the integration notes, section 3.
 ========  ======  =====  ==========
 Clock     Sinks   Cells  Levels
 ========  ======  =====  ==========
-clk       14,350  2,577  30 to 35
-ring_clk  604     130    24
+clk       14,418  3,497  29 to 33
+ring_clk  603     132    26
 ========  ======  =====  ==========
 
 The tester runs both clocks in phase in shift mode, where the paths between
 the domains are timed as ordinary paths. Buffers are therefore added at the
 root of the ``ring_clk`` tree, beyond what its fanout needs, until its mean
 register arrival at the slow corner, estimated from the placement, is that of
-``clk``, 15 buffers in the layout of release 2.4. In functional mode the two
+``clk``, 17 buffers in the layout of commit 97e422e. In functional mode the two
 clocks stay asynchronous and the extra delay has no effect.
 
 12.5 SRAM clocks
@@ -1167,9 +1176,11 @@ The SRAM clock pins are balanced with the registers as ordinary sinks of the
 ``clk`` tree, with no skew on purpose. Their Liberty views give no internal
 clock delay, so an early or late SRAM clock would only move slack between
 the read path and the address and write paths, both of which meet timing.
-In the layout of release 2.4 the SRAM clock pins arrive 0.04 to 0.13 ns
-after the mean register arrival at the slow corner, and 0.01 to 0.03 ns
-after it at the fast corner.
+In the layout of commit 97e422e the SRAM clock pins arrive 0.00 to 0.26 ns
+after the mean register arrival at the slow corner, the latest being the
+two loader buffers, and 0.02 ns before to 0.09 ns after it at the fast
+corner. The output registers of every SRAM are placed beside their pins
+(section 12.2).
 
 Hold into the SRAM inputs is the tightest of the design at the fast corner,
 so it is met with delay cells on the address, data and enable paths. The
@@ -1187,8 +1198,8 @@ holds ``ring_clk`` flops starts with them at ``scan_in``, passes to its
 ``ring_clk`` is low, with ``RESET_B`` tied high) and ends on a ``clk`` flop at
 ``scan_out``. No chain ends on, or passes into a lockup latch from, the first
 stage of a synchronizer. ``scan_en`` reaches the flops through a buffer tree.
-In the layout of release 2.4 the 14,939 scan flops form chains of 933 or 934
-flops, and four chains carry a lockup latch.
+In the layout of commit 97e422e the 14,939 scan flops form chains of 933 or
+934 flops, and four chains carry a lockup latch.
 
 The chain order is written for the scan shift simulation in
 ``build/flow/scan_chains.txt``, one line for each chain with its length and
@@ -1670,22 +1681,23 @@ VSS at the carrier              12.7 mV                12.2 mV
 14.6 Clock trees
 ----------------
 
-In the layout of release 2.4 the ``clk`` tree reaches 24,217 registers and the
-20 SRAM clock pins (two for each of the eight two-port banks and one for each
+In the layout of commit 97e422e the ``clk`` tree reaches 24,285 registers and
+the 20 SRAM clock pins (two for each of the eight two-port banks and one for each
 of the four 512x64 memories). It is built from the clock port at the south
 edge. Its trunk is made of the strongest buffer (``sg13g2_buf_16``) with at
 most 700 um between cells, since the farthest engine registers lie about 5 mm
 from the port. Below the trunk, every level drives at most eight pins, the
 fanout limit of the cell library.
 
-The eight clock gates (``rxb_clock_gate``: the SISO gate of each engine and
-the six of the correlator bank) are sinks of the trunk. Behind them stand
-20,164 of the registers, each gate with a subtree of its own. The tree
-builder balances each gated branch against the ungated ones, so that the
-ungated registers sit as many levels below the port as the gated ones. A
-gate therefore sees its clock 0.5 to 1.2 ns (slow corner) before the mean
-register arrival, and the enable path into the gate is timed against that
-earlier edge. The trees of the layout of release 2.4 are given in the
+The 72 clock gates (``rxb_clock_gate``: the SISO gate of each engine, the 32
+of each engine's store and the six of the correlator bank) are sinks of the
+trunk. Behind them stand 20,164 of the registers, each gate with a subtree
+of its own. The tree builder balances each gated branch against the ungated
+ones, so that the ungated registers sit as many levels below the port as the
+gated ones. A gate therefore sees its clock 0.5 to 1.1 ns (slow corner)
+before the mean register arrival, and the enable path into the gate is timed
+against that earlier edge. The trees of the layout of commit 97e422e are
+given in the
 following table as in section 12.4 (``make LEVEL=evenlode_rxb_dual
 report_clocks CLOCK_DB=build/dual/flow/6_final.odb``). Their insertion
 delays and skew are given in the integration notes, section 9.2.
@@ -1693,17 +1705,17 @@ delays and skew are given in the integration notes, section 9.2.
 ========  ======  =====  ==========
 Clock     Sinks   Cells  Levels
 ========  ======  =====  ==========
-clk       24,237  3,945  13 to 15
-ring_clk  604     122    17
+clk       24,305  4,277  16 to 18
+ring_clk  603     111    21
 ========  ======  =====  ==========
 
-A gated register is 7.3 levels below the port to its gate and 5.8 levels
-below the gate, on the mean. Of the cells of the ``clk`` tree, 45 drive a
-single pin. The SRAM clock pins arrive 0.08 to 0.13 ns before the mean
-register arrival at the slow corner and 0.02 to 0.06 ns before it at the
+A gated register is 12.5 levels below the port to its gate and 4.0 levels
+below the gate, on the mean. Of the cells of the ``clk`` tree, 135 drive a
+single pin. The SRAM clock pins arrive 0.05 to 0.10 ns before the mean
+register arrival at the slow corner and 0.02 to 0.04 ns before it at the
 fast corner, with no skew on purpose, as in section 12.5. The
-``ring_clk`` tree reaches 600 registers and the four lockup latches, and it
-gets 10 buffers at its root for the shift mode, as in section 12.4.
+``ring_clk`` tree reaches 599 registers and the four lockup latches, and it
+gets 15 buffers at its root for the shift mode, as in section 12.4.
 
 The tree builder's own choice, with its picked cells at 200 um, gave 36 to
 43 levels and 3.19 to 3.27 ns of insertion delay on the derivative (run
@@ -1713,7 +1725,7 @@ record of the derivative's first full pass, section 3).
 ----------------
 
 The scan flops form 16 chains, stitched by location as in section 12.6. In
-the layout of release 2.4 the 24,817 scan flops form chains of 1,551 or
+the layout of commit 97e422e the 24,817 scan flops form chains of 1,551 or
 1,552 flops, and four chains pass from ``ring_clk`` flops to ``clk`` flops
 through a lockup latch. The chain order is written to
 ``build/dual/flow/scan_chains.txt``.

@@ -331,9 +331,23 @@ intervals, and a marker that falls there in the loader's search is lost.
 The bench cases ``pair_moves_border`` (0x7FBFFFFF, seed 1074),
 ``pair_moves_slow`` (0x7FC00000, seed 1068), ``three_moves_fast`` (seed
 1069) and ``three_moves_other`` (seed 1075) hold two frames after 4,000
-symbols, to keep the tracking run short. On release 2.4's RTL the first
-versions of the cases (other draws) failed in the sign-off's bench, and
-release 2.4's model loses a frame or the lock at each of the four draws;
-the mended model and RTL find every frame. The four T4B cases of section
-1 pass at the ports. With the nine new cases the released level's bench
-runs took 60 s in all on a loaded machine.
+symbols, to keep the tracking run short. With release 2.4's
+``rxb_timing_loop.sv`` in a copy of commit 7c89c81, the sign-off's bench
+(``--only design,bench``) failed the tracking run on all eight new cases:
+
+==========================  ==================================================
+Case                        Result on release 2.4's loop
+==========================  ==================================================
+``pair_t4b_half``           1 of 5 frames found, 145 words wrong
+``pair_t4b_four``           0 of 5 frames found, 163 words wrong
+``pair_t4b_seven_eighths``  0 of 5 frames found, 220 words wrong
+``pair_t4b_eight``          4 of 5 frames found, 46 words wrong
+``pair_moves_border``       SYNC_STATUS 0x00000101 (a marker missed in lock)
+``pair_moves_slow``         0 of 2 frames found
+``three_moves_fast``        1 of 2 frames found
+``three_moves_other``       1 of 2 frames found
+==========================  ==================================================
+
+On the mended RTL the sign-off's bench passed all 16 items at the released
+level, every case finding every frame. With the eight new cases the
+released level's bench runs took 60 s in all on a loaded machine.
