@@ -1804,9 +1804,10 @@ adjustments                                                      -0.221 at
 Thirteen edges, each one track over its adjusted capacity with free tracks,
 remained where detailed routing starts in these trials, against 136 on the
 first pass. The global router stops there, and raising its iteration limit
-changed nothing. On the layout of release 2.4 the flow leaves one edge one
-track over the adjusted capacity, with free tracks, against 50 on that of
-release 2.3 and 45 on that of release 2.2, where detailed routing ended clean.
+changed nothing. On the layout of commit 97e422e the flow leaves 32 edges one
+track over the adjusted capacity, with free tracks, against one on that of
+release 2.4, 50 on that of release 2.3 and 45 on that of release 2.2, where
+detailed routing ended clean.
 Two trials that were not kept set the adjustments for the placer too (153
 edges at 0.70, before the row-end straps) and aimed its routability at 0.9
 of capacity (10 edges, with the spaced a22oi_1).

@@ -20,47 +20,53 @@ registers), the notes for the chip integrator and the design review are in
 ![Routed layout of evenlode_rxb_dual](doc/images/layout_dual.png)
 
 The picture (`make LEVEL=evenlode_rxb_dual layout_picture`, from the
-layout of this tree's flow run, that of commit db47b6f) shows the two-engine block
+layout of this tree's flow run, that of commit 97e422e) shows the two-engine block
 on its frozen L (3,420.48 x 2,283.12 um, notch at the
 northeast for the receive ADC): engine 0's banks and parity memory against
 the north edge, engine 1's mirrored against the south edge, the ping-pong
 buffers at the southeast and the front end under the notch.
 
-## After release 2.4: the T4B code beside the data
+## After release 2.4: the timing loops' mends and the store's clock gates
 
-Release 2.4 (commit aec9263) stays the release, with its layouts and
-sign-offs below. Three defects of its timing loops were found since, each
-losing data at legal input, and none is mended in the design:
+This tree holds one functional change of the timing loops at both levels,
+the room that it needed and both levels laid out again by the flow. Release
+2.4 (commit aec9263) stays the last release signed off at both levels until
+the section "Sign-off of this tree" below says otherwise.
 
-- The CCSDS T4B ranging code beside the data, at 4 samples a chip with its
-  edges between the two samples of a symbol, slips the two-sample mode's
-  right grouping on a clean stream: `make timing-crossing-trial`, which now
-  runs the code beside the data at the five words of the two-sample mode,
-  loses 4 to 39 symbols at every one of its 85 clean points at 7/8 of the
-  data's level, and symbols at 12 of its 340 other T4B points (pending row
-  `timing_t4b_pair`). Interface section 1.2 now says so.
-- At sigma 178 on +/-320 frames are lost where the received clock moves a
-  sample: the frames trial with four draws a point (`model/trial_frames.py
-  --draws 4`) finds every frame at 161 of 192 points of the two-sample mode
-  (`timing_pair_frames`), and in the three-sample band two of eight draws
-  at 0x55555556 100 ppm fast from 0.932 lose a frame (`timing_three_frames`).
+- Room: each of the 32 entries of the SISO's store of forward metrics is
+  written through a clock gate of its own on the engine clock, in place of
+  a hold multiplexer at each of its 5,280 flops, which keeps every write
+  of the store as it was. Synthesis of the released level fell from
+  2,301,893 to 2,192,173 um2, and its final layout from 2,618,195 to
+  2,535,910 um2 (62.9%). An SRAM output register that global placement
+  leaves more than 120 um from its pin is now put beside the macro
+  (specification, sections 2.1 and 12.2; run record of the T4B code beside
+  the data, section 4).
+- The T4B ranging code beside the data no longer slips the two-sample
+  mode's right grouping: the grouping and level sums take a difference
+  only where its two samples have opposite signs. Every one of the crossing
+  trial's 425 T4B points passes, clean and at sigma 150 and 400, and the
+  four bench cases (`pair_t4b_*`), which fail on release 2.4's RTL, find
+  every frame.
+- Where the received clock moves a sample, the two-sample mode now keeps
+  the period of the moves in counts of its own and lowers its limit where
+  the next move is due, and the three-sample band's wrong count is signed
+  and moves the grouping at 8 either way (specification, section 5.1). The
+  wrong stretches after a move are shorter (longest at sigma 400: 38
+  against 56 in the two-sample mode, 91 against 198 in the band), but
+  frames are still lost at some draws (see "Open"). Four two-frame bench
+  cases (`pair_moves_border`, `pair_moves_slow`, `three_moves_fast`,
+  `three_moves_other`) fail on release 2.4's RTL and pass.
+- `make timing-crossing-trial` fails exactly its 103 listed points of
+  3,128 (236 before), all at sigma 750, with 0x07010211 at 2.02 samples
+  and at 3.005 samples with sigma 400.
 
-A mend of the first, which takes a difference of two samples into the
-two-sample mode's grouping and level sums only where the two have opposite
-signs, passes every clean T4B point in the model and four bench cases at
-the ports at both levels, bit-exactly, and cuts the two-sample points of
-the frames trial that lose frames from 31 to 7 of 192, without mending
-that defect. It is not in the design: in 25 layout runs of the released
-level with it none stayed within the utilization tolerance of 62% +/- 3%,
-and the finished ones came out 1,380 to 17,414 um2 over it (run record of
-the T4B code beside the data). It is kept as `runs/timing_loop_t4b.patch`, outside the
-build and CI, against this tree. The layouts and their flow are those of
-release 2.4. The trial figures of this section come from the tree of
-commit 08aa670, the mend's from that tree with the patch applied. `make
-ci` passed on a clean clone of eac66ed with an empty home folder in 28.7
-minutes, the trial failing exactly its 236 listed points, and rebuilt both
-of release 2.4's layouts bit for bit (`final.def` SHA-256 8f42b2e6... and
-f49b2148...).
+The first mend of the T4B defect, `runs/timing_loop_t4b.patch`, stays
+outside the build and CI; it applies at commit af11649. The specification,
+interface, model and RTL are bit-exact with one another (`make
+timing_loop`, 114 cases). Figures of the trials come from the tree of
+commit f92c56f, the layouts from that of commit 97e422e, which later
+commits leave unchanged.
 
 ## Release 2.4
 
@@ -616,27 +622,32 @@ Closed:
   from a clean clone (section above, run record of release 2.4).
 
 Open:
-- The derivative's timing loop mutants 0 and 106 of release 2.3's draw
-  (negative errors of the three-sample band's count) survive its bench,
-  which still finds every frame and chip; the timing loop's unit bench
-  fails on both (`make timing_loop_band_mutants`, in `make ci`), and
-  `signoff/pending` lists them.
-- The derivative's carrier mutant 103 survives its bench and stays in
+- The derivative's timing loop mutants 0 and 104 of this tree's draw (0
+  and 106 of release 2.3's: negative errors of the three-sample band's
+  count) survive its bench, which still finds every frame and chip; the
+  timing loop's unit bench fails on both (`make timing_loop_band_mutants`,
+  in `make ci`), and `signoff/pending` lists them.
+- Survivor 8 of the released level's draw and 90 of the derivative's, both
+  in the two-sample mode's move counts, survive the top-level bench; the
+  timing loop's unit bench fails on both (`make timing_loop_move_mutants`,
+  in `make ci`), and `signoff/pending` lists them.
+- The derivative's carrier mutant 101 (103 in releases 2.3 and 2.4)
+  survives its bench and stays in
   `signoff/pending`: it acts as a CARRIER_FREQ write arriving one cycle
   later, which the interface allows, so no test written from the interface
   can catch it. `make mutant_proof` proves exactly that (run record of the
   carrier mutants). The sign-off's own mutant analysis still counts it, the
-  derivative's mutant 95 and the released loader mutant as survivors, since
+  derivative's mutant 94 and the released loader mutant as survivors, since
   its proof leaves every input free.
-- The released level's mutants 19 (the status handshake's wait taken out)
-  and 99 (bit 2 of the symbol loop's correction cleared while it holds),
-  18 and 98 of release 2.2's draw, survive the top-level bench. The unit benches catch both (`make
+- The released level's mutants 20 (the status handshake's wait taken out)
+  and 98 (bit 2 of the symbol loop's correction cleared while it holds),
+  19 and 99 of releases 2.3 and 2.4, survive the top-level bench. The unit benches catch both (`make
   ring_status_mutant`, `make timing_loop_mutant_98`, in `make ci`), and
   `signoff/pending` lists them (specification, section 13).
 - The timing loops still lose or repeat symbols at sigma 750 on +/-720, in
-  34 of the trial's 408 points at that noise (one at 2.0039 samples an
-  interval in the two-sample mode, 2.5, 2.9995, 3.005 and 3.01), and 115 of
-  them fail the trial's rules (pending row `timing_sigma_750`). At 3.005 samples, below the
+  31 of the trial's 408 points at that noise (none in the two-sample mode;
+  in the crossing mode, at 2.9995 and 0x55555556, and at 3.005 and 3.01),
+  and 81 of them fail the trial's rules (pending row `timing_sigma_750`). At 3.005 samples, below the
   three-sample band, 12 of 34 points at sigma 400 hold a stray sample more
   than half a sample from its edge, as in release 2.2 (`timing_above_three`).
   With the loop word 0x07010211 the
@@ -644,38 +655,34 @@ Open:
   points at sigma 150, as release 2.2 does (`timing_crossing_gains`). All
   are listed misses of `make timing-crossing-trial` (specification,
   section 5.1).
-- The T4B ranging code beside the data, at 4 samples a chip with its
-  edges between the two samples of a symbol, slips the two-sample mode's
-  right grouping: every one of the trial's 85 clean points at 7/8 of the
-  data's level loses 4 to 39 symbols, and 12 of its 340 other points lose
-  symbols (99 listed misses of `make timing-crossing-trial`, pending row
-  `timing_t4b_pair`). The mend in `runs/timing_loop_t4b.patch` is not laid
-  out: the released level's final layout came out over the utilization
-  tolerance in every run (run record of the T4B code beside the data).
-- At sigma 400 on +/-720 (178 on +/-320) the two-sample mode slips its
-  grouping only some intervals after the received clock moves a sample,
-  and a marker that falls in such a stretch in the loader's search is
-  missed: with four draws a point the frames trial finds and decodes every
-  frame at 161 of 192 points at 0x7FC00000, 0x7FBFFFFF and 0x7FA00000
-  (`model/trial_frames.py --draws 4`, pending row `timing_pair_frames`). No
-  symbol is lost there, and the three bench cases of this kind find all
-  five frames at their own draws. In the three-sample band a stray sample
-  stays for tens of transitions after the edge crosses a sample, and two
-  of eight draws at 0x55555556 100 ppm fast from 0.932 lose a frame
-  (`timing_three_frames`).
+- At sigma 400 on +/-720 (178 on +/-320) frames are still lost at some
+  draws where the received clock moves a sample, since the loops still
+  leave a stretch of wrong intervals after each move and a marker that
+  falls there in the loader's search is missed. In the two-sample mode the
+  frames trial with four draws a point finds every frame at 190 of 192
+  points (misses at 0x7FA00000), and two-frame draws at 0x7FBFFFFF and
+  0x7FC00000 100 ppm slow lose a frame or the lock at 8 of 24
+  (`timing_pair_frames`). In the three-sample band the frames trial finds
+  every frame at 128 of 128 points, but at 0x55555556 100 ppm fast from
+  0.932 one of eight five-frame draws and one of twelve two-frame draws
+  lose a frame (`timing_three_frames`). No symbol is lost there
+  (specification, section 5.1).
 - The chip cases judged against the transmitter count from the first chip
   that starts at or after sample 0. For some starts the loop's first
   whole chip is the one before (starts 1/8 to 3/8 at 0x7FBFFFFF, 3/8 to
   5/8 at 0x55555556 and 0x5558F98E, in the receiver model), so such a case
   reads every chip one off; the bench cases use other starts, and the
   model's trial, which judges the count's changes, covers those starts.
-- Global routing leaves one edge of each level one track over the
-  adjusted capacity on release 2.4's layouts, with free tracks, where
-  detailed routing starts (50 and 7 on release 2.3's). Detailed routing
-  ends clean on both (specification, section 14.8).
-- The released level's final layout stands at 64.97% utilization, 1,147
-  um2 below the edge of the tolerance (62% +/- 3%), so a change that adds
-  area must find it elsewhere first (run record of release 2.4).
+- Global routing leaves 2 edges of the released level and 32 of the
+  derivative one or two tracks over the adjusted capacity on the layouts of
+  commit 97e422e, with free tracks, where detailed routing starts (one each
+  on release 2.4's). Detailed routing ends clean on both (specification,
+  section 14.8).
+- The released level's clock tree has grown to 29 to 33 levels with a
+  register skew of 0.42 ns at the slow corner (0.26 ns on release 2.4's),
+  and its loader buffers' clock pins arrive 0.26 ns after the mean
+  register arrival; setup is met, but by less than on release 2.4's
+  layout (specification, sections 12.4 and 12.5).
 - The post-route repair stops on a tie cell that itself drives an SRAM
   input over 0.06 pF of wire, as it has no stronger size. Release 2.4's
   layouts have none, and the sign-off's slew check has not been run on
@@ -758,9 +765,10 @@ report; with the derivative also the four-state bench's bad input (`make
 bench_x_bad`); with the released level also the model's
 self-checks (`make model-check`, `make t4b-check`, `make t4b-check-bad`,
 `make timing-check`, `make timing-check-bad`, `make
-timing-crossing-trial`), the timing loop's unit bench and its four mutants
+timing-crossing-trial`), the timing loop's unit bench and its six mutants
 (`make timing_loop`, `make timing_loop_mutant`, `make
-timing_loop_mutant_98`, `make timing_loop_band_mutants`), the ring reset sweep, the status handshake's
+timing_loop_mutant_98`, `make timing_loop_band_mutants`, `make
+timing_loop_move_mutants`), the ring reset sweep, the status handshake's
 sweep with its bad input and mutant (`make ring_status`, `make
 ring_status_bad`, `make ring_status_mutant`) and the mutant proofs. `make signoff` rebuilds each level to
 GDS and runs its whole sign-off, one after the other, since two do not fit
