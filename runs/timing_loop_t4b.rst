@@ -351,3 +351,53 @@ Case                        Result on release 2.4's loop
 On the mended RTL the sign-off's bench passed all 16 items at the released
 level, every case finding every frame. With the eight new cases the
 released level's bench runs took 60 s in all on a loaded machine.
+
+7 Layout and sign-off
+=====================
+
+Both levels were laid out by the flow from ``rtl/`` on the tree of commit
+97e422e (``make gds``, released level at 6 threads, derivative at 8). The
+following table gives the figures of the final layouts, from the flow's
+reports and ``make check_final``.
+
+=========================  ==============  ==============
+Figure                     Released        Derivative
+=========================  ==============  ==============
+Synthesis                  2,206,285 um2   not read
+Final layout               2,551,247 um2   4,114,745 um2
+Utilization over the L     63.3%           62.2%
+Flow setup, slow corner    +0.049 ns       +0.107 ns
+Flow hold, fast corner     +0.056 ns       +0.053 ns
+Router DRC                 0               0
+=========================  ==============  ==============
+
+The loops' mends add 14,112 um2 to the released level's synthesis against
+the store's clock gates alone. ``make ci`` passed on a clean clone of
+7c89c81 with an empty home folder in 56.4 minutes, beside the released
+level's sign-off, and rebuilt both layouts bit for bit (``final.def``
+SHA-256 6513b95f... and dbf71cba...).
+
+The released level's whole sign-off (``make signoff-level
+SIGNOFF_ARGS=--record``, on the tree of commit 7c89c81's layouts) gave
+SIGNOFF PASS with 29 checks in about 90 minutes, beside ``make ci`` and a
+partial run of the derivative, and wrote its figures into
+``runs/signoff.csv``. Lines of its report::
+
+    PASS  slack        57 of 57 items passed
+      setup/func/slow_1p08V_125C  0.092208 ns, u_siso.ahead_time[1] to
+      u_siso.u_acquisition.both_negated[8]
+    PASS  lvs          11 of 11 items passed
+      top/evenlode_rxb  compared 223052 instances, 99197 nets and 120 ports
+    PASS  mutants      2 of 2 items passed
+      all      90 % (at least 85), 27 of 30 caught
+      control  95 % (at least 70), 19 of 20 caught
+    PASS  ir           2 of 2 items passed   (1.04 mV, 0.087%)
+    SIGNOFF PASS evenlode_rxb: 29 passed
+
+Its bench runs took 67 s in all there, on a loaded machine; no run alone
+on the machine measured them against the 40 s of finding E4. The power at
+the workload fell from 120.8 mW to 104.4 mW with the store's gates.
+
+The derivative's whole sign-off was not run in this change: its DRC deck
+alone took 6,770 s on release 2.4's layout, more than the time left. The
+checks that were run on its layout are given in the README.

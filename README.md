@@ -620,6 +620,18 @@ Closed:
   utilization tolerance, with synthesis at its highest effort and one
   repair pass in timing-driven placement, each whole sign-off alone on the machine with SIGNOFF PASS, both levels' views and their checks, and `make ci`
   from a clean clone (section above, run record of release 2.4).
+- The change after release 2.4 in the specification, interface, model and
+  RTL, bit-exact with one another: the T4B code beside the data no longer
+  slips the two-sample mode's grouping (every T4B point of the trial and
+  four bench cases pass), the two-sample mode's move counts and the
+  three-sample band's signed wrong count, with eight bench cases that fail
+  on release 2.4's loop and pass, and the room for it from clock gates on
+  the SISO's store (run record of the T4B code beside the data, sections 4
+  to 6). Both levels laid out again by the flow inside the utilization
+  tolerance (63.3% and 62.2%), and `make ci` passed on a clean clone of
+  7c89c81 with an empty home folder in 56.4 minutes beside a sign-off run,
+  rebuilding both layouts bit for bit (`final.def` SHA-256 6513b95f... and
+  dbf71cba...).
 
 Open:
 - The derivative's timing loop mutants 0 and 104 of this tree's draw (0
