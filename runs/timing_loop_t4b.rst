@@ -378,7 +378,7 @@ level's sign-off, and rebuilt both layouts bit for bit (``final.def``
 SHA-256 6513b95f... and dbf71cba...).
 
 The released level's whole sign-off (``make signoff-level
-SIGNOFF_ARGS=--record``, on the tree of commit 7c89c81's layouts) gave
+SIGNOFF_ARGS=--record``, on the tree of commit 7c89c81) gave
 SIGNOFF PASS with 29 checks in about 90 minutes, beside ``make ci`` and a
 partial run of the derivative, and wrote its figures into
 ``runs/signoff.csv``. Lines of its report::
@@ -400,4 +400,4 @@ the workload fell from 120.8 mW to 104.4 mW with the store's gates.
 
 The derivative's whole sign-off was not run in this change: its DRC deck
 alone took 6,770 s on release 2.4's layout, more than the time left. The
-checks that were run on its layout are given in the README.
+checks that were run on its layout are given in the README: 26 checks in one partial run and LVS (358,239 instances) in another passed.

@@ -29,9 +29,10 @@ buffers at the southeast and the front end under the notch.
 ## After release 2.4: the timing loops' mends and the store's clock gates
 
 This tree holds one functional change of the timing loops at both levels,
-the room that it needed and both levels laid out again by the flow. Release
-2.4 (commit aec9263) stays the last release signed off at both levels until
-the section "Sign-off of this tree" below says otherwise.
+the room that it needed and both levels laid out again by the flow. It is
+not a release: the two frames defects are narrowed, not mended, and the
+derivative's whole sign-off was not run on these layouts. Release 2.4
+(commit aec9263) stays the last release signed off at both levels.
 
 - Room: each of the 32 entries of the SISO's store of forward metrics is
   written through a clock gate of its own on the engine clock, in place of
@@ -67,6 +68,41 @@ interface, model and RTL are bit-exact with one another (`make
 timing_loop`, 114 cases). Figures of the trials come from the tree of
 commit f92c56f, the layouts from that of commit 97e422e, which later
 commits leave unchanged.
+
+The following runs were made on these layouts.
+
+- `evenlode_rxb`: the whole sign-off gave SIGNOFF PASS with 29 checks in
+  about 90 minutes, beside `make ci` and the derivative's checks, on the
+  tree of commit 7c89c81, and wrote its figures into `runs/signoff.csv`.
+  `make handoff` wrote its views from that run's parasitics, and `make
+  check_views`, `make check_views_bad` and `make current` passed.
+- `evenlode_rxb_dual`: the whole sign-off was not run, since its DRC deck
+  alone took 6,770 s on release 2.4's layout, more than the time left in
+  this change. Every other check of the sign-off but DRC and LVS passed in one run
+  on the same tree (`signoff run ... --only` with 26 checks, SIGNOFF
+  PARTIAL, 26 passed), and `make handoff` wrote its views from that run's
+  parasitics; `make check_views`, `make check_views_bad` and `make current`
+  passed. LVS passed in a run of its own (358,239 instances, SRAMs as black
+  boxes).
+- `make ci` passed on a clean clone of 7c89c81 with an empty home folder in
+  56.4 minutes, and rebuilt both layouts bit for bit.
+
+| Target | Specification | evenlode_rxb | evenlode_rxb_dual | Run |
+|---|---|---|---|---|
+| Whole sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks | not run; 27 checks passed in two runs, DRC not run | sign-off |
+| Core clock at slow, 1.08 V, 125 C, 5% OCV, 235 ps | 7.843 ns | setup +0.092 ns (engine 0's SISO window) | setup +0.149 ns (engine 0's SISO) | sign-off |
+| Hold at slow and fast, 50 ps | met | +0.075 ns fast, +0.293 ns slow | +0.090 ns fast, +0.305 ns slow | sign-off |
+| Utilization over the L, final layout | 62% +/- 3% | 63.3% | 62.2% | `make ci` (floorplan check) |
+| DRC, LVS | clean | 0 markers of 862 rules, extra rules in; LVS clean over 223,052 instances (SRAMs as black boxes) | DRC not run; LVS clean over 358,239 instances (SRAMs as black boxes) | sign-off |
+| Static IR drop | 1.5% per rail, the block's share | 0.087% | 0.069% | sign-off |
+| DC current density | technology LEF limits | worst 0.192 of the limit | worst 0.167 of the limit | `make current` |
+| Power, workload at 127.5 MHz | | 104.4 mW | 120.0 mW | sign-off |
+| State-metric loops, slow, no exception | closed | 528 endpoints, worst +0.667 ns | 1,056 endpoints, worst +0.792 ns | `make handoff` (loop report) |
+| T4B code beside the data, two-sample mode | every symbol | 425 of 425 trial points, four bench cases | same | `make timing-crossing-trial`, bench `tracking` |
+| Frames at sigma 400 on +/-720 | every frame | **not met**: 318 of 320 frames-trial points; two-frame draws lose a frame at 9 of 36; the bench's eight cases at this noise pass | same | `model/trial_frames.py`, bench `tracking` |
+| Mutants | 26 of 30 and 14 of 20 | 27 of 30 and 19 of 20; 8, 20 and 98 caught by unit benches and listed, 12 proved equal | 29 of 30 and 16 of 20; 0, 90 and 104 caught by the unit bench and listed, 94 proved equal, 101 listed | sign-off, `make mutant_proof` |
+| Cells synthesized | planned 102,000 and 172,000 cells | 83,901 in the sign-off's synthesis, 15,007 registers | 128,462 in the sign-off's synthesis, 24,885 registers | sign-off |
+| Bench simulation | 40 s for all runs (finding E4) | 67 s on a loaded machine, not measured alone | 94 s on a loaded machine, not measured alone | sign-off |
 
 ## Release 2.4
 
@@ -718,11 +754,16 @@ Open:
   (released) and 5,649 s (derivative) into their sign-offs.
 - The sign-off's `--release` bars were not run for any release: they allow
   nothing open, and `signoff/pending` holds eleven open rows.
-- Bench simulation time: the released level's whole sign-off of release
-  2.4, alone on the machine, took 26.0 s of simulation for its twelve runs,
-  under the 40 s of finding E4, and the derivative's 36.8 s; `make bench` read
-  43.4 s on a loaded machine, and the nine cases of release 2.4 add about
-  16 s, so the margin is not assured.
+- Bench simulation time: with the eight cases added after release 2.4 the
+  released level's runs took 67 s and the derivative's 94 s in the
+  sign-off runs of commit 7c89c81, each beside other runs on the machine;
+  release 2.4's had taken 26.0 s and 36.8 s alone. No run alone has
+  measured them against the 40 s of finding E4, and they are likely over
+  it, which makes the sign-off's gate and mutant simulations slower.
+- The derivative's whole sign-off was not run on the layout of commit
+  97e422e: 26 of its checks passed in one run and LVS in another, and its
+  DRC deck was not run. Its views were written from
+  that run's parasitics.
 - The data channel shares the quadrature arm with the ranging chips, so at
   four symbols per chip the data dominates the prompt chips and the workload
   case's code phase decisions are not the transmitted phase.
